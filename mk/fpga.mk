@@ -15,7 +15,7 @@ TIMING_CLOCKS := --clock clk_link_word=120 --clock clk_core=50 --clock clk_mem=1
                  --clock usb_clk=100 --clock osc_clk=25 \
                  --io-clock link.clk_edge=240 --io-clock clk_sdram=100
 
-.PHONY: pinplan synth pnr bit pnr-full pack-check pinplan-check test-check-timing lint-fpga
+.PHONY: pinplan synth pnr bit pnr-full pnr-seeds pack-check pinplan-check test-check-timing lint-fpga
 
 # PIN PLAN
 pinplan:
@@ -52,9 +52,19 @@ test-check-timing:
 	  $(TIMING_CLOCKS),$(TIMING_CASES)/bad_cases.txt)
 
 # SYNTHESIS
+# The netlist follows the content of its inputs, not their dates, because a
+# fresh checkout dates every file anew while build/ may be kept.
+FPGA_INPUTS := $(FPGA_DIR)/synth_inputs.sha256
+
 synth: $(FPGA_NETLIST)
 
-$(FPGA_NETLIST): $(FPGA_SOURCES) scripts/flow/synth.tcl
+.PHONY: fpga-inputs
+$(FPGA_INPUTS): fpga-inputs
+	@mkdir -p $(@D)
+	@{ sha256sum $(FPGA_SOURCES) scripts/flow/synth.tcl; yosys -V; } > $@.new
+	@cmp -s $@.new $@ && rm -f $@.new || mv $@.new $@
+
+$(FPGA_NETLIST): $(FPGA_INPUTS)
 	@mkdir -p $(FPGA_DIR)
 	FPGA_DIR=$(FPGA_DIR) yosys -q -c scripts/flow/synth.tcl -l $(FPGA_DIR)/synth.log > /dev/null
 
@@ -66,16 +76,38 @@ $(FPGA_CONFIG): $(FPGA_NETLIST) fpga/pins.lpf scripts/flow/clocks.py scripts/flo
 	  --report $(FPGA_DIR)/report.json --textcfg $@ -l $(FPGA_DIR)/pnr.log --quiet
 
 # The timing table is printed even when nextpnr itself fails on timing.
+# PNR_OPTIONS takes an extra nextpnr option for one recorded run only.
+PNR_OPTIONS ?=
+
 pnr-full: $(FPGA_NETLIST) fpga/pins.lpf scripts/flow/clocks.py scripts/flow/seed
-	rm -f $(FPGA_DIR)/report.json
+	rm -f $(FPGA_DIR)/report.json $(FPGA_DIR)/routed.json
 	nextpnr-ecp5 $(NEXTPNR_FLAGS) --json $(FPGA_NETLIST) --placer static --seed $(FPGA_SEED) \
-	  --report $(FPGA_DIR)/report.json --textcfg $(FPGA_CONFIG) -l $(FPGA_DIR)/pnr.log --quiet; \
+	  $(PNR_OPTIONS) --report $(FPGA_DIR)/report.json --textcfg $(FPGA_CONFIG) \
+	  --write $(FPGA_DIR)/routed.json -l $(FPGA_DIR)/pnr.log --quiet; \
 	pnr_status=$$?; \
 	$(PYTHON) scripts/check_timing.py --report $(FPGA_DIR)/report.json --log $(FPGA_DIR)/pnr.log \
 	  $(TIMING_CLOCKS) > $(FPGA_DIR)/timing.txt; \
 	timing_status=$$?; \
 	cat $(FPGA_DIR)/timing.txt; \
+	$(PYTHON) scripts/placement_png.py $(FPGA_DIR)/routed.json $(FPGA_DIR)/placement.png; \
 	[ $$pnr_status -eq 0 ] && [ $$timing_status -eq 0 ]
+
+# The committed seed and three others, side by side, one nextpnr process each.
+PNR_SEEDS ?= $(FPGA_SEED) 2 3 4
+
+pnr-seeds: $(FPGA_NETLIST) fpga/pins.lpf scripts/flow/clocks.py
+	@for seed in $(PNR_SEEDS); do \
+	  dir=$(FPGA_DIR)/seed_$$seed; rm -rf $$dir; mkdir -p $$dir; \
+	  ( nextpnr-ecp5 $(NEXTPNR_FLAGS) --json $(FPGA_NETLIST) --placer static --seed $$seed \
+	      $(PNR_OPTIONS) --report $$dir/report.json --textcfg $$dir/$(FPGA_TOP).config \
+	      -l $$dir/pnr.log --quiet > $$dir/stdout.txt 2>&1; echo $$? > $$dir/status ) & \
+	done; wait
+	@status=0; for seed in $(PNR_SEEDS); do \
+	  dir=$(FPGA_DIR)/seed_$$seed; echo "seed $$seed: nextpnr exit $$(cat $$dir/status)"; \
+	  $(PYTHON) scripts/check_timing.py --report $$dir/report.json --log $$dir/pnr.log \
+	    $(TIMING_CLOCKS) > $$dir/timing.txt || status=1; \
+	  cat $$dir/timing.txt; [ "$$(cat $$dir/status)" = 0 ] || status=1; \
+	done; exit $$status
 
 bit: $(FPGA_DIR)/$(FPGA_TOP).bit
 
