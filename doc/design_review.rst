@@ -198,6 +198,22 @@ of the specification. The fixes are those the specification now states.
      - Out-of-context runs before and after, 2,998 and 1,162 LUTs per channel
        at 153 to 160 MHz (``runs/ooc-gather.md``). ``make rate-full`` puts the
        worst emission at 11,917 clocks, 1,488 under the goal.
+   * - Walker architecture
+     - The digit walker that meets the delay and image figures makes each
+       delay generator 12,012 LUTs out of context against the 1,000
+       estimated, and the whole design packs at 294 % of the device's logic
+       cells.
+     - serious
+     - A walker that gives the exact root from an order-2 prediction, a
+       window of exact compares on one multiplier per lane, and retry slots.
+       The line setup and the square roots move out of the 16 delay
+       generators into one engine in the plane scheduler.
+     - Model sweeps: the root exact on 3,000 random and 80 focal lines and
+       on the committed geometry, delay error 0.020 samples, image 0.61 dB,
+       worst emission 12,548 clocks (``make test-model``, ``make
+       model-full``, ``make rate-full``). RTL walker against the model's
+       vectors (``make delay-sweep``) and whole-design pack (``make
+       pack-check``): planned.
 
 The cycle model gives 16,355 clocks for the gather-rate case under its own
 reading of the earlier rules, against the 16,284 quoted in the failing case.

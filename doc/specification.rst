@@ -166,7 +166,11 @@ User I/O            259     132       51 %
   accumulator (2 buffers × 4 lane banks × 9), 4 each for the link receiver,
   the plane scheduler and the trace unit, and 2 for the host bridge.
 - Multipliers: 16 for the walker line setup (one per delay generator), 64 in
-  the lanes (one per channel and lane) and 8 in the plane scheduler.
+  the lanes (one per channel and lane) and 8 in the plane scheduler. The
+  walker of the design moves the line setup into the scheduler and needs one
+  multiplier per walker lane instead, 64 in the delay generators and 4 for
+  the transmit walker, and the receive setup engine 3 more. That is 143 of
+  the 156 (92 %) against the 88 estimated.
 - I/O: 20 link pins, 56 SDRAM pins, 46 bridge pins, the oscillator, the reset
   button and 8 LEDs.
 
@@ -206,7 +210,7 @@ precision from the exact geometry. We split it into four equal parts.
 =======================================  ==========  ========================
 Part                                     Allowance   Design bound
 =======================================  ==========  ========================
-Receive walker against its exact ``Q``   1/32        1/128 (output digit 2^-7)
+Receive walker against its exact ``Q``   1/32        1/128 (2 D + 1 in 2^-7)
 Transmit walker against its exact ``Q``  1/32        1/128
 Geometry quantization                    1/32        checked by the model
 Rounding to the interpolation fraction   1/32        0 (6-bit fraction)
@@ -243,117 +247,144 @@ tan² α              U2.16     opening angle, ``1 / (4 F²)``
 Delay walker
 ------------
 
-Each walker follows one distance ``d = |p_i - q|`` down one line, where ``q``
-is a subaperture centre (receive walker) or a virtual source (transmit walker).
+Each walker follows one distance ``|p_i - q|`` down one line, where ``q`` is a
+subaperture centre (receive walker) or a virtual source (transmit walker). It
+outputs, for every depth ``i``, the exact root
+
+    D(i) = isqrt(Qt(i)),   Qt(i) = floor(Q(i) / 16)
+
+in units of 2^-6 λs (U12.6), with ``D = 0`` where ``Qt <= 0``. ``Q(i)`` is
+the squared distance in 2^-16 λs² and ``Qt`` the same in 2^-12 λs². Every
+delay generator holds one walker of four lanes, each lane interleaving two
+line groups, so eight receive walkers per unit. The plane scheduler holds one
+more for the transmit distance. The receive walker uses a window ``W = 2``
+and the transmit walker ``W = 4``.
 
 Line setup
 ~~~~~~~~~~
 
+One setup engine in the plane scheduler sets up every walker of the slice.
 ``Q(i) = |r_i û - q|²`` is a quadratic in ``i``, where ``û`` is the unit
-vector along ``u``. The rounded ``u`` is not a unit vector (``|u|² - 1`` reaches
-about 2e-5), and near a focus that error alone moves ``d`` by whole samples, so
-the projection is divided by ``|u|`` with a second-order series:
+vector along ``u``. With a projection ``b`` of ``q`` on the line, the setup
+computes in units of 2^-16 λs²:
+
+- ``Q0  = r0² + |q|² - rnd16(2 r0 b)``
+- ``dQ0 = 2 r0 dr + dr² - rnd16(2 dr b)``
+- ``ddQ = 2 dr²``
+
+``Q(i) = Q0 + i dQ0 + i (i - 1) / 2 · ddQ`` is then exact along the line.
+``ddQ`` (25 bits) is the same for every walker of an emission and reaches the
+delay generators as an emission constant.
+
+The receive walkers take ``b = u_x c_x + u_y c_y``, exact in 2^-20 λs, with
+no correction for ``|u| ≠ 1``. The rounded sine and cosine leave ``|u|² - 1``
+near 2e-5, which moves the receive distance by about ``|c| · ||u| - 1|``.
+On the committed geometry that is at most 1.5e-4 λs.
+
+A transmit walker cannot take that error, because near a focus a wrong
+``|u|`` moves ``D`` by whole samples. Its projection is divided by ``|u|``
+with a second-order series:
 
 - ``n = u_x² + u_y² + u_z² - 1`` (exact, 2^-32)
 - ``m = 1 - n/2 + rnd40(3 n² / 8)`` (2^-40)
-- ``b = rnd24((u · q) · m)`` (2^-24 λs, with ``u · q`` exact in 2^-20)
+- ``b = rnd24((u · v) · m)`` (2^-24 λs, with ``u · v`` exact in 2^-20)
 
-The setup then computes, in units of 2^-20 λs²:
+``n`` and ``m`` belong to the line. The roundings of ``m``, ``b`` and the two
+products are the only geometry error of a walker beyond the quantized ``u``.
+Near a source the two roundings can leave ``Q`` a few units of 2^-16 below
+zero, where the walker gives ``D = 0``.
 
-- ``Q0  = r0² - rnd20(2 r0 b) + |q|²``
-- ``dQ0 = 2 r0 dr + dr² - rnd20(2 dr b)``
-- ``ddQ = 2 dr²``
-
-``Q`` is then exact along the line: ``dQ`` starts at ``dQ0`` and grows by
-``ddQ`` per depth. The roundings of ``m``, ``b`` and the two products are the
-only geometry error of the walker beyond the quantized ``u``. ``n`` and ``m``
-belong to the line and are shared by every walker on it. The setup runs on the unit's multiplier while the
-previous line group walks. How the products are split over the 18 x 18
-multiplier is free, because the products are exact before ``rnd20``.
+A shared square-root unit in the scheduler, one root per clock, gives
+``D(0) = isqrt(floor(Q0 / 16))`` and ``D(1) = isqrt(floor((Q0 + dQ0) / 16))``
+for receive and transmit setups alike. A delay generator receives, per
+line-group pair, its eight apodization segment words and then eight walker
+words ``{D1, D0, dQ0, Q0}`` (108 bits) in walker order ``{context, lane}``,
+and keeps the walker words in an eight-entry store.
 
 State
 ~~~~~
 
-============  ==================  ===========================================
-Register      Units               Meaning
-============  ==================  ===========================================
-``d``         2^-6 λs, signed     distance estimate
-``e``         2^-6 λs, signed     last increment of ``d``
-``E``         2^-12 λs²           ``e²``
-``Y``         2^-12 λs², signed   ``d_i² - d_(i-1)²``, the last square step
-``R``         2^-20 λs², signed   residual ``Q - d²``, exact
-``dQ``        2^-20 λs²           next increment of ``Q``
-============  ==================  ===========================================
+============  ===================  ==========================================
+Register      Units                Meaning
+============  ===================  ==========================================
+``D``         2^-6 λs, U12.6       root at the last depth
+``e``         2^-6 λs, signed      ``D(i) - D(i-1)``
+``f``         2^-6 λs, signed      ``e(i) - e(i-1)``, 0 at depth 1
+``Q``         2^-16 λs², mod 2^36  ``Q`` at the next depth
+``dQ``        2^-16 λs², mod 2^36  next increment of ``Q``
+============  ===================  ==========================================
 
-The residual is exact at every depth, so the error never accumulates along the
-line.
-
-Digit steps
-~~~~~~~~~~~
-
-A digit of weight ``w`` (a power of two) moves ``d`` by ``±w``:
-
-1. ``s = +1`` if ``R >= 0`` or ``d < 0``, else ``s = -1``.
-2. ``t = 2 s w d + w²``, using ``d`` before the step.
-3. ``R -= t``, ``Y += t``, ``E += 2 s w e + w²``, ``d += s w``, ``e += s w``.
-
-The condition ``d < 0`` keeps the walker on the non-negative root near a
-focus. Digits come in groups of four weights. Group ``G_g`` holds
-``2^(4g-3)`` down to ``2^(4g-6)``, so ``G_0`` is 2^-3 to 2^-6 and ``G_1`` is
-2^1 to 2^-2. A run of groups ``G_g`` to ``G_0`` brings any error of at most
-``β_g = 2^(4g-2)`` within 2^-6, because each sign-chosen digit of weight ``w``
-maps an error of at most ``2w`` to one of at most ``w``.
-
-Initialization
-~~~~~~~~~~~~~~
-
-At depth 0 the walker loads ``d = e = E = Y = 0``, ``R = Q0`` and
-``dQ = dQ0`` and runs groups ``G_4`` to ``G_0`` (2^13 down to 2^-6). During
-initialization only ``d`` and ``R`` change. Depth 0 takes five slots.
+Depth 0 and depth 1 come from the setup word, with ``e = D(1) - D(0)`` and
+``f = 0``.
 
 Depth step
 ~~~~~~~~~~
 
-From depth ``i`` to ``i + 1``:
+From depth ``i`` to ``i + 1`` (``i >= 1``):
 
-1. Prediction: ``d_p = d + e``, ``R_p = R + dQ - Y - 2E``, ``Y_p = Y + 2E``.
-   This applies the last increment again. ``e`` and ``E`` are unchanged.
-2. ``dQ += ddQ``.
-3. Level: ``g`` is the smallest of 0, 1, 2 with ``d_p >= β_g`` and
-   ``|R_p| <= 2 β_g d_p - β_g²``, or 2 if none qualifies. The test is exact
-   for ``R_p < 0`` and conservative for ``R_p >= 0``.
-4. Digits: groups ``G_g`` to ``G_0`` in order, starting from the predicted
-   state.
+1. Prediction: ``D_p = clamp(D + e + f, W, 2^18 - 1)``. The lower bound
+   keeps every candidate ``D_p + t`` non-negative.
+2. Window: with ``X = Qt(i+1) - D_p²`` from the lane's multiplier, test
+   ``pass(t) = (D_p + t <= 0) or (X >= t (2 D_p + t))`` for
+   ``t = -W .. W + 1``, and let ``c`` be the number of passing ``t``.
+3. If ``1 <= c <= 2W + 1``, the step ends with ``D(i+1) = D_p + c - W - 1``.
+4. If ``c = 0``, the step takes another slot with
+   ``D_p = max(D_p - (2W + 1), W)`` and repeats from 2. If ``c = 2W + 2``, it
+   takes another slot with ``D_p = D_p + 2W + 1``.
+5. ``e`` and ``f`` follow from the accepted ``D(i+1)``.
 
-A depth step takes ``1 + g`` slots.
+``pass(t)`` means ``(D_p + t)² <= Qt``, so passing is monotone in ``t`` and
+the accepted value is the largest candidate whose square does not exceed
+``Qt``, the exact root. The window never needs more than one compare per
+``t``, and a retry moves the window by its own width.
 
-Output digit
-~~~~~~~~~~~~
+Range
+~~~~~
 
-After initialization and after every depth step the walker outputs
-``d' = 2 d + s`` in units of 2^-7, with ``s = +1`` if ``R >= 0`` or ``d < 0``
-and ``s = -1`` otherwise. This is one more sign-chosen digit, taken from the
-residual but not applied to the loop state, and it halves the walker error to
-2^-7 at the cost of one comparison. The prediction error is at most
-``2 dr + 2^-5``, so ``G_2`` covers every ``dr`` up to 28 λs. Near a focused
-source the prediction can miss by 3.6 samples (level 1), and near the aperture
-the second difference of an outer subaperture reaches 0.25 samples per step
-(level 0 or 1).
+The walker is exact under two conditions on the geometry, which the model
+asserts for every walker:
+
+- every distance is below 4,096 λs (``D < 2^18 - 2W - 2``)
+- ``dr`` is at most 8 λs (``ddQ <= 2^23``)
+
+A retry upward is taken only when ``D_p + W + 1 <= D``, so ``D_p`` stays below
+``D + W`` and the largest candidate ``D_p + W + 1`` below ``2^18 - 1``. The
+first condition therefore keeps every candidate in 18 bits.
+
+Along a line the distance is convex in ``i`` and changes by at most ``dr`` per
+depth. With ``dr <= 8`` λs, ``|e| <= 513`` and ``-2 <= f <= 1,026`` in units
+of 2^-6, where the 1 and the 2 come from the floor of the root. The prediction
+error ``D(i+1) - D_p = f(i+1) - f(i)``, plus at most ``W`` from the clamp,
+stays below 2,048. With ``D`` and ``D_p`` below 2^18 this bounds ``|X|`` below
+2^31, so ``X`` fits 32 bits signed. Only ``Qt`` modulo 2^32 is then needed,
+which is why ``Q`` and ``dQ`` are kept modulo 2^36 although ``Q`` reaches
+2^40 at 4,096 λs.
+
+A retry costs one slot per ``2W + 1`` of prediction error. The prediction
+misses most where the distance turns fastest, near the aperture for the
+receive walkers and at a front source for the transmit walker. A line
+straight through a source is the worst case, because the distance turns at
+the source by up to ``2 dr``. At ``dr = 8`` λs that costs up to 129 slots in
+one step with ``W = 2`` and 72 with ``W = 4``. On the committed geometry the receive walkers take 226 to 329
+extra slots per delay generator and emission, and the transmit walker 0 (the
+sources behind and at 25 mm) to 42 (the sources at 40 mm).
 
 C-slow and slots
 ~~~~~~~~~~~~~~~~
 
-A walker interleaves two line groups (contexts A and B), so its loop is cut into
-two pipeline stages and each context gets every other clock. Stage one does the
-prediction, the level test and the first two digits of the first group. The
-stage split inside a group is free, because it does not change any value.
+A walker lane interleaves two line groups (contexts A and B) over a two-stage
+loop, so each context gets every other clock. The lane's one 18 × 18 unsigned
+multiplier forms ``D_p²`` and is shared by the two contexts.
 
-The two contexts of a walker advance together in pair steps. A pair step emits
-the quads of A and then B for one depth and takes ``2 (1 + g_max)`` clocks, where
-``g_max`` is the largest level of the eight receive walkers of the unit (four
-lanes times two contexts). A walker that needs extra slots therefore holds its
-own unit only. The quad order out of every delay generator is fixed:
-``A_0, B_0, A_1, B_1, ...``.
+The two contexts of a walker advance together in pair steps. A pair step
+emits the quads of A and then B for one depth and takes twice the largest slot
+count of the eight walkers of the unit, emitting A in its second-to-last clock
+and B in its last. Depth 0 takes four slots, because the eight walkers load
+one per clock from the setup store. Depth 1 takes one slot, and every later
+depth one slot plus its retries. A held clock advances nothing. A receive
+walker that needs extra slots holds its own unit only, while extra slots of
+the transmit walker hold the transmit stream and so every unit. The quad
+order out of every delay generator is fixed: ``A_0, B_0, A_1, B_1, ...``.
 
 Line groups and quads
 ---------------------
@@ -367,14 +398,17 @@ samples, an emission has ``2 · lines/4 · depths`` quads.
 Delay to sample index
 ---------------------
 
-The transmit time is formed from the transmit walker's output ``d'_tx``
-(2^-7) as ``t'_tx = d'_tx - 2 |v - o|`` behind and
-``t'_tx = 2 |v - o| + σ d'_tx`` in front. Every walker output is an odd
-multiple of 2^-7, so the scheduler sends ``t_tx = floor((t'_tx + 1) / 2) -
-t_start`` (S13.6) and each delay generator takes
-``d_rx = floor((d'_rx - 1) / 2)`` (2^-6). Their sum
+A walker's distance is taken as ``d' = 2 D + 1`` in units of 2^-7, the middle
+of the interval ``[D, D + 1)`` that holds the exact root, so no walker is more
+than 2^-7 λs from the root of its ``Q``. The transmit time is formed as
+``t'_tx = d'_tx - 2 |v - o|`` behind and ``t'_tx = 2 |v - o| + σ d'_tx`` in
+front. Both outputs are odd multiples of 2^-7, so the scheduler sends
+``t_tx = floor((t'_tx + 1) / 2) - t_start`` (S13.6), which is
+``D_tx + 1 - |v - o|`` behind, ``|v - o| + D_tx + 1`` in front with
+``σ = +1`` and ``|v - o| - D_tx`` with ``σ = -1``, each less ``t_start``.
+Each delay generator adds its receive root, and the sum
 
-    τ = t_tx + d_rx = (t'_tx + d'_rx) / 2 - t_start
+    τ = t_tx + D_rx = (t'_tx + d'_rx) / 2 - t_start
 
 is the delay in units of 2^-6 sample, exact to the walkers' outputs with no
 rounding. The sample index is ``k = floor(τ / 64)`` and the interpolation
@@ -428,7 +462,7 @@ The plan had a request queue of two quads, whose idle ports serve the younger
 quad. Out of context that gather took about 3,000 LUTs per channel, four times
 its estimate, so sixteen of them would not fit the device beside the other
 units. With one quad at a time the worst emission of the committed sequence
-takes 11,917 clocks in the cycle model, against 10,269 with two quads and the
+takes 12,548 clocks in the cycle model, against 10,880 with two quads and the
 13,405-clock goal, and the gather loses its cross-quad compares, merging and
 one set of capture registers.
 
@@ -436,9 +470,10 @@ A lane sums a pixel in the clock in which all 16 channels have delivered it.
 The cycle model (``model/rate.py``) follows these rules and is judged against
 the design goal under Rates. Each emission also spends about 400 clocks, from
 the clock in which the beamformer takes the SRAM, on loading its constants and
-setting up the first line-group pair before the first transmit quad; the model
-leaves them out. The setup of later pairs overlaps the walk of the previous
-pair.
+setting up the first line-group pair before the first transmit quad. The
+model leaves them out. The setup engine takes two clocks per receive walker,
+so a pair needs at least 256 clocks of setup. That of later pairs overlaps
+the walk of the previous pair, which takes at least 768 clocks.
 
 Opening angle
 -------------

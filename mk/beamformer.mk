@@ -1,6 +1,7 @@
 BEAM_DIR := $(BUILD)/beamformer
 BEAM_RTL := rtl/slice/slice_pkg.sv rtl/wrappers/slice_sram_dp.sv rtl/slice/sched_preset.sv \
-            rtl/slice/sched_engine.sv rtl/slice/line_setup.sv rtl/slice/delay_walker.sv \
+            rtl/slice/sched_engine.sv rtl/slice/line_setup.sv rtl/slice/walker_setup.sv \
+            rtl/slice/root_unit.sv rtl/slice/delay_walker.sv \
             rtl/slice/plane_sched.sv rtl/slice/apod_gen.sv rtl/slice/delay_gen.sv \
             rtl/slice/chan_sram.sv rtl/slice/gather.sv rtl/slice/pixel_lane.sv \
             rtl/slice/plane_acc.sv rtl/slice/beamformer.sv
@@ -81,7 +82,7 @@ endef
 
 .PHONY: beamformer-planted
 BEAM_EDIT_ACC   := s/fetched\[k\] + fetch_value/fetched[k] - fetch_value/
-BEAM_EDIT_DELAY := s/- (D_BITS+2).(FINE_DIGITS != 0/+ (D_BITS+2)'"'"'(FINE_DIGITS != 0/
+BEAM_EDIT_DELAY := s/+ TAU_BITS'"'"'(emit_d\[lane\]);/+ TAU_BITS'"'"'(emit_d[lane]) + 1;/
 # Own vectors, because CI runs this target beside test-beamformer.
 $(BEAM_PLANTED)/vectors/done: $(BEAM_VECTORS)
 	rm -rf $(BEAM_PLANTED)/vectors

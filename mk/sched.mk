@@ -1,16 +1,16 @@
 SCHED_DIR     := $(BUILD)/sched
 SCHED_RTL     := rtl/slice/slice_pkg.sv rtl/slice/plane_sched.sv rtl/slice/sched_preset.sv \
-                 rtl/slice/sched_engine.sv rtl/slice/line_setup.sv rtl/slice/delay_walker.sv \
-                 rtl/wrappers/slice_sram_dp.sv
+                 rtl/slice/sched_engine.sv rtl/slice/line_setup.sv rtl/slice/walker_setup.sv \
+                 rtl/slice/root_unit.sv rtl/slice/delay_walker.sv rtl/wrappers/slice_sram_dp.sv
 SCHED_VECTORS := $(SCHED_DIR)/vectors
 SCHED_TB      := $(SCHED_DIR)/obj/sched_tb
 
-.PHONY: lint-sched test-sched sched-planted ooc-sched
+.PHONY: lint-sched test-sched test-sched-root sched-planted ooc-sched
 
 # LINT
 lint-sched:
 	@mkdir -p $(SCHED_DIR)
-	verilator --lint-only -Wall --top-module plane_sched sim/sched/lint.vlt $(SCHED_RTL)
+	verilator --lint-only -Wall --top-module plane_sched rtl/lint.vlt $(SCHED_RTL)
 	iverilog -g2012 -o $(SCHED_DIR)/lint.vvp -s plane_sched $(SCHED_RTL)
 	yosys -q -l $(SCHED_DIR)/lint_yosys.log \
 	  -p 'read_slang $(SCHED_RTL) --top plane_sched; hierarchy -check -top plane_sched'
@@ -23,9 +23,9 @@ $(SCHED_VECTORS)/done: sim/sched/vectors.py $(wildcard model/*.py) tests/cases/g
 
 # TESTBENCH
 # CI builds without C++ optimisation, the run itself takes seconds.
-$(SCHED_TB): $(SCHED_RTL) sim/sched/sched_tb.sv sim/sched/lint.vlt mk/sched.mk
+$(SCHED_TB): $(SCHED_RTL) sim/sched/sched_tb.sv rtl/lint.vlt mk/sched.mk
 	@mkdir -p $(SCHED_DIR)
-	verilator --binary --timing -j 0 --timescale 1ns/1ps --top-module sched_tb sim/sched/lint.vlt \
+	verilator --binary --timing -j 0 --timescale 1ns/1ps --top-module sched_tb rtl/lint.vlt \
 	  -Mdir $(SCHED_DIR)/obj -o sched_tb -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
 	  $(SCHED_RTL) sim/sched/sched_tb.sv > $(SCHED_DIR)/build.log 2>&1 \
 	  || { tail -n 40 $(SCHED_DIR)/build.log; exit 1; }
@@ -33,7 +33,7 @@ $(SCHED_TB): $(SCHED_RTL) sim/sched/sched_tb.sv sim/sched/lint.vlt mk/sched.mk
 # The commit run checks presets, commit rules and every stream against the
 # model under random back-pressure. The rate run lets nothing stall and checks
 # every interval between transmit quads against the slot rule.
-test-sched: $(SCHED_TB) $(SCHED_VECTORS)/done
+test-sched: $(SCHED_TB) $(SCHED_VECTORS)/done test-sched-root
 	$(SCHED_TB) +vectors=$(SCHED_VECTORS) > $(SCHED_DIR)/commit.log 2>&1; \
 	  status=$$?; tail -n 3 $(SCHED_DIR)/commit.log; [ $$status -eq 0 ]
 	@grep -q '^PASS$$' $(SCHED_DIR)/commit.log
@@ -41,15 +41,23 @@ test-sched: $(SCHED_TB) $(SCHED_VECTORS)/done
 	  status=$$?; tail -n 3 $(SCHED_DIR)/rate.log; [ $$status -eq 0 ]
 	@grep -q '^PASS$$' $(SCHED_DIR)/rate.log
 
+# The square-root unit alone, on edge cases and random values
+test-sched-root:
+	@mkdir -p $(SCHED_DIR)
+	iverilog -g2012 -o $(SCHED_DIR)/root.vvp -s root_tb rtl/slice/root_unit.sv sim/sched/root_tb.sv
+	vvp -n $(SCHED_DIR)/root.vvp > $(SCHED_DIR)/root.log 2>&1; \
+	  status=$$?; tail -n 2 $(SCHED_DIR)/root.log; [ $$status -eq 0 ]
+	@grep -q '^PASS$$' $(SCHED_DIR)/root.log
+
 sched-planted: $(SCHED_VECTORS)/done
 	sim/sched/planted.sh $(SCHED_DIR)/planted $(SCHED_VECTORS)
 
 # OUT-OF-CONTEXT TIMING
 # The second run replaces the walker by registers to time the rest apart
-# from the walker loop.
+# from the walker.
 ooc-sched:
-	scripts/ooc.sh plane_sched $(BUILD)/ooc/sched 67 "1 2 3" $(SCHED_RTL)
-	scripts/ooc.sh plane_sched $(BUILD)/ooc/sched_own 67 "1 2 3" \
+	scripts/ooc.sh plane_sched $(BUILD)/ooc-sched 67 "1 2 3" $(SCHED_RTL)
+	scripts/ooc.sh plane_sched $(BUILD)/ooc-sched-own 67 "1 2 3" \
 	  $(filter-out rtl/slice/delay_walker.sv,$(SCHED_RTL)) sim/sched/walker_timing_stub.sv
 
 CI_TESTS += lint-sched test-sched sched-planted

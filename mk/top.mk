@@ -3,7 +3,7 @@
 TOP_DIR := $(BUILD)/top
 
 TOP_SIM := $(RTL_SV) $(sort $(wildcard fpga/*.sv)) $(sort $(wildcard sim/ecp5/*.sv)) \
-           sim/models/link_tx.sv sim/models/usb_bridge.sv sim/top/top_tb.sv
+           sim/models/link_tx.sv sim/models/usb_bridge.sv sim/models/sdram_model.sv sim/top/top_tb.sv
 TOP_STIMULUS := sim/top/stimulus.py $(wildcard model/*.py) tests/cases/geometry.json
 
 # Two-state simulation: every variable without a reset starts from the seed.

@@ -1,13 +1,14 @@
 import numpy as np
 
 from model.fixed import shift_round, to_hex
-from model.walker import exact_q, line_setup, walk
+from model.walker import (RECEIVE_WINDOW, TRANSMIT_WINDOW, exact_q, line_setup, setup_roots,
+                          walk)
 
 
 # LINE SETUP
 
-def receive_setup(geom, normalize=True):
-    """Q0, dQ0, ddQ (2^-20) of every receive walker, [3, plane, line, channel]."""
+def receive_setup(geom, normalize=False):
+    """Q0, dQ0, ddQ (2^-16) of every receive walker, [3, plane, line, channel]."""
     u_x, u_y, u_z = geom.line_vectors()
     planes, lines = u_x.shape
     setup = np.zeros((3, planes, lines, len(geom.reg["centre"])), dtype=np.int64)
@@ -20,8 +21,8 @@ def receive_setup(geom, normalize=True):
     return setup
 
 
-def transmit_setup(geom, source, normalize=True):
-    """Q0, dQ0, ddQ (2^-20) of the transmit walkers of one source, [3, plane, line]."""
+def transmit_setup(geom, source):
+    """Q0, dQ0, ddQ (2^-16) of the transmit walkers of one source, [3, plane, line]."""
     u_x, u_y, u_z = geom.line_vectors()
     planes, lines = u_x.shape
     v = geom.reg["source"][source]
@@ -29,7 +30,7 @@ def transmit_setup(geom, source, normalize=True):
     for plane in range(planes):
         for line in range(lines):
             u = (u_x[plane, line], u_y[plane, line], u_z[plane, line])
-            setup[:, plane, line] = line_setup(u, v, geom.reg["r0"], geom.reg["dr"], normalize)
+            setup[:, plane, line] = line_setup(u, v, geom.reg["r0"], geom.reg["dr"], True)
     return setup
 
 
@@ -109,10 +110,11 @@ def apodization_weights(geom):
 
 # EMISSION
 
-# The normalized setup, the 2^-7 output digit and the 6-bit fraction meet the
-# delay and image figures that the earlier rules miss. NORMALIZE = False,
-# FINE_DIGITS = 0 and FRACTION_BITS = 4 give those rules.
-NORMALIZE = True
+# The 2^-7 output digit and the 6-bit fraction meet the delay and image figures
+# that the earlier rules miss. FINE_DIGITS = 0 and FRACTION_BITS = 4 give those
+# rules. The receive setup is not normalized (NORMALIZE_RECEIVE), the transmit
+# setup always is.
+NORMALIZE_RECEIVE = False
 FINE_DIGITS = 1
 FRACTION_BITS = 6
 
@@ -134,6 +136,11 @@ def transmit_time(geom, source, d_tx, sigma, scale=0):
     return offset + sigma * d_tx
 
 
+def output_digit(d, fine_digits):
+    """Walker output 2 D + 1 in 2^-7, or D in 2^-6 without the digit."""
+    return 2 * d + 1 if fine_digits else d
+
+
 class EmissionDelays:
     """Per-pixel delays and controls of one emission (see emission_delays)."""
 
@@ -145,13 +152,14 @@ def emission_delays(geom, source, fine_digits=None, fraction_bits=None, normaliz
     rx_slots, d_rx, d_rx_out, q_rx), [plane, line, depth] (gate, tx_slots, d_tx,
     q_tx, t_tx, sigma) and [plane, depth, channel] (weight).
 
-    Units: loop distances d_rx, d_tx, the receive output d_rx_out, the transmit
-    stream value t_tx (after t_start) and the delay tau64 in 2^-6 sample, Q in
-    2^-20 sample^2, and d_rx_fine, d_tx_fine, tau_fine in 2^-delay_bits.
+    Units: the walker roots d_rx, d_tx (D), the receive output d_rx_out, the
+    transmit stream value t_tx (after t_start) and the delay tau64 in 2^-6
+    sample, Q in 2^-16 sample^2, and d_rx_fine, d_tx_fine, tau_fine in
+    2^-delay_bits. normalize applies to the receive setup only.
     """
     fine_digits = FINE_DIGITS if fine_digits is None else fine_digits
     fraction_bits = FRACTION_BITS if fraction_bits is None else fraction_bits
-    normalize = NORMALIZE if normalize is None else normalize
+    normalize = NORMALIZE_RECEIVE if normalize is None else normalize
     if fine_digits not in (0, 1):
         raise ValueError("the delay assembly takes 0 or 1 output digit")
     depths = geom.depths
@@ -165,22 +173,22 @@ def emission_delays(geom, source, fine_digits=None, fraction_bits=None, normaliz
     rx = receive_setup(geom, normalize)
     planes, lines, channels = rx.shape[1:]
     rx_flat = rx.reshape(3, -1)
-    rx_run = walk(rx_flat[0], rx_flat[1], rx_flat[2], depths, fine_digits)
+    rx_run = walk(rx_flat[0], rx_flat[1], rx_flat[2], depths, RECEIVE_WINDOW)
 
     def receive_order(values):
         return values.T.reshape(planes, lines, channels, depths).transpose(0, 1, 3, 2)
 
     result.d_rx = receive_order(rx_run.d)
-    result.d_rx_fine = receive_order(rx_run.fine)
+    result.d_rx_fine = output_digit(result.d_rx, fine_digits)
     result.rx_slots = receive_order(rx_run.slots)
     result.q_rx = receive_order(exact_q(rx_flat[0], rx_flat[1], rx_flat[2], depths))
 
-    # transmit walker
-    tx = transmit_setup(geom, source, normalize)
+    # transmit walkers
+    tx = transmit_setup(geom, source)
     tx_flat = tx.reshape(3, -1)
-    tx_run = walk(tx_flat[0], tx_flat[1], tx_flat[2], depths, fine_digits)
+    tx_run = walk(tx_flat[0], tx_flat[1], tx_flat[2], depths, TRANSMIT_WINDOW)
     result.d_tx = tx_run.d.T.reshape(planes, lines, depths)
-    result.d_tx_fine = tx_run.fine.T.reshape(planes, lines, depths)
+    result.d_tx_fine = output_digit(result.d_tx, fine_digits)
     result.tx_slots = tx_run.slots.T.reshape(planes, lines, depths)
     result.q_tx = exact_q(tx_flat[0], tx_flat[1], tx_flat[2], depths).T.reshape(
         planes, lines, depths)
@@ -212,8 +220,8 @@ def emission_delays(geom, source, fine_digits=None, fraction_bits=None, normaliz
 def pair_step_clocks(rx_slots):
     """Clocks of each pair step of every delay generator, [plane, pair, depth, channel].
 
-    A pair step takes 2 (1 + g_max) clocks over the eight receive walkers of
-    the two line groups 2n and 2n + 1.
+    A pair step takes twice the largest slot count of the eight receive
+    walkers of the line groups 2n and 2n + 1.
     """
     planes, lines, depths, channels = rx_slots.shape
     grouped = rx_slots.reshape(planes, lines // 8, 8, depths, channels)
@@ -223,10 +231,10 @@ def pair_step_clocks(rx_slots):
 # TESTBENCH VECTORS
 
 def walker_vectors(geom, source=None, planes=None, lines=None, channels=None):
-    """Inputs, setup and d sequence of a set of walkers as a list of dicts.
+    """Inputs, setup, D and slots of a set of walkers as a list of dicts.
 
-    source None gives receive walkers (q is a subaperture centre), otherwise
-    the transmit walkers of that source.
+    source None gives receive walkers (q is a subaperture centre, window 2),
+    otherwise the transmit walkers of that source (window 4).
     """
     u_x, u_y, u_z = geom.line_vectors()
     planes = range(u_x.shape[0]) if planes is None else planes
@@ -234,21 +242,26 @@ def walker_vectors(geom, source=None, planes=None, lines=None, channels=None):
     if source is None:
         channels = range(len(geom.reg["centre"])) if channels is None else channels
         targets = [(c, (geom.reg["centre"][c][0], geom.reg["centre"][c][1], 0)) for c in channels]
+        normalize = NORMALIZE_RECEIVE
+        window = RECEIVE_WINDOW
     else:
         targets = [(None, tuple(geom.reg["source"][source]))]
+        normalize = True
+        window = TRANSMIT_WINDOW
     vectors = []
     for plane in planes:
         for line in lines:
             u = (int(u_x[plane, line]), int(u_y[plane, line]), int(u_z[plane, line]))
             for channel, q in targets:
-                q0, dq0, ddq = line_setup(u, q, geom.reg["r0"], geom.reg["dr"], NORMALIZE)
+                q0, dq0, ddq = line_setup(u, q, geom.reg["r0"], geom.reg["dr"], normalize)
                 vectors.append({"plane": plane, "line": line, "channel": channel, "u": u,
                                 "q": tuple(int(c) for c in q), "setup": (q0, dq0, ddq)})
     setup = np.array([v["setup"] for v in vectors], dtype=np.int64).T
-    run = walk(setup[0], setup[1], setup[2], geom.depths, FINE_DIGITS)
+    d0, d1 = setup_roots(setup[0], setup[1])
+    run = walk(setup[0], setup[1], setup[2], geom.depths, window)
     for n, vector in enumerate(vectors):
+        vector["roots"] = (int(d0[n]), int(d1[n]))
         vector["d"] = run.d[:, n].tolist()
-        vector["fine"] = run.fine[:, n].tolist()
         vector["slots"] = run.slots[:, n].tolist()
     return vectors
 
@@ -256,22 +269,24 @@ def walker_vectors(geom, source=None, planes=None, lines=None, channels=None):
 def write_walker_vectors(path, geom, source=None, **selection):
     """Write walker vectors for $readmemh.
 
-    Every word is 64 bits, two's complement. Each walker takes 9 + 3 depths
+    Every word is 64 bits, two's complement. Each walker takes 11 + 2 depths
     words: one line each for u_x, u_y, u_z (S1.16), q_x, q_y, q_z (S13.4), Q0,
-    dQ0 and ddQ (2^-20 sample^2), then one line per depth with three words,
-    the slots of that step, the loop d (2^-6 sample) and the output d after
-    the fine digits (2^-(6 + fine digits)). The first line is a comment with
-    r0, dr, depths, fine digits and the walker count.
+    dQ0, ddQ (2^-16 sample^2, Q0 and dQ0 exact, not reduced modulo 2^36), D0
+    and D1 (2^-6 sample), then one line per depth with two words, the slots of
+    that step and D (2^-6 sample). The first line is a comment with r0, dr,
+    depths, the window and the walker count.
     """
     vectors = walker_vectors(geom, source, **selection)
+    window = RECEIVE_WINDOW if source is None else TRANSMIT_WINDOW
     with open(path, "w") as handle:
         handle.write(f"// model/delays.py walker vectors: r0 {geom.reg['r0']} dr {geom.reg['dr']} "
-                     f"depths {geom.depths} fine_digits {FINE_DIGITS} walkers {len(vectors)} "
-                     f"words_per_walker {9 + 3 * geom.depths}\n")
+                     f"depths {geom.depths} window {window} walkers {len(vectors)} "
+                     f"words_per_walker {11 + 2 * geom.depths}\n")
         for vector in vectors:
             words = list(vector["u"]) + list(vector["q"]) + list(vector["setup"])
+            words += list(vector["roots"])
             for value in words:
                 handle.write(to_hex(value, 64) + "\n")
-            for slots, d, fine in zip(vector["slots"], vector["d"], vector["fine"]):
-                handle.write(f"{to_hex(slots, 64)} {to_hex(d, 64)} {to_hex(fine, 64)}\n")
+            for slots, d in zip(vector["slots"], vector["d"]):
+                handle.write(f"{to_hex(slots, 64)} {to_hex(d, 64)}\n")
     return len(vectors)

@@ -3,9 +3,10 @@ from dataclasses import dataclass, field
 
 import numpy as np
 
+from model.walker import LOAD_SLOTS
+
 # SIZES
 LANES = 4
-INIT_SLOTS = 5
 ELASTIC_QUADS = 8             # delay generator to gather
 TRANSMIT_QUADS = 8            # scheduler to each delay generator
 QUEUE_QUADS = 1               # gather, one quad at a time
@@ -27,7 +28,7 @@ class Stream:
     words: list               # [channel][quad] sample indices in lane order, merged
     rx_slots: list            # [channel][pair step]
     tx_slots: list            # [pair step]
-    base_slots: list          # [pair step], init slots at depth 0 else one
+    base_slots: list          # [pair step], load slots at depth 0 else one
     pixels: int
 
 
@@ -81,7 +82,7 @@ def build_stream(delays, lines, depths, fetch_gated=False):
     # slots per pair step
     rx = quad_order(delays.rx_slots, lines, depths).reshape(quads // 2, 2 * LANES, channels)
     tx = quad_order(delays.tx_slots, lines, depths).reshape(quads // 2, 2 * LANES)
-    base = np.where(np.arange(quads // 2) % depths == 0, INIT_SLOTS, 1)
+    base = np.where(np.arange(quads // 2) % depths == 0, LOAD_SLOTS, 1)
     return Stream(words=words, rx_slots=rx.max(axis=1).T.tolist(), tx_slots=tx.max(axis=1).tolist(),
                   base_slots=base.tolist(), pixels=quads * LANES)
 

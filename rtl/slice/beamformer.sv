@@ -69,13 +69,12 @@ module beamformer
   // ==========================================================================
   logic        scheduler_busy;
 
-  logic [NUM_CHANNELS-1:0][POS_BITS-1:0] centre_x, centre_y;
-  logic [15:0]                           emission_r0, emission_dr;
+  logic [24:0]                           emission_ddq;
   logic [12:0]                           emission_record_length;
   logic [8:0]                            emission_depths;
   logic [4:0]                            emission_lane_shift;
   logic [NUM_CHANNELS-1:0]               setup_valid, setup_ready;
-  logic [53:0]                           setup_data;
+  logic [107:0]                          setup_data;
   logic                                  tx_valid;
   logic [NUM_CHANNELS-1:0]               tx_ready;
   tx_quad_t                              tx_quad;
@@ -110,10 +109,9 @@ module beamformer
     .emission_start         (emission_start),
     .emission_source        (emission_source),
     .emission_busy          (scheduler_busy),
-    .centre_x               (centre_x),
-    .centre_y               (centre_y),
-    .emission_r0            (emission_r0),
-    .emission_dr            (emission_dr),
+    .emission_r0            (),
+    .emission_dr            (),
+    .emission_ddq           (emission_ddq),
     .emission_record_length (emission_record_length),
     .emission_depths        (emission_depths),
     .emission_lines         (),
@@ -147,10 +145,7 @@ module beamformer
     delay_gen delays (
       .clk           (clk_core),
       .rst_n         (rst_core_n),
-      .centre_x      (centre_x[channel]),
-      .centre_y      (centre_y[channel]),
-      .r0            (emission_r0),
-      .dr            (emission_dr),
+      .ddq           (emission_ddq),
       .record_length (emission_record_length),
       .depths        (emission_depths),
       .setup_valid   (setup_valid[channel]),

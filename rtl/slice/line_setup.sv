@@ -1,10 +1,5 @@
-// Line setup of a walker on one shared multiplier, including its depth 0 digits.
-module line_setup #(
-  parameter int D_BITS        = 21,
-  parameter int RESIDUAL_BITS = 44,
-  parameter int PREVIOUS_BITS = 32,
-  parameter int TERM_BITS     = 38
-) (
+// Transmit line setup on one shared multiplier: Q0 and dQ0 of a walker in 2^-16.
+module line_setup (
   input  logic                             clk,
   input  logic                             rst_n,
 
@@ -22,17 +17,12 @@ module line_setup #(
   input  logic signed [17:0]               u_z,
 
   output logic                             result_valid,
-  output logic signed [D_BITS-1:0]         result_d,        // d at depth 0
-  output logic signed [RESIDUAL_BITS-1:0]  result_residual, // R_p at depth 1
-  output logic signed [PREVIOUS_BITS-1:0]  result_previous, // R at depth 0
-  output logic signed [TERM_BITS-1:0]      ddq
+  output logic signed [47:0]               result_q0,       // 2^-16
+  output logic signed [47:0]               result_dq0
 );
 
   localparam int ACC_BITS    = 62;
-  localparam int Q_BITS      = 51;
-  localparam int DQ_BITS     = TERM_BITS + 7;
-  localparam int WINDOW_BITS = 26;
-  localparam int LOW_BITS    = 27;
+  localparam int Q_BITS      = 48;
 
   typedef enum logic [1:0] {IDLE, CONSTANTS, PRODUCTS, HANDOFF} phase_t;
 
@@ -55,8 +45,8 @@ module line_setup #(
   assign wide_product = ACC_BITS'(product);
 
   // PAIR CONSTANTS
-  logic signed [Q_BITS-1:0]        q_constant;             // r0^2 + |q|^2, 2^-20
-  logic signed [DQ_BITS-1:0]       dq_constant;            // 2 r0 dr + dr^2, 2^-20
+  logic signed [Q_BITS-1:0]        q_constant;             // r0^2 + |q|^2, 2^-16
+  logic signed [Q_BITS-1:0]        dq_constant;            // 2 r0 dr + dr^2, 2^-16
 
   // NORMALIZED PROJECTION
   // b = u . q / |u| in 2^-24, with 1 / |u| = 1 + c 2^-40 from the series
@@ -69,33 +59,14 @@ module line_setup #(
   logic signed [25:0]              correction_next;
   logic signed [40:0]              b_next;
   logic signed [Q_BITS-1:0]        q0_next;
-  logic signed [DQ_BITS-1:0]       dq0_next;
+  logic signed [Q_BITS-1:0]        dq0_next;
 
   assign correction_next = -(26'(norm) <<< 7) + 26'(acc >>> 27) + 26'(acc[26]);
   assign b_next = (41'(projection) <<< 4) + 41'(acc >>> 36) + 41'(acc[35]);
 
-  // rnd20(2 r0 b) = (T >> 7) + T[6], rnd20(2 dr b) = (U >> 11) + U[10]
-  assign q0_next = q_constant - Q_BITS'(r0_b >>> 7) - Q_BITS'(r0_b[6]);
-  assign dq0_next = dq_constant - DQ_BITS'(acc >>> 11) - DQ_BITS'(acc[10]);
-
-  // DEPTH 0 DIGITS
-  logic                            digits_busy;
-  logic signed [WINDOW_BITS-1:0]   window;
-  logic [LOW_BITS-1:0]             low;
-  logic signed [D_BITS-1:0]        d;
-  logic [D_BITS-1:0]               weight;                 // one-hot, 2^13 down to 2^-6
-  logic signed [DQ_BITS-1:0]       dq0;
-  logic                            up;
-  logic signed [D_BITS+1:0]        digit_step;
-  logic signed [WINDOW_BITS-1:0]   window_next;
-  logic signed [WINDOW_BITS+6:0]   r_depth0;
-
-  assign up = !window[WINDOW_BITS-1] || d[D_BITS-1];
-  assign digit_step = {d[D_BITS-1], d, 1'b0}
-                      + (up ? (D_BITS+2)'(weight) : -(D_BITS+2)'(weight));
-  assign window_next = up ? window - (WINDOW_BITS)'(digit_step)
-                          : window + (WINDOW_BITS)'(digit_step);
-  assign r_depth0 = $signed({window, low[LOW_BITS-1 -: 7]});
+  // rnd16(2 r0 b) = (T >> 11) + T[10], rnd16(2 dr b) = (U >> 15) + U[14]
+  assign q0_next = q_constant - Q_BITS'(r0_b >>> 11) - Q_BITS'(r0_b[10]);
+  assign dq0_next = dq_constant - Q_BITS'(acc >>> 15) - Q_BITS'(acc[14]);
 
   // PRODUCT SEQUENCE
   always_ff @(posedge clk) begin
@@ -139,13 +110,10 @@ module line_setup #(
               operand_b <= positive({1'b0, dr});
               acc <= acc + wide_product;
             end
-            5'd6: begin q_constant <= Q_BITS'(acc <<< 12); acc <= wide_product; end
-            5'd7: begin
-              acc <= (acc <<< 5) + wide_product;
-              ddq <= TERM_BITS'(product <<< 5);
-            end
+            5'd6: begin q_constant <= Q_BITS'(acc <<< 8); acc <= wide_product; end
+            5'd7: acc <= (acc <<< 5) + wide_product;
             default: begin
-              dq_constant <= DQ_BITS'(acc <<< 4);
+              dq_constant <= Q_BITS'(acc);
               step <= '0;
               phase <= PRODUCTS;
             end
@@ -238,41 +206,20 @@ module line_setup #(
           endcase
         end
 
-        // the digits of the previous walker may still run
-        default: begin
-          step <= step;
-          if (!digits_busy) phase <= IDLE;
-        end
+        default: phase <= IDLE;
       endcase
     end
   end
 
-  // DIGIT SEQUENCE
+  // RESULT
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      digits_busy <= 1'b0;
       result_valid <= 1'b0;
     end else begin
-      result_valid <= 1'b0;
-      if (phase == HANDOFF && !digits_busy) begin
-        window <= WINDOW_BITS'(q0_next >>> LOW_BITS);
-        low <= q0_next[LOW_BITS-1:0];
-        dq0 <= dq0_next;
-        d <= '0;
-        weight <= D_BITS'(1) << (D_BITS - 2);
-        digits_busy <= 1'b1;
-      end else if (digits_busy && weight != '0) begin
-        window <= (window_next <<< 1) | WINDOW_BITS'(low[LOW_BITS-1]);
-        low <= {low[LOW_BITS-2:0], 1'b0};
-        d <= up ? d + $signed(weight) : d - $signed(weight);
-        weight <= weight >> 1;
-      end else if (digits_busy) begin
-        // R_0 = {window, low7} after twenty digits; R_p(1) = R_0 + dQ0
-        result_d <= d;
-        result_previous <= PREVIOUS_BITS'(r_depth0);
-        result_residual <= RESIDUAL_BITS'(DQ_BITS'(r_depth0) + dq0);
-        result_valid <= 1'b1;
-        digits_busy <= 1'b0;
+      result_valid <= phase == HANDOFF;
+      if (phase == HANDOFF) begin
+        result_q0 <= q0_next;
+        result_dq0 <= dq0_next;
       end
     end
   end

@@ -43,10 +43,9 @@ module plane_sched
   output logic                                  emission_busy,
 
   // EMISSION CONSTANTS, HELD UNTIL THE NEXT EMISSION STARTS
-  output logic [NUM_CHANNELS-1:0][POS_BITS-1:0] centre_x,      // S13.4
-  output logic [NUM_CHANNELS-1:0][POS_BITS-1:0] centre_y,
   output logic [15:0]                           emission_r0,
   output logic [15:0]                           emission_dr,
+  output logic [24:0]                           emission_ddq,  // 2 dr^2, 2^-16, before the first walker word
   output logic [12:0]                           emission_record_length,
   output logic [8:0]                            emission_depths,
   output logic [5:0]                            emission_lines,
@@ -55,18 +54,13 @@ module plane_sched
   // SETUP STREAMS, ONE DATA BUS FOR ALL DELAY GENERATORS
   output logic [NUM_CHANNELS-1:0]               setup_valid,
   input  logic [NUM_CHANNELS-1:0]               setup_ready,
-  output logic [53:0]                           setup_data,
+  output logic [107:0]                          setup_data,
 
   // TRANSMIT STREAM TO EVERY DELAY GENERATOR
   output logic                                  tx_valid,
   input  logic [NUM_CHANNELS-1:0]               tx_ready,      // registered full flags
   output tx_quad_t                              tx_quad
 );
-
-  localparam int D_BITS        = 21;
-  localparam int RESIDUAL_BITS = 44;
-  localparam int PREVIOUS_BITS = 32;
-  localparam int TERM_BITS     = 38;
 
   // PRESETS
   logic [15:0]                   active_r0, active_dr;
@@ -152,7 +146,7 @@ module plane_sched
 
   // CONSTANT LOADS
   // Four source words, then the 32 centre words, from the active set.
-  logic                          loading, loaded;
+  logic                          loading;
   logic [5:0]                    load_count;
   logic                          load_capture;
   logic [5:0]                    capture_count;
@@ -165,14 +159,12 @@ module plane_sched
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       loading <= 1'b0;
-      loaded <= 1'b0;
       load_capture <= 1'b0;
       engine_start <= 1'b0;
     end else begin
       engine_start <= 1'b0;
       if (begin_emission) begin
         loading <= 1'b1;
-        loaded <= 1'b0;
         load_count <= '0;
       end else if (loading) begin
         load_count <= load_count + 6'd1;
@@ -180,10 +172,7 @@ module plane_sched
       end
       load_capture <= loading;
       capture_count <= load_count;
-      if (load_capture && capture_count == 6'd35) begin
-        loaded <= 1'b1;
-        engine_start <= 1'b1;
-      end
+      if (load_capture && capture_count == 6'd35) engine_start <= 1'b1;
     end
   end
 
@@ -192,22 +181,21 @@ module plane_sched
                         : load_count < 6'd4 ? {2'b11, source, load_count[1:0]}
                         : 8'h80 + {2'b0, load_count} - 8'd4;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      centre_x <= '0;
-      centre_y <= '0;
-    end else if (load_capture) begin
+  always_ff @(posedge clk)
+    if (load_capture)
       case (capture_count)
         6'd0: source_x <= geometry_data;
         6'd1: source_y <= geometry_data;
         6'd2: source_z <= geometry_data;
         6'd3: source_offset <= geometry_data;
-        default:
-          if (capture_count[0]) centre_y[4'((capture_count - 6'd4) >> 1)] <= geometry_data;
-          else centre_x[4'((capture_count - 6'd4) >> 1)] <= geometry_data;
+        default: ;
       endcase
-    end
-  end
+
+  logic                          centre_write;
+  logic [4:0]                    centre_index;
+
+  assign centre_write = load_capture && capture_count >= 6'd4;
+  assign centre_index = 5'(capture_count - 6'd4);
 
   // Transmit time constant: -|v - o| - t_start behind, |v - o| - t_start in front
   logic                          behind;
@@ -221,9 +209,15 @@ module plane_sched
     end
 
   // GEOMETRY ENGINE
+  // Directions are read by the transmit line setup and by the receive setup
+  // on ports of their own. A slot is free again once both have read its pair.
   logic [3:0]                    directions_sent, directions_ready;
   logic [3:0]                    direction_index;
   logic [53:0]                   direction_word;
+  logic [3:0]                    receive_index;
+  logic [35:0]                   receive_word;
+  logic [3:0]                    receive_read, transmit_read;
+  logic                          directions_valid;   // directions_ready belongs to this emission
   logic                          gate_pending;
   logic                          pair_start;
   logic [7:0][45:0]              gate_g0;
@@ -232,21 +226,54 @@ module plane_sched
   logic [7:0][41:0]              cross_l0;
   logic [7:0][33:0]              cross_step;
 
+  assign directions_sent = receive_read < transmit_read ? receive_read : transmit_read;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || begin_emission) directions_valid <= 1'b0;
+    else if (engine_start)        directions_valid <= 1'b1;
+  end
+
   sched_engine u_engine (
     .clk, .rst_n,
     .start(engine_start), .r0(emission_r0), .dr(emission_dr), .tan2(emission_tan2),
     .source_x, .source_y, .source_z, .pairs_per_plane(emission_lines[5:3]),
     .trig_read(engine_read), .trig_index(engine_index), .trig_data(geometry_data),
     .directions_sent, .directions_ready, .direction_index, .direction_word,
+    .receive_index, .receive_word,
     .gate_pending, .gate_taken(pair_start),
     .gate_g0, .gate_g1, .gate_g2, .cross_l0, .cross_step
   );
 
+  // RECEIVE AND TRANSMIT SETUP
+  logic [3:0]                    stream_pairs;
+  logic                          transmit_setup_valid;
+  logic signed [47:0]            transmit_q0, transmit_dq0;
+  logic                          transmit_done;
+  logic [107:0]                  transmit_word;
+  logic                          word_valid, word_ready;
+  logic [107:0]                  word;
+
+  assign stream_pairs = {emission_lines[5:3], 1'b0};
+
+  walker_setup u_walker_setup (
+    .clk, .rst_n,
+    .start(engine_start), .r0(emission_r0), .dr(emission_dr), .pairs(stream_pairs),
+    .ddq(emission_ddq),
+    .centre_write, .centre_index, .centre_data(geometry_data),
+    .directions_ready(directions_valid ? directions_ready : 4'd0),
+    .directions_read(receive_read), .direction_index(receive_index),
+    .direction_word(receive_word),
+    .transmit_valid(transmit_setup_valid), .transmit_q0, .transmit_dq0,
+    .transmit_done, .transmit_word,
+    .word_valid, .word_ready, .word
+  );
+
   // SETUP STREAMS
-  // Per pair: eight segments to each delay generator in turn, then the eight
-  // directions to all of them and to the transmit line setup together.
+  // Per pair: eight segments to each delay generator in turn, then the
+  // walker words, line by line and channels in turn. Walker words pass
+  // through a register, because the bus reaches every delay generator.
   logic                          streaming;
-  logic                          in_directions;
+  logic                          in_walkers;
   logic [3:0]                    stream_pair;
   logic [2:0]                    stream_pair_in_plane;
   logic                          stream_plane;
@@ -254,77 +281,73 @@ module plane_sched
   logic                          segment_valid;
   logic [3:0]                    segment_channel;
   logic                          segment_take;
-  logic [2:0]                    direction_line;
-  logic [NUM_CHANNELS:0]         direction_taken;     // bit 16 is the transmit line setup
-  logic [NUM_CHANNELS:0]         direction_accept;
-  logic                          direction_offered;
-  logic                          own_valid, own_ready;
-  logic                          tx_pending;
-  logic [3:0]                    stream_pairs;
+  logic [6:0]                    word_count;          // {line, channel} on the bus
+  logic [7:0]                    fetch_count;         // words of the pair fetched
+  logic                          bus_valid;
+  logic [107:0]                  bus_word;
+  logic                          bus_take;
 
-  assign stream_pairs = {emission_lines[5:3], 1'b0};
   assign segment_take = segment_valid && setup_ready[segment_channel];
-  assign segment_read = streaming && !in_directions && !segment_count[7]
+  assign segment_read = streaming && !in_walkers && !segment_count[7]
                         && (!segment_valid || segment_take);
   assign segment_index = {stream_plane, segment_count[6:0]};
-  assign direction_offered = streaming && in_directions && loaded
-                             && directions_ready > stream_pair;
-  assign direction_index = {stream_pair[0], direction_line};
+  assign bus_take = in_walkers && bus_valid && setup_ready[word_count[3:0]];
+  assign word_ready = in_walkers && !fetch_count[7] && (!bus_valid || bus_take);
 
   always_comb begin
     setup_valid = '0;
-    if (!in_directions) begin
+    if (!in_walkers) begin
       if (segment_valid) setup_valid[segment_channel] = 1'b1;
-    end else if (direction_offered) begin
-      setup_valid = ~direction_taken[NUM_CHANNELS-1:0];
+    end else if (bus_valid) begin
+      setup_valid[word_count[3:0]] = 1'b1;
     end
   end
 
-  assign setup_data = in_directions ? direction_word
-                                    : {10'd0, segment_length, segment_slope, segment_start};
-
-  assign own_valid = direction_offered && !direction_taken[NUM_CHANNELS]
-                     && !(direction_line == 3'd0 && tx_pending);
-  assign direction_accept = direction_taken
-                            | {own_valid && own_ready, setup_valid & setup_ready};
+  assign setup_data = in_walkers ? bus_word
+                                 : {64'd0, segment_length, segment_slope, segment_start};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       streaming <= 1'b0;
-      in_directions <= 1'b0;
+      in_walkers <= 1'b0;
       segment_valid <= 1'b0;
-      directions_sent <= '0;
+      bus_valid <= 1'b0;
     end else if (begin_emission) begin
       streaming <= 1'b1;
-      in_directions <= 1'b0;
+      in_walkers <= 1'b0;
       stream_pair <= '0;
       stream_pair_in_plane <= '0;
       stream_plane <= 1'b0;
       segment_count <= '0;
       segment_valid <= 1'b0;
-      direction_line <= '0;
-      direction_taken <= '0;
-      directions_sent <= '0;
+      word_count <= '0;
+      fetch_count <= '0;
+      bus_valid <= 1'b0;
     end else if (streaming) begin
-      if (!in_directions) begin
+      if (!in_walkers) begin
         if (segment_read) begin
           segment_count <= segment_count + 8'd1;
           segment_valid <= 1'b1;
           segment_channel <= segment_count[6:3];
         end else if (segment_take) begin
           segment_valid <= 1'b0;
-          if (segment_count[7]) in_directions <= 1'b1;
+          if (segment_count[7]) in_walkers <= 1'b1;
         end
-      end else if (direction_offered) begin
-        direction_taken <= direction_accept;
-        if (&direction_accept) begin
-          direction_taken <= '0;
-          direction_line <= direction_line + 3'd1;
-          if (direction_line == 3'd7) begin
-            directions_sent <= directions_sent + 4'd1;
-            stream_pair <= stream_pair + 4'd1;
-            in_directions <= 1'b0;
+      end else begin
+        if (word_valid && word_ready) begin
+          bus_word <= word;
+          bus_valid <= 1'b1;
+          fetch_count <= fetch_count + 8'd1;
+        end else if (bus_take) begin
+          bus_valid <= 1'b0;
+        end
+        if (bus_take) begin
+          word_count <= word_count + 7'd1;
+          if (word_count == 7'd127) begin
+            in_walkers <= 1'b0;
             segment_count <= '0;
+            fetch_count <= '0;
+            stream_pair <= stream_pair + 4'd1;
             if (stream_pair + 4'd1 == stream_pairs) streaming <= 1'b0;
             if (stream_pair_in_plane + 3'd1 == emission_lines[5:3]) begin
               stream_pair_in_plane <= '0;
@@ -338,69 +361,78 @@ module plane_sched
     end
   end
 
-  // TRANSMIT LINE SETUP AND RESULT STORE
-  logic                          result_valid;
+  // TRANSMIT LINE SETUP
+  // Line 0 of pair k starts once the walker has taken pair k - 1, so the
+  // results never overwrite a pair that waits in the store.
+  logic [3:0]                    transmit_pair;
+  logic [2:0]                    transmit_line;
+  logic [3:0]                    transmit_taken;      // pairs the walker has taken
+  logic [3:0]                    transmit_written;    // pairs complete in the store
   logic [2:0]                    result_index;
-  logic signed [D_BITS-1:0]      result_d;
-  logic signed [RESIDUAL_BITS-1:0] result_residual;
-  logic signed [PREVIOUS_BITS-1:0] result_previous;
-  logic signed [TERM_BITS-1:0]   ddq;
+  logic                          own_valid, own_ready;
   logic                          pair_taken;
-  logic [2:0]                    load_index;
-  logic [D_BITS+RESIDUAL_BITS+PREVIOUS_BITS-1:0] result_store [8];
-  logic signed [D_BITS-1:0]      load_d;
-  logic signed [RESIDUAL_BITS-1:0] load_residual;
-  logic signed [PREVIOUS_BITS-1:0] load_previous;
-  logic                          line_setup_ready;
 
-  assign own_ready = line_setup_ready && !(direction_line == 3'd0 && tx_pending);
-
-  line_setup #(
-    .D_BITS(D_BITS), .RESIDUAL_BITS(RESIDUAL_BITS),
-    .PREVIOUS_BITS(PREVIOUS_BITS), .TERM_BITS(TERM_BITS)
-  ) u_line_setup (
-    .clk, .rst_n, .r0(emission_r0), .dr(emission_dr),
-    .target_x(source_x), .target_y(source_y), .target_z(source_z),
-    .direction_valid(own_valid), .direction_ready(line_setup_ready),
-    .direction_first(direction_line == 3'd0),
-    .u_x(direction_word[17:0]), .u_y(direction_word[35:18]), .u_z(direction_word[53:36]),
-    .result_valid, .result_d, .result_residual, .result_previous, .ddq
-  );
+  assign direction_index = {transmit_pair[0], transmit_line};
+  assign own_valid = directions_valid && transmit_pair < directions_ready
+                     && transmit_pair != stream_pairs
+                     && (transmit_line != 3'd0 || transmit_pair <= transmit_taken);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || begin_emission) begin
+      transmit_pair <= '0;
+      transmit_line <= '0;
+      transmit_read <= '0;
+      transmit_taken <= '0;
+      transmit_written <= '0;
       result_index <= '0;
-      tx_pending <= 1'b0;
     end else begin
-      if (result_valid) result_index <= result_index + 3'd1;
-      if (result_valid && result_index == 3'd7) tx_pending <= 1'b1;
-      else if (pair_taken) tx_pending <= 1'b0;
+      if (own_valid && own_ready) begin
+        transmit_line <= transmit_line + 3'd1;
+        if (transmit_line == 3'd7) begin
+          transmit_pair <= transmit_pair + 4'd1;
+          transmit_read <= transmit_pair + 4'd1;
+        end
+      end
+      if (transmit_done) result_index <= result_index + 3'd1;
+      if (transmit_done && result_index == 3'd7) transmit_written <= transmit_written + 4'd1;
+      if (pair_taken) transmit_taken <= transmit_taken + 4'd1;
     end
   end
 
-  always_ff @(posedge clk)
-    if (result_valid) result_store[result_index] <= {result_d, result_residual, result_previous};
+  line_setup u_line_setup (
+    .clk, .rst_n, .r0(emission_r0), .dr(emission_dr),
+    .target_x(source_x), .target_y(source_y), .target_z(source_z),
+    .direction_valid(own_valid), .direction_ready(own_ready),
+    .direction_first(transmit_line == 3'd0),
+    .u_x(direction_word[17:0]), .u_y(direction_word[35:18]), .u_z(direction_word[53:36]),
+    .result_valid(transmit_setup_valid), .result_q0(transmit_q0), .result_dq0(transmit_dq0)
+  );
 
-  assign {load_d, load_residual, load_previous} = result_store[load_index];
+  // TRANSMIT STORE
+  logic [107:0]                  transmit_store [8];
+  logic [2:0]                    load_index;
+  logic [17:0]                   load_d0, load_d1;
+  logic [35:0]                   load_q0, load_dq0;
+
+  always_ff @(posedge clk)
+    if (transmit_done) transmit_store[result_index] <= transmit_word;
+
+  assign {load_d1, load_d0, load_dq0, load_q0} = transmit_store[load_index];
 
   // TRANSMIT WALKERS
   logic                          walker_hold;
   logic                          emit, emit_context;
-  logic [NUM_LANES-1:0][D_BITS-1:0] emit_d;
-  logic [NUM_LANES-1:0]          emit_up;
+  logic [NUM_LANES-1:0][17:0]    emit_d;
   logic                          push;
 
   assign push = emit && &tx_ready;
   assign walker_hold = emit && !(&tx_ready);
 
-  delay_walker #(
-    .D_BITS(D_BITS), .RESIDUAL_BITS(RESIDUAL_BITS),
-    .PREVIOUS_BITS(PREVIOUS_BITS), .TERM_BITS(TERM_BITS)
-  ) u_walker (
-    .clk, .rst_n, .hold(walker_hold), .depths(emission_depths),
-    .pair_ready(tx_pending && gate_pending), .pair_taken, .load_index,
-    .load_d, .load_residual, .load_previous, .load_ddq(ddq),
-    .pair_start, .emit, .emit_context, .emit_d, .emit_up
+  delay_walker #(.WINDOW(4)) u_walker (
+    .clk, .rst_n, .hold(walker_hold), .depths(emission_depths), .ddq(emission_ddq),
+    .pair_ready(transmit_written != transmit_taken && gate_pending), .pair_taken, .load_index,
+    .load_d0, .load_d1, .load_q0, .load_dq0,
+    .pair_start, .emit, .emit_context, .emit_d, .extra_slot()
   );
 
   // GATE AND CROSSING FORMS
@@ -448,15 +480,14 @@ module plane_sched
       end
     end
 
-    // t_tx = |v - o| + sigma d_tx - t_start, or d_tx - |v - o| - t_start, with
-    // the output digit rounding it up
+    // t_tx = |v - o| + sigma D - t_start, or D - |v - o| - t_start, with the
+    // output digit 2 D + 1 rounding it up
     logic negative;
     logic signed [20:0] distance;
 
     assign negative = !behind && head_l[lane][41];
-    assign distance = negative ? -$signed(emit_d[lane]) : $signed(emit_d[lane]);
-    assign lane_time[lane] = DIST_BITS'(time_offset + distance
-                                        + 21'(negative ? !emit_up[lane] : emit_up[lane]));
+    assign distance = negative ? -21'(emit_d[lane]) : 21'(emit_d[lane]);
+    assign lane_time[lane] = DIST_BITS'(time_offset + distance + 21'(!negative));
     assign lane_gate[lane] = head_g[lane][47] || head_g[lane] == '0;
   end
 

@@ -19,10 +19,12 @@ module sched_engine (
   input  logic signed [17:0]        trig_data,
 
   // DIRECTIONS, TWO PAIRS BUFFERED
-  input  logic [3:0]                directions_sent,     // pairs broadcast so far
+  input  logic [3:0]                directions_sent,     // pairs read by both setups so far
   output logic [3:0]                directions_ready,    // pairs computed so far
   input  logic [3:0]                direction_index,     // {pair parity, line}
   output logic [53:0]               direction_word,      // {u_z, u_y, u_x}
+  input  logic [3:0]                receive_index,
+  output logic [35:0]               receive_word,        // {u_y, u_x}
 
   // GATE AND CROSSING SETUP OF THE NEXT PAIR, INDEXED {CONTEXT, LANE}
   output logic                      gate_pending,
@@ -299,6 +301,7 @@ module sched_engine (
 
   assign direction_word = {direction_z[direction_index], direction_y[direction_index],
                            direction_x[direction_index]};
+  assign receive_word = {direction_y[receive_index], direction_x[receive_index]};
 
   // LINE REGISTERS
   logic signed [17:0]               u_x, u_y, u_z;

@@ -245,19 +245,20 @@ module beamformer_tb;
   end
 
   // SETUP STORES
-  // A line setup result that arrives while the walker has not taken the pair
-  // in the store would overwrite that pair.
+  // A walker word written while the walker has not taken the pair in the
+  // store would overwrite that pair.
   for (genvar channel = 0; channel < NUM_CHANNELS; channel++) begin : store_monitor
     always @(posedge clk)
-      if (rst_n && dut.channels[channel].delays.result_valid && dut.channels[channel].delays.pending
-          && !dut.channels[channel].delays.pair_taken)
-        fail($sformatf("channel %0d setup result written over a pair that its walker has not taken",
+      if (rst_n && dut.channels[channel].delays.setup_take && dut.channels[channel].delays.setup_count[3]
+          && dut.channels[channel].delays.pending)
+        fail($sformatf("channel %0d walker word written over a pair that its walker has not taken",
                        channel));
   end
 
   always @(posedge clk)
-    if (rst_n && dut.scheduler.result_valid && dut.scheduler.tx_pending && !dut.scheduler.pair_taken)
-      fail("transmit setup result written over a pair that its walker has not taken");
+    if (rst_n && dut.scheduler.transmit_done && dut.scheduler.transmit_written != dut.scheduler.transmit_taken
+        && !dut.scheduler.pair_taken)
+      fail("transmit walker word written over a pair that its walker has not taken");
 
   // GATHER MONITOR
   // The four lanes take together, so one take carries a quad of every channel.

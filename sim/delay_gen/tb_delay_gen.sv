@@ -11,10 +11,9 @@ module tb_delay_gen;
   int      stall_percent;
   int      setup_file, tx_file, rx_file, steps_file;
   int      setup_total, tx_total, step_total;
-  int      centre_x_value, centre_y_value, r0_value, dr_value, record_value, depths_value;
+  int      ddq_value, record_value, depths_value;
 
-  logic signed [POS_BITS-1:0] centre_x, centre_y;
-  logic [15:0]             r0, dr;
+  logic [24:0]             ddq;
   logic [12:0]             record_length;
   logic [8:0]              depths;
 
@@ -24,9 +23,9 @@ module tb_delay_gen;
     if (!$value$plusargs("stall=%d", stall_percent)) stall_percent = 0;
     params = $fopen({vector_dir, "/params.txt"}, "r");
     if (params == 0) $fatal(1, "cannot open %s/params.txt", vector_dir);
-    if ($fscanf(params, "%d %d %d %d %d %d %d %d %d", centre_x_value, centre_y_value, r0_value,
-                dr_value, record_value, depths_value, setup_total, tx_total, step_total) != 9)
-      $fatal(1, "params.txt: expected nine numbers");
+    if ($fscanf(params, "%d %d %d %d %d %d", ddq_value, record_value, depths_value, setup_total,
+                tx_total, step_total) != 6)
+      $fatal(1, "params.txt: expected six numbers");
     $fclose(params);
     setup_file = $fopen({vector_dir, "/setup.hex"}, "r");
     tx_file = $fopen({vector_dir, "/tx.hex"}, "r");
@@ -34,10 +33,7 @@ module tb_delay_gen;
     steps_file = $fopen({vector_dir, "/steps.txt"}, "r");
     if (setup_file == 0 || tx_file == 0 || rx_file == 0 || steps_file == 0)
       $fatal(1, "cannot open the vector files in %s", vector_dir);
-    centre_x = POS_BITS'(centre_x_value);
-    centre_y = POS_BITS'(centre_y_value);
-    r0 = 16'(r0_value);
-    dr = 16'(dr_value);
+    ddq = 25'(ddq_value);
     record_length = 13'(record_value);
     depths = 9'(depths_value);
   end
@@ -50,22 +46,22 @@ module tb_delay_gen;
   endfunction
 
   // DUT
-  logic        setup_valid, setup_ready, tx_valid, tx_ready, rx_valid, rx_ready;
-  logic [53:0] setup_data;
+  logic        setup_valid, setup_ready, tx_valid, tx_ready, rx_valid, rx_ready, extra_slot;
+  logic [107:0] setup_data;
   tx_quad_t    tx_quad;
   rx_quad_t    rx_quad;
 
   delay_gen dut (
-    .clk, .rst_n, .centre_x, .centre_y, .r0, .dr, .record_length, .depths,
+    .clk, .rst_n, .ddq, .record_length, .depths,
     .setup_valid, .setup_ready, .setup_data,
     .tx_valid, .tx_ready, .tx_quad,
-    .rx_valid, .rx_ready, .rx_quad
+    .rx_valid, .rx_ready, .rx_quad, .extra_slot
   );
 
   // SETUP AND TRANSMIT STREAMS
   int setup_sent, tx_sent;
   logic tx_loaded;
-  logic [53:0] setup_word;
+  logic [107:0] setup_word;
   tx_quad_t tx_word;
 
   always_ff @(posedge clk) begin
@@ -129,11 +125,12 @@ module tb_delay_gen;
   end
 
   // PAIR STEP CLOCKS
-  // Clocks in which the walker runs and is not held, from one B quad to the
-  // next, against 2 (1 + g_max) from the model.
-  int step_clocks, steps_checked, step_mismatches, setup_waits;
-  int expected_clocks;
-  logic was_running;
+  // Clocks in which the walker is not held, from the first clock of a pair or
+  // the clock after a B quad up to the next B quad, against twice the largest
+  // slot count of the step in the model. Retry slots are counted on the side.
+  int   step_clocks, steps_checked, step_mismatches, setup_waits, pairs_started;
+  int   extra_clocks, extra_expected, expected_clocks, step_depth;
+  logic after_b;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -141,25 +138,33 @@ module tb_delay_gen;
       steps_checked <= 0;
       step_mismatches <= 0;
       setup_waits <= 0;
-      was_running <= 1'b0;
-    end else begin
-      was_running <= dut.u_walker.running;
-      if (was_running && !dut.u_walker.running && steps_checked < step_total)
-        setup_waits <= setup_waits + 1;
-      if (dut.u_walker.running && !dut.hold) begin
-        if (dut.emit && dut.emit_context) begin
-          if ($fscanf(steps_file, "%d", expected_clocks) != 1) $fatal(1, "steps.txt ends early");
-          if (step_clocks + 1 != expected_clocks) begin
-            step_mismatches <= step_mismatches + 1;
-            if (step_mismatches < 10)
-              $display("STEP %0d took %0d clocks, model %0d", steps_checked, step_clocks + 1,
-                       expected_clocks);
-          end
-          steps_checked <= steps_checked + 1;
-          step_clocks <= 0;
-        end else begin
-          step_clocks <= step_clocks + 1;
+      pairs_started <= 0;
+      extra_clocks <= 0;
+      extra_expected <= 0;
+      step_depth <= 0;
+      after_b <= 1'b0;
+    end else if (!dut.hold) begin
+      after_b <= dut.emit && dut.emit_context;
+      extra_clocks <= extra_clocks + int'(extra_slot);
+      if (dut.pair_start) begin
+        pairs_started <= pairs_started + 1;
+        if (!after_b && pairs_started > 0) setup_waits <= setup_waits + 1;
+        step_depth <= 0;
+      end
+      if (dut.emit && dut.emit_context) begin
+        if ($fscanf(steps_file, "%d", expected_clocks) != 1) $fatal(1, "steps.txt ends early");
+        if (step_clocks + 1 != expected_clocks) begin
+          step_mismatches <= step_mismatches + 1;
+          if (step_mismatches < 10)
+            $display("STEP %0d took %0d clocks, model %0d", steps_checked, step_clocks + 1,
+                     expected_clocks);
         end
+        if (step_depth >= 2) extra_expected <= extra_expected + expected_clocks - 2;
+        step_depth <= step_depth + 1;
+        steps_checked <= steps_checked + 1;
+        step_clocks <= 0;
+      end else begin
+        step_clocks <= dut.pair_start ? 1 : step_clocks + 1;
       end
     end
   end
@@ -197,8 +202,10 @@ module tb_delay_gen;
     if (rx_valid) $fatal(1, "a quad beyond the expected ones");
     $display("quads %0d compared, %0d mismatches", received, mismatches);
     $display("pair steps %0d checked, %0d off the slot rule", steps_checked, step_mismatches);
+    $display("retry clocks %0d, model %0d", extra_clocks, extra_expected);
     $display("walker idle waiting for setup %0d times", setup_waits);
-    if (mismatches != 0 || step_mismatches != 0 || steps_checked != step_total)
+    if (mismatches != 0 || step_mismatches != 0 || steps_checked != step_total
+        || extra_clocks != extra_expected)
       $fatal(1, "FAIL");
     $display("PASS");
     $finish;

@@ -6,13 +6,16 @@ import sys
 
 import numpy as np
 
-from model.delays import emission_delays, pair_step_clocks
+from model.delays import NORMALIZE_RECEIVE, emission_delays, pair_step_clocks, receive_setup
 from model.geometry import load_geometry
 
 LANES = 4
 TAG_BITS = 14
 DIST_BITS = 20
 INDEX_BITS = 14
+D_BITS = 18
+Q_BITS = 36
+SETUP_BITS = 2 * D_BITS + 2 * Q_BITS
 
 
 def package_constant(name, path="rtl/slice/slice_pkg.sv"):
@@ -73,17 +76,18 @@ def parse_list(text, count):
 
 # VECTORS
 
-def write_vectors(geom, channels, sources, out_dir, fine_digits, fraction_bits):
+def write_vectors(geom, channels, sources, out_dir, fraction_bits):
     """One directory per channel: parameters, setup words, transmit quads,
     expected receive quads and expected clocks per pair step."""
     reg = geom.reg
     lines, depths = geom.lines, geom.depths
     pairs = lines // 8
-    u_x, u_y, u_z = geom.line_vectors()
-    planes = u_x.shape[0]
-    runs = {source: emission_delays(geom, source, fine_digits=fine_digits,
-                                    fraction_bits=fraction_bits, normalize=True)
+    runs = {source: emission_delays(geom, source, fraction_bits=fraction_bits)
             for source in sources}
+    q0, dq0, ddq = receive_setup(geom, NORMALIZE_RECEIVE)
+    planes = q0.shape[0]
+    if len(set(ddq.ravel().tolist())) != 1:
+        raise ValueError("every receive walker has the same ddQ")
     quads = 0
     for channel in channels:
         path = os.path.join(out_dir, f"channel{channel:02d}")
@@ -98,8 +102,10 @@ def write_vectors(geom, channels, sources, out_dir, fine_digits, fraction_bits):
                     for start, slope, length in segments:
                         setup.append(pack([(length, 9), (slope, 18), (start, 17)]))
                     for line in range(8 * pair, 8 * pair + 8):
-                        setup.append(pack([(u_z[plane, line], 18), (u_y[plane, line], 18),
-                                           (u_x[plane, line], 18)]))
+                        roots = delays.d_rx[plane, line, :2, channel]
+                        setup.append(pack([(roots[1], D_BITS), (roots[0], D_BITS),
+                                           (dq0[plane, line, channel], Q_BITS),
+                                           (q0[plane, line, channel], Q_BITS)]))
                     for depth in range(depths):
                         steps.append(int(clocks[plane, pair, depth, channel]))
                         for context in range(2):
@@ -123,12 +129,11 @@ def write_vectors(geom, channels, sources, out_dir, fine_digits, fraction_bits):
                                            + [(g, 1) for g in reversed(gate)]
                                            + [(value, 15 + fraction_bits)
                                               for value in reversed(lanes)]))
-        x, y = reg["centre"][channel]
         with open(os.path.join(path, "params.txt"), "w") as handle:
-            handle.write(f"{field(x, 18)} {field(y, 18)} {reg['r0']} {reg['dr']} "
-                         f"{reg['record_length']} {depths} {len(setup)} {len(tx)} {len(steps)}\n")
+            handle.write(f"{int(ddq.flat[0])} {reg['record_length']} {depths} {len(setup)} "
+                         f"{len(tx)} {len(steps)}\n")
         rx_digits = (TAG_BITS + 17 + LANES + LANES * (15 + fraction_bits) + 3) // 4
-        for name, words, digits in (("setup.hex", setup, 14), ("tx.hex", tx, 25),
+        for name, words, digits in (("setup.hex", setup, SETUP_BITS // 4), ("tx.hex", tx, 25),
                                     ("rx.hex", rx, rx_digits)):
             with open(os.path.join(path, name), "w") as handle:
                 handle.write("".join(f"{word:0{digits}x}\n" for word in words))
@@ -148,7 +153,6 @@ def main():
     parser.add_argument("--first-line", type=int, default=0)
     parser.add_argument("--depths", type=int, default=None)
     parser.add_argument("--dr", type=float, default=None, help="depth step in samples")
-    parser.add_argument("--fine-digits", type=int, default=1)
     parser.add_argument("--source-lines", action="store_true",
                         help="lines through and beside each front source instead")
     args = parser.parse_args()
@@ -158,8 +162,7 @@ def main():
     channels = parse_list(args.channels, len(geom.reg["centre"]))
     sources = parse_list(args.sources, geom.num_sources)
     if not args.source_lines:
-        quads = write_vectors(geom, channels, sources, args.out_dir, args.fine_digits,
-                              fraction_bits)
+        quads = write_vectors(geom, channels, sources, args.out_dir, fraction_bits)
         print(f"{quads} quads for channels {channels}, sources {sources}, "
               f"{geom.lines} lines, {geom.depths} depths")
         return
@@ -169,8 +172,7 @@ def main():
     for source in front:
         for name, variant in focus_variants(geom, source):
             out_dir = os.path.join(args.out_dir, f"source{source:02d}-{name}")
-            quads = write_vectors(variant, channels, [source], out_dir, args.fine_digits,
-                                  fraction_bits)
+            quads = write_vectors(variant, channels, [source], out_dir, fraction_bits)
             print(f"{quads} quads through source {source} ({name}, r0 {variant.reg['r0']})")
 
 

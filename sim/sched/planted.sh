@@ -10,7 +10,7 @@ mkdir -p "$out"
 # an error of its own. file@expression@what the bug does
 bugs=(
   "rtl/slice/sched_engine.sv@s/D_A:        half = ACC_BITS'(1) << 24;/D_A:        half = ACC_BITS'(1) << 23;/@a' rounded at the wrong bit"
-  "rtl/slice/plane_sched.sv@s/21'(negative ? !emit_up\[lane\] : emit_up\[lane\])/21'(emit_up[lane])/@output digit taken with the wrong sign in front of a source"
+  "rtl/slice/plane_sched.sv@s/21'(!negative));/21'(1));/@transmit time rounded up where the root is subtracted"
   "rtl/slice/plane_sched.sv@s/assign segment_index = {stream_plane, /assign segment_index = {1'b0, /@plane 0 segments sent for plane 1"
   "rtl/slice/plane_sched.sv@s/assign push = emit \&\& \&tx_ready;/assign push = emit \&\& |tx_ready;/@writes when any transmit FIFO has room"
   "rtl/slice/sched_preset.sv@s/assign activate = sequence_start \&\& pending_before;/assign activate = sequence_start \&\& (pending_before || commit_write);/@commit applies in the clock of the header"
@@ -18,7 +18,8 @@ bugs=(
 )
 
 sources="rtl/slice/slice_pkg.sv rtl/slice/plane_sched.sv rtl/slice/sched_preset.sv
-         rtl/slice/sched_engine.sv rtl/slice/line_setup.sv rtl/slice/delay_walker.sv
+         rtl/slice/sched_engine.sv rtl/slice/line_setup.sv rtl/slice/walker_setup.sv
+         rtl/slice/root_unit.sv rtl/slice/delay_walker.sv
          rtl/wrappers/slice_sram_dp.sv sim/sched/sched_tb.sv"
 
 run_bug() {

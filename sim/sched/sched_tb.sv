@@ -45,14 +45,14 @@ module sched_tb;
   logic                                  emission_start = 1'b0;
   logic [3:0]                            emission_source = '0;
   logic                                  emission_busy;
-  logic [NUM_CHANNELS-1:0][POS_BITS-1:0] centre_x, centre_y;
   logic [15:0]                           emission_r0, emission_dr;
+  logic [24:0]                           emission_ddq;
   logic [12:0]                           emission_record_length;
   logic [8:0]                            emission_depths;
   logic [5:0]                            emission_lines;
   logic [4:0]                            emission_lane_shift;
   logic [NUM_CHANNELS-1:0]               setup_valid, setup_ready;
-  logic [53:0]                           setup_data;
+  logic [107:0]                          setup_data;
   logic                                  tx_valid;
   logic [NUM_CHANNELS-1:0]               tx_ready;
   tx_quad_t                              tx_quad;
@@ -60,7 +60,7 @@ module sched_tb;
   plane_sched dut (.*);
 
   // EXPECTED STREAMS
-  logic [53:0]           expected_setup [NUM_CHANNELS * MAX_SETUP];
+  logic [107:0]          expected_setup [NUM_CHANNELS * MAX_SETUP];
   logic [97:0]           expected_tx [MAX_QUADS];
   int                    setup_total;               // words per channel
   int                    quad_total;
@@ -72,8 +72,7 @@ module sched_tb;
 
   // SETUP SINKS
   // Each sink stands for a delay generator: it takes the setup of pair p only
-  // once it has started pair p - 1, and pauses after every direction as a line
-  // setup would.
+  // once it has started pair p - 1, and pauses at random outside rate runs.
   int                    sink_words [NUM_CHANNELS];
   int                    sink_started [NUM_CHANNELS];
   int                    sink_gap [NUM_CHANNELS];
@@ -105,7 +104,7 @@ module sched_tb;
           end
           words_checked[c] <= words_checked[c] + 1;
           sink_words[c] <= sink_words[c] + 1;
-          if (sink_words[c] % 16 >= 8) sink_gap[c] <= rate_mode ? 30 : int'($urandom_range(30));
+          if (!rate_mode) sink_gap[c] <= $urandom_range(99) < 90 ? 0 : int'($urandom_range(20));
         end
       end
     end
@@ -182,6 +181,29 @@ module sched_tb;
     end
   end
 
+  // TRANSMIT WALKER SETUPS
+  // Checked where the setup unit hands them to the transmit store.
+  logic [107:0]          expected_transmit [96];
+  int                    transmit_checked;
+  int                    transmit_errors = 0;
+
+  always_ff @(posedge clk) begin
+    if (new_emission) begin
+      transmit_checked <= 0;
+    end else if (dut.transmit_done) begin
+      if (transmit_checked >= lines_total) begin
+        transmit_errors <= transmit_errors + 1;
+        $display("ERROR transmit setup %0d beyond the %0d lines", transmit_checked, lines_total);
+      end else if (dut.transmit_word !== expected_transmit[transmit_checked]) begin
+        transmit_errors <= transmit_errors + 1;
+        if (transmit_errors < 10)
+          $display("ERROR transmit setup of line %0d: %h, expected %h", transmit_checked,
+                   dut.transmit_word, expected_transmit[transmit_checked]);
+      end
+      transmit_checked <= transmit_checked + 1;
+    end
+  end
+
   // CLOCKS BETWEEN QUADS
   longint                clock_count = 0;
   longint                start_clock, first_clock, last_clock;
@@ -203,6 +225,21 @@ module sched_tb;
       last_clock <= clock_count;
     end
   end
+
+  // FIRST PAIR
+  // The clock in which the last delay generator has the whole setup of the
+  // first pair.
+  longint                setup_clock = 0;
+
+  always_ff @(posedge clk)
+    if (!new_emission && setup_valid != '0) begin
+      int words_then;
+      words_then = 0;
+      for (int c = 0; c < NUM_CHANNELS; c++)
+        words_then += (sink_words[c] >= 16 ? 16 : sink_words[c])
+                      + int'(setup_valid[c] && setup_ready[c] && sink_words[c] < 16);
+      if (words_then == 16 * NUM_CHANNELS && setup_clock < start_clock) setup_clock <= clock_count;
+    end
 
   always_ff @(posedge clk) begin
     if (new_emission) begin
@@ -228,7 +265,7 @@ module sched_tb;
 
   function automatic int error_count();
     int count;
-    count = errors + stream_errors + interval_errors + line_errors;
+    count = errors + stream_errors + interval_errors + line_errors + transmit_errors;
     for (int c = 0; c < NUM_CHANNELS; c++) count += setup_errors[c] + fifo_errors[c];
     return count;
   endfunction
@@ -357,7 +394,7 @@ module sched_tb;
     if (file == 0) $fatal(1, "cannot open %s/%s/params.txt", vector_dir, name);
     while ($fscanf(file, "%d", count) == 1) params[name].push_back(count);
     $fclose(file);
-    if (params[name].size() != 10 + 2 * NUM_CHANNELS || params[name][0] != preset_address_of[name].size())
+    if (params[name].size() != 11 || params[name][0] != preset_address_of[name].size())
       $fatal(1, "%s: params.txt does not match preset.txt", name);
   endtask
 
@@ -392,6 +429,8 @@ module sched_tb;
     lines_total = 2 * params[name][1];
     $readmemh(vector_file(name, $sformatf("lines%02d.hex", source)), expected_lines, 0,
               lines_total - 1);
+    $readmemh(vector_file(name, $sformatf("transmit%02d.hex", source)), expected_transmit, 0,
+              lines_total - 1);
     if (rate_mode) read_intervals(vector_file(name, $sformatf("interval%02d.txt", source)),
                                   params[name][9]);
     setup_total = params[name][8];
@@ -415,18 +454,19 @@ module sched_tb;
     if (pairs_checked * 8 != lines_total)
       fail($sformatf("%s source %0d: line setup of %0d pairs seen, expected %0d", name, source,
                      pairs_checked, lines_total / 8));
+    if (transmit_checked != lines_total)
+      fail($sformatf("%s source %0d: %0d transmit setups seen, expected %0d", name, source,
+                     transmit_checked, lines_total));
     if (emission_lines !== 6'(params[name][1]) || emission_depths !== 9'(params[name][2])
         || emission_r0 !== 16'(params[name][3]) || emission_dr !== 16'(params[name][4])
         || emission_record_length !== 13'(params[name][5])
-        || emission_lane_shift !== 5'(params[name][6]))
+        || emission_lane_shift !== 5'(params[name][6])
+        || emission_ddq !== 25'(params[name][10]))
       fail($sformatf("%s source %0d: emission constants differ", name, source));
-    for (int c = 0; c < NUM_CHANNELS; c++)
-      if (centre_x[c] !== 18'(params[name][10 + 2 * c])
-          || centre_y[c] !== 18'(params[name][11 + 2 * c]))
-        fail($sformatf("%s source %0d: centre of channel %0d differs", name, source, c));
     if (rate_mode)
-      $display("%s source %2d: first quad %0d clocks after the start, last quad after %0d",
-               name, source, first_clock - start_clock, last_clock - start_clock);
+      $display("%s source %2d: first pair set up %0d clocks after the start, first quad after %0d, last quad after %0d",
+               name, source, setup_clock - start_clock, first_clock - start_clock,
+               last_clock - start_clock);
     else
       $display("%s source %2d: %0d quads in %0d clocks", name, source, quad_total, clocks);
   endtask

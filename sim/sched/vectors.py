@@ -3,13 +3,17 @@ import os
 
 import numpy as np
 
-from model.delays import crossing_form, emission_delays, gate_setup
+from model.delays import (crossing_form, emission_delays, gate_setup, receive_setup,
+                          transmit_setup)
 from model.geometry import load_geometry
+from model.walker import setup_roots
 
 LANES = 4
 CHANNELS = 16
 DIST_BITS = 20
-WORD_BITS = 54
+Q_BITS = 36
+D_BITS = 18
+LOAD_CLOCKS = 8
 
 
 def field(value, bits):
@@ -90,18 +94,31 @@ def preset_writes(geom):
 
 # EXPECTED STREAMS
 
-def setup_words(geom, channel):
+def walker_word(q0, dq0):
+    """{D1, D0, dQ0, Q0} of one walker, Q0 and dQ0 modulo 2^36."""
+    d0, d1 = setup_roots([q0], [dq0])
+    return pack([(d1[0], D_BITS), (d0[0], D_BITS), (dq0, Q_BITS), (q0, Q_BITS)])
+
+
+def setup_words(geom, setup, channel):
+    """Segment and walker words of one delay generator in stream order."""
     reg = geom.reg
-    u_x, u_y, u_z = geom.line_vectors()
     words = []
     for plane in range(2):
         for pair in range(geom.lines // 8):
             for start, slope, length in reg["apodization"][plane][channel]:
                 words.append(pack([(length, 9), (slope, 18), (start, 17)]))
             for line in range(8 * pair, 8 * pair + 8):
-                words.append(pack([(u_z[plane, line], 18), (u_y[plane, line], 18),
-                                   (u_x[plane, line], 18)]))
+                words.append(walker_word(setup[0, plane, line, channel],
+                                         setup[1, plane, line, channel]))
     return words
+
+
+def transmit_words(geom, source):
+    """Transmit walker words of one source in line order, plane 0 first."""
+    setup = transmit_setup(geom, source)
+    return [walker_word(setup[0, plane, line], setup[1, plane, line])
+            for plane in range(2) for line in range(geom.lines)]
 
 
 def transmit_quads(geom, source):
@@ -115,7 +132,7 @@ def transmit_quads(geom, source):
             for depth in range(geom.depths):
                 slots = int(delays.tx_slots[plane, 8 * pair:8 * pair + 8, depth].max())
                 if depth == 0:
-                    intervals += [9, 1]       # init step of a pair that was ready in time
+                    intervals += [LOAD_CLOCKS - 1, 1]     # a pair that was ready in time
                 else:
                     intervals += [2 * slots - 1, 1]
                 for context in range(2):
@@ -148,9 +165,10 @@ def write_configuration(path, geom, sources):
     writes = preset_writes(geom)
     with open(os.path.join(path, "preset.txt"), "w") as handle:
         handle.write("".join(f"{a:04x} {d:08x} {r:08x}\n" for a, d, r in writes))
+    setup = receive_setup(geom)
     for channel in range(CHANNELS):
         with open(os.path.join(path, f"setup{channel:02d}.hex"), "w") as handle:
-            handle.write("".join(f"{w:014x}\n" for w in setup_words(geom, channel)))
+            handle.write("".join(f"{w:027x}\n" for w in setup_words(geom, setup, channel)))
     quads = 0
     for source in sources:
         words, intervals = transmit_quads(geom, source)
@@ -161,11 +179,12 @@ def write_configuration(path, geom, sources):
             handle.write("".join(f"{n}\n" for n in intervals))
         with open(os.path.join(path, f"lines{source:02d}.hex"), "w") as handle:
             handle.write("".join(f"{w:050x}\n" for w in line_setups(geom, source)))
-    centres = " ".join(f"{field(x, 18)} {field(y, 18)}" for x, y in reg["centre"])
+        with open(os.path.join(path, f"transmit{source:02d}.hex"), "w") as handle:
+            handle.write("".join(f"{w:027x}\n" for w in transmit_words(geom, source)))
     with open(os.path.join(path, "params.txt"), "w") as handle:
         handle.write(f"{len(writes)} {geom.lines} {geom.depths} {reg['r0']} {reg['dr']} "
                      f"{reg['record_length']} {reg['lane_shift']} {reg['sources']} "
-                     f"{16 * 2 * (geom.lines // 8)} {quads} {centres}\n")
+                     f"{16 * 2 * (geom.lines // 8)} {quads} {2 * reg['dr'] * reg['dr']}\n")
     return len(writes), quads
 
 

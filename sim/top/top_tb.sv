@@ -32,6 +32,34 @@ module top_tb;
   localparam logic [7:0] OP_BAD_WORD    = 8'h0C;
   localparam logic [7:0] OP_LEDS        = 8'h0D;
   localparam logic [7:0] OP_LED_TOGGLES = 8'h0E;
+  localparam logic [7:0] OP_RESET_WAIT  = 8'h0F;
+  localparam logic [7:0] OP_SLIP        = 8'h10;
+  localparam logic [7:0] OP_CLOCK_STOP  = 8'h11;
+  localparam logic [7:0] OP_DRAIN_RATE  = 8'h12;
+  localparam logic [7:0] OP_HOST_HOLD   = 8'h13;
+  localparam logic [7:0] OP_COUNT       = 8'h14;
+  localparam logic [7:0] OP_SEND_AS     = 8'h15;
+  localparam logic [7:0] OP_UNTIL       = 8'h16;
+
+  // Domains of OP_RESET_WAIT and signals of OP_UNTIL
+  localparam int DOMAIN_LINK = 0;
+  localparam int DOMAIN_CORE = 1;
+  localparam int DOMAIN_MEM  = 2;
+  localparam int DOMAIN_HOST = 3;
+
+  localparam int SIGNAL_BEAMFORMING = 0;
+  localparam int SIGNAL_PUSH        = 1;
+  localparam int SIGNAL_CAPTURE     = 2;
+  localparam int SIGNAL_LANDING     = 3;
+  localparam int SIGNAL_WAITING     = 4;
+  localparam int SIGNAL_BRIDGE_FULL = 5;
+
+  // Counts of OP_COUNT
+  localparam int COUNT_PADDED      = 0;
+  localparam int COUNT_CUT         = 1;
+  localparam int COUNT_TRACE       = 2;
+  localparam int COUNT_TRACE_WORDS = 3;
+  localparam int COUNT_ABORTS      = 4;
 
   localparam int COMPARE_EQUAL   = 0;
   localparam int COMPARE_AT_MOST = 1;
@@ -78,14 +106,26 @@ module top_tb;
   );
 
   // SDRAM
-  // No SDRAM model yet, so the data lines are tied low through a weak pull.
   logic        sdram_clk, sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n;
   logic [1:0]  sdram_ba;
   logic [11:0] sdram_a;
   logic [3:0]  sdram_dqm;
   wire  [31:0] sdram_dq;
+  logic        sdram_driving;
 
-  assign (weak0, weak1) sdram_dq = '0;
+  sdram_model sdram (
+    .clk     (sdram_clk),
+    .cke     (sdram_cke),
+    .cs_n    (sdram_cs_n),
+    .ras_n   (sdram_ras_n),
+    .cas_n   (sdram_cas_n),
+    .we_n    (sdram_we_n),
+    .ba      (sdram_ba),
+    .a       (sdram_a),
+    .dqm     (sdram_dqm),
+    .dq      (sdram_dq),
+    .driving (sdram_driving)
+  );
 
   // DESIGN
   logic [7:0] led;
@@ -226,13 +266,45 @@ module top_tb;
   endtask
 
   // PACKET RECEIVER
+  // A host reset throws away every word in the bridge, so the packet being
+  // received is abandoned there. The first word that arrives after the reset
+  // is kept back and starts the next packet.
+  localparam logic [31:0] ABORT_PACKET = 32'hA504_0000;
+
   logic [31:0] last_frame_number;
   bit          any_frame = 1'b0;
+  int          host_epoch = 0;
+  bit          held_valid = 1'b0;
+  logic [31:0] held_word;
+  bit          abort_allowed = 1'b0;            // the last packet may be followed by an abort
+  bit          abort_required = 1'b0;           // the last packet was padded
+  int          padded_packets = 0;
+  int          cut_packets = 0;
+  int          trace_packets = 0;
+  int          trace_words = 0;
+  int          abort_packets = 0;
 
-  task automatic next_word(output logic [31:0] word);
+  task automatic next_word(output logic [31:0] word, output bit cut);
+    int epoch = host_epoch;
     bit timed_out;
-    do bridge.get_word(word, 1000, timed_out);
-    while (timed_out);
+    cut = 1'b0;
+    if (held_valid) begin
+      word = held_word;
+      held_valid = 1'b0;
+      return;
+    end
+    forever begin
+      bridge.get_word(word, 1, timed_out);
+      if (host_epoch != epoch) begin
+        if (!timed_out) begin
+          held_word  = word;
+          held_valid = 1'b1;
+        end
+        cut = 1'b1;
+        return;
+      end
+      if (!timed_out) return;
+    end
   endtask
 
   function automatic string word_place(int index, logic [31:0] status3);
@@ -246,40 +318,66 @@ module top_tb;
                      pixel / (lines * depths), pixel / depths % lines, pixel % depths);
   endfunction
 
+  // An expected header marked A6 instead of A5 allows a cut by a core reset:
+  // the packet then holds the model's words up to some point, zeros after it,
+  // and an abort packet follows.
   task automatic receive_frame(logic [31:0] header);
     int          length = int'(header[15:0]);
     int          first = expected_next;
     int          expected_length;
     int          wrong = 0;
-    logic [31:0] word;
+    int          padded_from = -1;
+    bit          may_pad;
+    bit          cut;
+    logic [31:0] word, model_header;
     logic [31:0] status [4];
 
-    if (expected[first][31:16] != 16'hA502) begin
+    if (expected[first][31:24] != 8'hA5 && expected[first][31:24] != 8'hA6) begin
       check(1'b0, $sformatf("frame packet %0d arrived, the model expects no more", frames_checked));
-      for (int i = 0; i < length; i++) next_word(word);
+      for (int i = 0; i < length; i++) begin
+        next_word(word, cut);
+        if (cut) return;
+      end
       return;
     end
+    may_pad         = expected[first][31:24] == 8'hA6;
+    model_header    = {8'hA5, expected[first][23:0]};
     expected_length = int'(expected[first][15:0]);
-    check(header == expected[first],
+    check(header == model_header,
           $sformatf("frame packet %0d header %08h, expected %08h", frames_checked, header,
-                    expected[first]));
+                    model_header));
 
     for (int i = 1; i <= length; i++) begin
-      next_word(word);
+      next_word(word, cut);
+      if (cut) begin
+        cut_packets++;
+        $display("%0.3f us: frame packet %0d cut by a host reset after %0d of %0d words",
+                 $realtime / 1000.0, frames_checked, i - 1, length);
+        return;
+      end
       if (i <= 4) status[i - 1] = word;
       if (i > expected_length) continue;
-      if (word !== expected[first + i]) begin
+      if (may_pad && padded_from < 0 && word == '0 && expected[first + i] != '0) padded_from = i;
+      if (padded_from >= 0 ? word != '0 : word !== expected[first + i]) begin
         if (wrong < PRINT_LIMIT)
           $display("  frame packet %0d %s: %08h, expected %08h", frames_checked,
-                   word_place(i, expected[first + 4]), word, expected[first + i]);
+                   word_place(i, expected[first + 4]), word,
+                   padded_from >= 0 ? 32'h0 : expected[first + i]);
         wrong++;
       end
     end
     check(wrong == 0, $sformatf("frame packet %0d: %0d of %0d words differ from the model",
                                 frames_checked, wrong, expected_length));
-    expected_next = first + 1 + expected_length;
+    expected_next  = first + 1 + expected_length;
+    abort_allowed  = may_pad;
+    abort_required = padded_from >= 0;
+    if (padded_from >= 0) begin
+      padded_packets++;
+      $display("%0.3f us: frame packet %0d padded from word %0d of %0d", $realtime / 1000.0,
+               frames_checked, padded_from, length);
+    end
 
-    if (length >= 4) begin
+    if (length >= 4 && (padded_from < 0 || padded_from > 4)) begin
       $display("%0.3f us: frame %0d, mask %04h, flags %06b, dropped %0d, config %0d, counter %04h",
                $realtime / 1000.0, status[0], status[1][15:0], status[1][21:16],
                status[2][15:0], status[2][23:16], status[3][31:16]);
@@ -292,10 +390,42 @@ module top_tb;
     frames_checked++;
   endtask
 
+  // Trace words are counted, not compared.
+  task automatic receive_trace(logic [31:0] header);
+    logic [31:0] word;
+    bit          cut;
+    for (int i = 0; i < int'(header[15:0]); i++) begin
+      next_word(word, cut);
+      if (cut) begin
+        cut_packets++;
+        return;
+      end
+    end
+    trace_packets++;
+    trace_words += int'(header[15:0]);
+    abort_allowed = 1'b1;
+    $display("%0.3f us: trace packet of %0d words", $realtime / 1000.0, header[15:0]);
+  endtask
+
   initial begin
     logic [31:0] word, address, data;
+    bit          cut;
     forever begin
-      next_word(word);
+      next_word(word, cut);
+      if (cut) continue;
+      if (word == ABORT_PACKET) begin
+        check(abort_allowed, "abort packet after a whole packet");
+        abort_packets++;
+        abort_allowed  = 1'b0;
+        abort_required = 1'b0;
+        // frame numbers start again after the core reset that cut the packet
+        any_frame = 1'b0;
+        continue;
+      end
+      check(!abort_required, $sformatf("packet %08h instead of an abort after a padded packet",
+                                       word));
+      abort_allowed  = 1'b0;
+      abort_required = 1'b0;
       if (word[31:24] != 8'hA5) begin
         check(1'b0, $sformatf("word %08h outside a packet", word));
         continue;
@@ -303,31 +433,134 @@ module top_tb;
       case (word[23:16])
         8'h01: begin
           check(word[15:0] == 16'd2, $sformatf("register packet of length %0d", word[15:0]));
-          next_word(address);
-          next_word(data);
-          reply_address.push_back(address);
-          reply_data.push_back(data);
+          next_word(address, cut);
+          if (!cut) next_word(data, cut);
+          if (!cut) begin
+            reply_address.push_back(address);
+            reply_data.push_back(data);
+          end
         end
         8'h02: receive_frame(word);
+        8'h03: receive_trace(word);
         default: begin
           check(1'b0, $sformatf("unexpected packet %08h", word));
-          for (int i = 0; i < int'(word[15:0]); i++) next_word(data);
+          for (int i = 0; i < int'(word[15:0]) && !cut; i++) next_word(data, cut);
         end
       endcase
     end
   end
 
+  // A host reset loses every word in the bridge and every command not yet
+  // taken, as the host's own driver would after resetting the slice.
+  always @(negedge dut.rst_host_n)
+    if (board_up) begin
+      bridge.flush_host();
+      host_epoch++;
+      reply_address.delete();
+      reply_data.delete();
+    end
+
+  always @(negedge dut.rst_core_n)
+    if (board_up) any_frame = 1'b0;
+
   // LINK PERIODS
-  function automatic void send_period(logic [215:0] period);
+  function automatic logic [15:0][11:0] period_slots(logic [215:0] period);
     logic [15:0][11:0] slots;
     for (int pair = 0; pair < 8; pair++) begin
       logic [23:0] bits = period[191 - 24 * pair -: 24];
       slots[2 * pair]     = bits[23:12];
       slots[2 * pair + 1] = bits[11:0];
     end
+    return slots;
+  endfunction
+
+  // A bad period has frame bit 5 inverted, which makes it illegal.
+  function automatic void send_period(logic [215:0] period, bit bad = 1'b0);
     if (period[215:192] != 24'hFFF000 && period[215:192] != 24'h000FFF)
       $fatal(1, "link period with frame bits %06h", period[215:192]);
-    link.push_period(slots, period[215:192] == 24'h000FFF);
+    link.push_period(period_slots(period), period[215:192] == 24'h000FFF);
+    if (bad) link.stream[link.stream.size() - 24 + 5][8] = !link.stream[link.stream.size() - 24 + 5][8];
+  endfunction
+
+  // A stored record sent again under another emission counter, with its CRC
+  // taken afresh. The full-size run repeats one frame's records this way.
+  function automatic void send_record_as(int first, int count, logic [23:0] counter);
+    logic [15:0][11:0] slots;
+    logic [31:0]       crc = 32'hFFFF_FFFF;
+    for (int i = 0; i < count; i++) begin
+      slots = period_slots(periods[first + i]);
+      if (i == 0) begin
+        slots[2] = counter[11:0];
+        slots[3] = counter[23:12];
+      end
+      if (i == count - 1) begin
+        slots    = '0;
+        slots[0] = crc[31:20];
+        slots[1] = crc[19:8];
+        slots[2] = {crc[7:0], 4'd0};
+      end else crc = link.crc_period(crc, slots);
+      link.push_period(slots, i == 0);
+    end
+  endfunction
+
+  // DOMAINS
+  function automatic logic domain_reset_n(int domain);
+    case (domain)
+      DOMAIN_LINK: return dut.rst_link_n;
+      DOMAIN_CORE: return dut.rst_core_n;
+      DOMAIN_MEM:  return dut.rst_mem_n;
+      default:     return dut.rst_host_n;
+    endcase
+  endfunction
+
+  task automatic domain_edge(int domain);
+    case (domain)
+      DOMAIN_LINK: @(posedge dut.clk_link_word);
+      DOMAIN_CORE: @(posedge dut.clk_core);
+      DOMAIN_MEM:  @(posedge dut.clk_mem);
+      default:     @(posedge usb_clk);
+    endcase
+  endtask
+
+  function automatic string domain_name(int domain);
+    case (domain)
+      DOMAIN_LINK: return "link";
+      DOMAIN_CORE: return "core";
+      DOMAIN_MEM:  return "memory";
+      default:     return "host";
+    endcase
+  endfunction
+
+  // Traffic of each domain at the last core clock before its reset: a record
+  // in the speed bridge, an emission, a capture, a frame push.
+  logic [3:0] active_before_reset = '0;
+
+  always @(posedge dut.clk_core) begin
+    if (dut.rst_link_n) active_before_reset[DOMAIN_LINK] = dut.slice.bridge.in_record;
+    if (dut.rst_core_n) active_before_reset[DOMAIN_CORE] = !dut.slice.sram_owned;
+    if (dut.rst_mem_n)  active_before_reset[DOMAIN_MEM]  = dut.slice.capture_busy;
+    if (dut.rst_host_n) active_before_reset[DOMAIN_HOST] = dut.slice.push_busy;
+  end
+
+  function automatic logic probe(int signal);
+    case (signal)
+      SIGNAL_BEAMFORMING: return !dut.slice.sram_owned;
+      SIGNAL_PUSH:        return dut.slice.push_busy;
+      SIGNAL_CAPTURE:     return dut.slice.capture_busy;
+      SIGNAL_LANDING:     return dut.slice.sram_write != '0;
+      SIGNAL_WAITING:     return dut.slice.link_header_waiting;
+      default:            return !usb_txe_n;
+    endcase
+  endfunction
+
+  function automatic int count_of(int which);
+    case (which)
+      COUNT_PADDED:      return padded_packets;
+      COUNT_CUT:         return cut_packets;
+      COUNT_TRACE:       return trace_packets;
+      COUNT_TRACE_WORDS: return trace_words;
+      default:           return abort_packets;
+    endcase
   endfunction
 
   // SCRIPT
@@ -374,7 +607,7 @@ module top_tb;
                               step, register_name(address), value, c, a, b));
         end
 
-        OP_SEND: for (int i = 0; i < int'(b); i++) send_period(periods[int'(a) + i]);
+        OP_SEND: for (int i = 0; i < int'(b); i++) send_period(periods[int'(a) + i], i == 0 && c[0]);
 
         OP_IDLE: link.push_idle(int'(a));
 
@@ -414,6 +647,59 @@ module top_tb;
         OP_LED_TOGGLES: check(led_toggles == int'(a),
                               $sformatf("step %0d: led 3 changed %0d times for %0d frames",
                                         step, led_toggles, a));
+
+        OP_RESET_WAIT: begin
+          limit = $realtime + real'(b) * 1000.0;
+          while (domain_reset_n(int'(address)) == (a == 0) && $realtime < limit) #5.0;
+          if (domain_reset_n(int'(address)) == (a == 0))
+            give_up($sformatf("step %0d: the %s reset was not %s within %0d us", step,
+                              domain_name(int'(address)), a == 0 ? "asserted" : "released", b));
+          if (a == 0) begin
+            $display("%0.3f us: %s reset asserted, traffic %0d", $realtime / 1000.0,
+                     domain_name(int'(address)), active_before_reset[address[1:0]]);
+            if (c[0])
+              check(active_before_reset[address[1:0]],
+                    $sformatf("step %0d: the %s reset came without traffic in its domain", step,
+                              domain_name(int'(address))));
+          end else begin
+            domain_edge(int'(address));
+            $display("%0.3f us: %s reset released", $realtime / 1000.0, domain_name(int'(address)));
+          end
+        end
+
+        OP_SLIP: begin
+          $display("%0.3f us: link slips by %0d bits", $realtime / 1000.0, a);
+          link.slip(int'(a));
+        end
+
+        OP_CLOCK_STOP: begin
+          $display("%0.3f us: forwarded clock stops for %0d ns, then slips by %0d bits",
+                   $realtime / 1000.0, a, b);
+          link.stop_clock(real'(a), int'(b));
+        end
+
+        OP_DRAIN_RATE: bridge.set_drain_rate(real'(a) / 1000.0);
+
+        OP_HOST_HOLD: bridge.host_stalled = a[0];
+
+        OP_COUNT: begin
+          value = 32'(count_of(int'(address)));
+          if (c == COMPARE_AT_MOST)
+            check(value <= a, $sformatf("step %0d: count %0d is %0d, more than %0d", step, address,
+                                        value, a));
+          else
+            check(value == a, $sformatf("step %0d: count %0d is %0d, expected %0d", step, address,
+                                        value, a));
+        end
+
+        OP_SEND_AS: send_record_as(int'(a), int'(b), c[23:0]);
+
+        OP_UNTIL: begin
+          limit = $realtime + real'(b) * 1000.0;
+          while (probe(int'(address)) != a[0] && $realtime < limit) #10.0;
+          if (probe(int'(address)) != a[0])
+            give_up($sformatf("step %0d: signal %0d not %0d within %0d us", step, address, a[0], b));
+        end
 
         default: $fatal(1, "script step %0d: unknown operation %02h", step, op);
       endcase
@@ -472,6 +758,28 @@ module top_tb;
   always @(posedge usb_clk)
     if (board_up && !dut.rst_host_n)
       monitor(usb_strobes == 3'b111 && !usb_drives, "bridge pins not idle during the host reset");
+
+  // No command word is taken while the core is in reset. The host side
+  // learns of the reset through a synchronizer, so the check starts four
+  // bridge clocks after the reset is asserted.
+  int core_reset_clocks = 0;
+
+  always @(posedge usb_clk) begin
+    core_reset_clocks = dut.rst_core_n ? 0 : core_reset_clocks + 1;
+    if (board_up && core_reset_clocks > 4)
+      monitor(!(!usb_rd_n && !usb_oe_n && !usb_rxf_n && bridge.driving),
+              "command word taken while the core is in reset");
+  end
+
+  always @(posedge dut.clk_link_word)
+    if (board_up && !dut.rst_link_n)
+      monitor(!dut.slice.link_fifo.write_take, "link entry taken while the link domain is in reset");
+
+  // Channel SRAM ownership
+  always @(posedge dut.clk_core)
+    if (board_up && dut.rst_core_n)
+      monitor(!(dut.slice.sram_write != '0 && !dut.slice.sram_owned),
+              "channel SRAM written while the beamformer owns it");
 
   always @(negedge usb_clk)
     if (board_up) begin
@@ -578,6 +886,9 @@ module top_tb;
           $sformatf("%0d frame packets checked, the model expects more", frames_checked));
     check(reply_data.size() == 0, "register read data nobody asked for");
     check(bridge.errors == 0, $sformatf("%0d protocol errors seen by the bridge", bridge.errors));
+    check(sdram.violations == 0, $sformatf("%0d SDRAM timing violations", sdram.violations));
+    check(!abort_required, "no abort packet after the last padded packet");
+    check(!held_valid, "a word after the last host reset was never read");
     finish_run();
   end
 

@@ -17,6 +17,11 @@ TOTAL_LIMIT = 1.0 / 8
 EDGE_LIMIT = 1.0                # gate edge shift, samples
 TOLERANCE = 1e-12
 
+# The setup rounds two products to 2^-16, so on a focus Q can come out a few
+# units below zero, where the walker gives D = 0. Only a larger negative Q is an
+# error (2^-12 sample^2 is a distance of 1/64 sample).
+NEGATIVE_Q_LIMIT = 16
+
 
 def error_parts(geom, source, result):
     """Signed error parts [plane, line, depth, channel] in samples."""
@@ -24,8 +29,8 @@ def error_parts(geom, source, result):
     unit = float(1 << result.delay_bits)
     model = result.k + result.f / float(1 << result.fraction_bits)
     # a negative exact Q has the root 0 and is reported on its own
-    rx_walker = result.d_rx_fine / unit - np.sqrt(np.maximum(result.q_rx, 0) / float(1 << 20))
-    tx_walker = result.d_tx_fine / unit - np.sqrt(np.maximum(result.q_tx, 0) / float(1 << 20))
+    rx_walker = result.d_rx_fine / unit - np.sqrt(np.maximum(result.q_rx, 0) / float(1 << 16))
+    tx_walker = result.d_tx_fine / unit - np.sqrt(np.maximum(result.q_tx, 0) / float(1 << 16))
     tx_walker = result.sigma * tx_walker
     tx_walker = np.broadcast_to(tx_walker[..., None], rx_walker.shape)
     rounding = model - result.tau_fine / unit
@@ -58,6 +63,7 @@ class Sweep:
         self.near = 0.0
         self.sigma_mismatch = 0
         self.negative_q = 0
+        self.lowest_q = 0
         self.not_finite = 0
         self.gate_mismatch = 0
         self.edge_shift = 0.0
@@ -66,6 +72,7 @@ class Sweep:
     def add(self, geom, source, result, label):
         parts = error_parts(geom, source, result)
         self.negative_q += int((result.q_rx < 0).sum() + (result.q_tx < 0).sum())
+        self.lowest_q = min(self.lowest_q, int(result.q_rx.min()), int(result.q_tx.min()))
         for part, error in parts.items():
             self.not_finite += int((~np.isfinite(error)).sum())
             flat = np.abs(error)
@@ -178,8 +185,8 @@ def main():
         if worst["total"] > TOTAL_LIMIT:
             failures.append(f"{sweep.name}: total error {worst['total']:.5f} > 1/8 "
                             f"({sweep.where['total']})")
-        if sweep.negative_q:
-            failures.append(f"{sweep.name}: exact Q negative at {sweep.negative_q} walker steps")
+        if sweep.lowest_q < -NEGATIVE_Q_LIMIT:
+            failures.append(f"{sweep.name}: exact Q reaches {sweep.lowest_q} (2^-16 sample^2)")
         if sweep.not_finite:
             failures.append(f"{sweep.name}: {sweep.not_finite} errors are not finite")
         if sweep.sigma_mismatch:
@@ -191,7 +198,8 @@ def main():
     for sweep in (committed, focus):
         print(f"{sweep.name}: worst total at {sweep.where['total']}; sigma mismatches "
               f"{sweep.sigma_mismatch}; gate mismatches {sweep.gate_mismatch}, largest edge "
-              f"shift {sweep.edge_shift:.4f} samples")
+              f"shift {sweep.edge_shift:.4f} samples; negative Q at {sweep.negative_q} walker "
+              f"steps, lowest {sweep.lowest_q} (2^-16 sample^2)")
 
     print("slot histogram per emission (slots: count), walker clocks = slowest delay generator")
     for source, levels in histograms.items():

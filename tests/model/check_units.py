@@ -96,17 +96,24 @@ def check_link_format():
 
 # WALKER
 
-def walk_errors(q0, dq0, ddq, depths):
-    run = walker.walk(np.array(q0), np.array(dq0), np.array(ddq), depths, 1)
+def walk_errors(q0, dq0, ddq, depths, window):
+    """Largest output error (samples) against sqrt(Q), with D checked against math.isqrt."""
+    run = walker.walk(np.array(q0), np.array(dq0), np.array(ddq), depths, window)
     q = walker.exact_q(np.array(q0), np.array(dq0), np.array(ddq), depths)
-    root = np.sqrt(np.maximum(q, 0) / float(1 << 20))
-    return (np.abs(run.d / 64.0 - root).max(), np.abs(run.fine / 128.0 - root).max(), run)
+    exact = np.array([[math.isqrt(max(int(v) >> 4, 0)) for v in row] for row in q.tolist()])
+    assert np.array_equal(run.d, exact), "D differs from isqrt(floor(Q / 16))"
+    root = np.sqrt(np.maximum(q, 0) / float(1 << 16))
+    return np.abs((2 * run.d + 1) / 128.0 - root).max(), run
+
+
+def slot_counts(run):
+    return {int(n): int(c) for n, c in enumerate(np.bincount(run.slots[1:].reshape(-1))) if c}
 
 
 def check_random_quadratics():
     rng = np.random.default_rng(RANDOM_SEED)
     setups = []
-    for _ in range(3000):
+    for n in range(3000):
         theta = rng.uniform(-1.2, 1.2)
         phi = rng.uniform(-math.pi, math.pi)
         u = [rnd(math.sin(theta) * math.cos(phi), 16), rnd(math.sin(theta) * math.sin(phi), 16),
@@ -114,34 +121,80 @@ def check_random_quadratics():
         q = [rnd(c, 4) for c in rng.uniform([-600, -600, -600], [600, 600, 700])]
         r0 = rnd(rng.uniform(0, 400), 4)
         dr = rnd(rng.uniform(0.25, 8.0), 8)
-        setups.append(walker.line_setup(u, q, r0, dr))
+        setups.append(walker.line_setup(u, q, r0, dr, normalize=n % 2 == 0))
     q0, dq0, ddq = (list(column) for column in zip(*setups))
-    loop, fine, run = walk_errors(q0, dq0, ddq, 256)
-    assert loop <= 2.0 ** -6 + 1e-12, f"loop error {loop}"
-    assert fine <= 2.0 ** -7 + 1e-12, f"output error {fine}"
-    levels = np.bincount(run.slots.reshape(-1))
-    return (f"3000 random lines x 256 depths: loop error {loop:.5f} (<= 2^-6), output error "
-            f"{fine:.5f} (<= 2^-7), slots {dict((n, int(c)) for n, c in enumerate(levels) if c)}")
+    figures = []
+    for window in (walker.RECEIVE_WINDOW, walker.TRANSMIT_WINDOW):
+        error, run = walk_errors(q0, dq0, ddq, 256, window)
+        assert error <= 2.0 ** -7 + 1e-12, f"output error {error}"
+        figures.append(f"window {window} output error {error:.5f}, slots {slot_counts(run)}")
+    return "3000 random lines x 256 depths, D exact: " + "; ".join(figures)
 
 
 def check_adversarial_lines():
-    # lines through a focus and grazing it, with dr up to the 28-sample limit
+    # lines through a focus and grazing it, with dr up to the 8-sample limit
     cases = []
-    for dr in (0.25, 1.0, 4.0, 16.0, 28.0):
+    for dr in (0.25, 1.0, 4.0, 8.0):
         for miss in (0.0, 0.01, 0.1, 0.5, 2.0):
-            for focus in (37.0, 325.0, 1200.0):
-                r0 = focus - dr * 40.3
-                r0 = max(r0, 0.0)
+            for focus in (37.0, 325.0, 1200.0, 3800.0):
+                r0 = max(focus - dr * 40.3, 0.0)
                 u = [0, 0, 1 << 16]
                 q = [rnd(miss, 4), 0, rnd(focus, 4)]
-                cases.append(((dr, miss, focus), walker.line_setup(u, q, rnd(r0, 4), rnd(dr, 8))))
-    q0, dq0, ddq = (list(column) for column in zip(*[c[1] for c in cases]))
-    loop, fine, run = walk_errors(q0, dq0, ddq, 96)
-    assert loop <= 2.0 ** -6 + 1e-12, f"loop error {loop}"
-    assert fine <= 2.0 ** -7 + 1e-12, f"output error {fine}"
-    worst_level = int(run.level[1:].max())
-    return (f"{len(cases)} lines through or beside a focus, dr 0.25 to 28: loop error "
-            f"{loop:.5f}, output error {fine:.5f}, highest level {worst_level}")
+                cases.append(walker.line_setup(u, q, rnd(r0, 4), rnd(dr, 8)))
+    q0, dq0, ddq = (list(column) for column in zip(*cases))
+    figures = []
+    for window in (walker.RECEIVE_WINDOW, walker.TRANSMIT_WINDOW):
+        error, run = walk_errors(q0, dq0, ddq, 96, window)
+        assert error <= 2.0 ** -7 + 1e-12, f"output error {error}"
+        figures.append(f"window {window} most slots {int(run.slots[1:].max())}")
+    return (f"{len(cases)} lines through or beside a focus, dr 0.25 to 8, D exact, "
+            + ", ".join(figures))
+
+
+def check_range_conditions():
+    # Each setup lies just outside one range condition and must be refused.
+    u = [0, 0, 1 << 16]
+    inside = walker.line_setup(u, [0, 0, rnd(4000.0, 4)], rnd(3990.0, 4), rnd(8.0, 8))
+    walker.walk(*([value] for value in inside), 3)
+    refused = {
+        "dr above 8 samples": walker.line_setup(u, [0, 0, 0], rnd(100.0, 4), rnd(8.0 + 2 ** -8, 8)),
+        "distance of 4,096 samples": walker.line_setup(u, [0, 0, 0], rnd(4095.0, 4), rnd(1.0, 8)),
+    }
+    for name, setup in refused.items():
+        try:
+            walker.walk(*([value] for value in setup), 3)
+        except ValueError:
+            continue
+        raise AssertionError(f"walker accepted a setup with {name}")
+    return "dr 8 samples and distance 4,000 samples accepted; " + ", ".join(refused) + " refused"
+
+
+def committed_extra_slots(geom, setups, window):
+    """Extra slots per delay generator and emission, pair-step maxima summed."""
+    run = walker.walk(setups[0], setups[1], setups[2], geom.depths, window)
+    slots = run.slots.T.reshape(2, geom.lines // 8, 8, -1, geom.depths).max(axis=2)
+    base = np.where(np.arange(geom.depths) == 0, walker.LOAD_SLOTS, 1)
+    return (slots - base).sum(axis=(0, 1, 3))
+
+
+def check_committed_slots():
+    # The normalized receive setup is the one on which the window and the
+    # prediction order were chosen (224 to 322 receive slots). The design setup
+    # has no normalization.
+    geom = geometry.load_geometry()
+    figures = {}
+    for name, normalize in (("receive", False), ("receive normalized", True)):
+        setups = delays.receive_setup(geom, normalize).reshape(3, -1)
+        extra = committed_extra_slots(geom, setups, walker.RECEIVE_WINDOW)
+        figures[name] = (int(extra.min()), int(extra.max()))
+    for window in (walker.TRANSMIT_WINDOW, walker.RECEIVE_WINDOW):
+        extra = [int(committed_extra_slots(geom, delays.transmit_setup(geom, s).reshape(3, -1),
+                                           window)[0]) for s in range(geom.num_sources)]
+        figures[f"transmit window {window}"] = (min(extra), max(extra))
+    expected = {"receive": (226, 329), "receive normalized": (224, 322),
+                "transmit window 4": (0, 42), "transmit window 2": (84, 854)}
+    assert figures == expected, f"extra slots {figures}, expected {expected}"
+    return "extra slots per emission " + ", ".join(f"{k} {a} to {b}" for k, (a, b) in figures.items())
 
 
 def check_setup_normalization():
@@ -158,7 +211,7 @@ def check_setup_normalization():
             q = [rnd(520.0 * c, 4) for c in exact]
             q0, _, _ = walker.line_setup(u, q, r0, 1024)
             offset = np.array(q) / 16.0 - 520.0 * np.array(exact)
-            worst = max(worst, abs(q0 / 2.0 ** 20 - offset @ offset))
+            worst = max(worst, abs(q0 / 2.0 ** 16 - offset @ offset))
     assert worst < 2e-3, f"Q at the source off by {worst} sample^2"
     return f"Q0 on a source at 520 samples within {worst:.2e} sample^2 of the exact square"
 
@@ -184,27 +237,41 @@ def check_geometry_file():
             f"edge {deep[1] / 65536:.3f}, corner {deep[0] / 65536:.3f}")
 
 
+def read_walker_vectors(path, depths):
+    with open(path) as handle:
+        lines = handle.read().split("\n")
+    words = [from_unsigned(int(w, 16), 64) for line in lines[1:] for w in line.split()]
+    block = 11 + 2 * depths
+    return [words[n:n + block] for n in range(0, len(words), block)]
+
+
 def check_walker_vectors():
     geom = geometry.load_geometry().with_sizes(depths=12)
+    result = delays.emission_delays(geom, 14)
+    u = [int(c[1, 3]) for c in geom.line_vectors()]
     with tempfile.TemporaryDirectory() as folder:
         path = os.path.join(folder, "walkers.hex")
         count = delays.write_walker_vectors(path, geom, None, planes=[1], lines=[3],
                                             channels=[0, 15])
-        with open(path) as handle:
-            lines = handle.read().split("\n")
-    words = [int(w, 16) for line in lines[1:] for w in line.split()]
-    block = 9 + 3 * geom.depths
-    assert count == 2 and len(words) == 2 * block, f"{len(words)} words"
-    result = delays.emission_delays(geom, 0)
-    u = [int(c[1, 3]) for c in geom.line_vectors()]
-    for n, channel in enumerate((0, 15)):
-        header = [from_unsigned(w, 64) for w in words[n * block:n * block + 9]]
+        receive = read_walker_vectors(path, geom.depths)
+        count += delays.write_walker_vectors(path, geom, 14, planes=[1], lines=[3])
+        transmit = read_walker_vectors(path, geom.depths)
+    assert count == 3 and len(receive) == 2 and len(transmit) == 1, f"{count} walkers"
+
+    # header, then slots and D per depth
+    expected = []
+    for channel in (0, 15):
         q = geom.reg["centre"][channel] + [0]
-        setup = list(walker.line_setup(u, q, geom.reg["r0"], geom.reg["dr"]))
-        assert header == u + q + setup, f"header words of channel {channel}"
-        fine = [from_unsigned(w, 64) for w in words[n * block + 11:(n + 1) * block:3]]
-        assert fine == result.d_rx_fine[1, 3, :, channel].tolist(), f"channel {channel}"
-    return f"{count} walkers, {len(words)} words read back equal to emission_delays"
+        setup = list(walker.line_setup(u, q, geom.reg["r0"], geom.reg["dr"], normalize=False))
+        expected.append((u + q + setup, result.d_rx[1, 3, :, channel], result.rx_slots[1, 3, :, channel]))
+    q = list(geom.reg["source"][14])
+    setup = list(walker.line_setup(u, q, geom.reg["r0"], geom.reg["dr"]))
+    expected.append((u + q + setup, result.d_tx[1, 3], result.tx_slots[1, 3]))
+    for words, (header, d, slots) in zip(receive + transmit, expected):
+        roots = [math.isqrt(header[6] >> 4), math.isqrt((header[6] + header[7]) >> 4)]
+        assert words[:11] == header + roots, f"header words {words[:11]}"
+        assert words[11::2] == slots.tolist() and words[12::2] == d.tolist(), "slots and D"
+    return f"{count} walkers, {sum(len(w) for w in receive + transmit)} words read back equal to emission_delays"
 
 
 def check_delay_assembly():
@@ -212,17 +279,16 @@ def check_delay_assembly():
     count = 0
     for source in (2, 6, 9, 14):
         result = delays.emission_delays(geom, source)
-        digit_rx = result.d_rx_fine - 2 * result.d_rx
-        digit_tx = result.d_tx_fine - 2 * result.d_tx
-        assert set(np.unique(digit_rx)) <= {-1, 1} and set(np.unique(digit_tx)) <= {-1, 1}
+        assert (result.d_rx_fine == 2 * result.d_rx + 1).all(), "receive output 2 D + 1"
+        assert (result.d_tx_fine == 2 * result.d_tx + 1).all(), "transmit output 2 D + 1"
         loop_tx = delays.transmit_time(geom, source, result.d_tx, result.sigma)
-        t_tx = loop_tx + (result.sigma * digit_tx > 0) - geom.reg["t_start"]
+        t_tx = loop_tx + (result.sigma > 0) - geom.reg["t_start"]
         assert (result.t_tx == t_tx).all(), "transmit time rounded up"
-        assert (result.d_rx_out == result.d_rx - (digit_rx < 0)).all(), "receive rounded down"
+        assert (result.d_rx_out == result.d_rx).all(), "receive rounded down"
         assert (result.tau_fine == 2 * result.tau64).all(), "delay exact at 2^-6"
         assert (result.k * 64 + result.f == result.tau64).all(), "k and 6-bit f"
         count += result.tau64.size
-    return f"{count} delays: tau = t_tx + d_rx_out exactly, with the output digits"
+    return f"{count} delays: tau = t_tx + D_rx exactly, with the output digit 2 D + 1"
 
 
 # FRAMES
@@ -284,7 +350,8 @@ def check_lane_saturation():
 
 
 CHECKS = [check_rounding, check_crc, check_link_format, check_random_quadratics,
-          check_adversarial_lines, check_setup_normalization, check_geometry_file,
+          check_adversarial_lines, check_range_conditions, check_committed_slots,
+          check_setup_normalization, check_geometry_file,
           check_walker_vectors, check_delay_assembly, check_frames, check_lane_saturation]
 
 

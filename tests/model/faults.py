@@ -10,9 +10,12 @@ def unnormalized_setup(u, q, r0, dr, normalize=True):
     return original("model.walker", "line_setup")(u, q, r0, dr, normalize=False)
 
 
-def short_weights(group):
-    weights = [1 << (4 * group + 3 - n) for n in range(4)]
-    return weights[:3] if group == 0 else weights
+def digit_down(d, fine_digits):
+    return 2 * d - 1 if fine_digits else d
+
+
+def first_order_prediction(d, e, f, window):
+    return original("model.walker", "prediction")(d, e, 0 * f, window)
 
 
 def lane_floor(total, shift):
@@ -62,7 +65,8 @@ FAULTS = {
     "sigma-late": [("model.delays", "crossing_form", late_crossing)],
     "unit-norm": [("model.delays", "line_setup", unnormalized_setup),
                   ("model.walker", "line_setup", unnormalized_setup)],
-    "walker-digit": [("model.walker", "group_weights", short_weights)],
+    "walker-digit": [("model.delays", "output_digit", digit_down)],
+    "walker-order-one": [("model.walker", "prediction", first_order_prediction)],
     "lane-floor": [("model.slice", "lane_round", lane_floor)],
     "fraction-four-bits": [("model.slice", "interpolate", four_bit_interpolate)],
     "crc-init": [("model.records", "record_crc", crc_zero_init)],

@@ -155,10 +155,10 @@ class QuadOrder(unittest.TestCase):
         gate[0, 3, 0] = False
         gate[0, 4:8, 0] = False                                # an all-gated quad
         rx_slots = np.ones(shape, int)
-        rx_slots[:, :, 0, :] = 5
+        rx_slots[:, :, 0, :] = 4
         rx_slots[0, 6, 1, 1] = 3
         tx_slots = np.ones(shape[:3], int)
-        tx_slots[:, :, 0] = 5
+        tx_slots[:, :, 0] = 4
         tx_slots[1, 2, 1] = 2
         delays = SimpleNamespace(k=k, in_record=in_record, gate=gate, rx_slots=rx_slots,
                                  tx_slots=tx_slots)
@@ -173,9 +173,9 @@ class QuadOrder(unittest.TestCase):
         self.assertEqual(result.words[0][3][0], 410)
         self.assertEqual(result.words[1][4][0], 1001)
         self.assertEqual(result.words[0][7][0], 1410)
-        self.assertEqual(result.rx_slots, [[5, 1, 5, 1], [5, 3, 5, 1]])
-        self.assertEqual(result.tx_slots, [5, 1, 5, 2])
-        self.assertEqual(result.base_slots, [5, 1, 5, 1])
+        self.assertEqual(result.rx_slots, [[4, 1, 4, 1], [4, 3, 4, 1]])
+        self.assertEqual(result.tx_slots, [4, 1, 4, 2])
+        self.assertEqual(result.base_slots, [4, 1, 4, 1])
 
         fetched = rate.build_stream(delays, lines, depths, fetch_gated=True)
         self.assertEqual(fetched.words[0][0], (0, 1, 200, 201, 300, 301))
@@ -194,9 +194,9 @@ class CommittedGeometry(unittest.TestCase):
         quads = 2 * geom.lines // 4 * geom.depths
         pairs = 2 * geom.lines // 8
 
-        # one line group pair per plane, each starting with a ten-clock init step
+        # one line group pair per plane, each starting with an eight-clock load step
         base = rate.simulate(layout, extra_slots=False, ports=None, bounded=False)
-        self.assertEqual(base.cycles, quads + 8 * pairs + LATENCY)
+        self.assertEqual(base.cycles, quads + 6 * pairs + LATENCY)
         design = rate.simulate(layout)
         self.assertGreaterEqual(design.cycles, base.cycles)
 

@@ -1,0 +1,375 @@
+// Receive walker setup on three multipliers and the shared square-root unit for receive and transmit.
+module walker_setup (
+  input  logic               clk,
+  input  logic               rst_n,
+
+  // EMISSION CONSTANTS, STABLE FROM START TO THE LAST WORD
+  input  logic               start,             // one clock, after the centres
+  input  logic [15:0]        r0,                // U12.4
+  input  logic [15:0]        dr,                // U8.8
+  input  logic [3:0]         pairs,             // line-group pairs of the emission
+  output logic [24:0]        ddq,               // 2 dr^2, 2^-16
+
+  // CENTRES, ONE WORD PER CLOCK BEFORE START
+  input  logic               centre_write,
+  input  logic [4:0]         centre_index,      // {channel, y}
+  input  logic signed [17:0] centre_data,       // S13.4
+
+  // DIRECTIONS, READ IN THE CLOCK OF THE INDEX
+  input  logic [3:0]         directions_ready,
+  output logic [3:0]         directions_read,   // pairs whose setups have all been issued
+  output logic [3:0]         direction_index,   // {pair parity, line}
+  input  logic [35:0]        direction_word,    // {u_y, u_x}, S1.16
+
+  // TRANSMIT SETUPS
+  input  logic               transmit_valid,    // at most one per 16 clocks
+  input  logic signed [47:0] transmit_q0,       // 2^-16
+  input  logic signed [47:0] transmit_dq0,
+  output logic               transmit_done,
+  output logic [107:0]       transmit_word,     // {D1, D0, dQ0, Q0}
+
+  // RECEIVE WALKER WORDS, LINE BY LINE, CHANNELS IN TURN
+  output logic               word_valid,
+  input  logic               word_ready,
+  output logic [107:0]       word               // {D1, D0, dQ0, Q0}
+);
+
+  localparam int CENTRES = 16;
+  localparam int WORDS = 16;                     // output FIFO
+  localparam int FLIGHT = 8;                     // setups waiting for their roots
+
+  typedef enum logic [1:0] {NONE, RECEIVE, TRANSMIT} kind_t;
+
+  // MULTIPLIERS
+  // Two clocks from operands to product. A setup takes two clocks: the even
+  // clock forms u_x c_x and u_y c_y, the odd clock r0 b in two limbs and
+  // dr b_hi, and the even clock after it dr b_lo.
+  logic signed [17:0]        next_a [3];
+  logic signed [17:0]        next_b [3];
+  logic signed [17:0]        operand_a [3];
+  logic signed [17:0]        operand_b [3];
+  logic signed [35:0]        product [3];
+
+  for (genvar m = 0; m < 3; m++) begin : g_multiplier
+    always_ff @(posedge clk) begin
+      operand_a[m] <= next_a[m];
+      operand_b[m] <= next_b[m];
+      product[m] <= operand_a[m] * operand_b[m];
+    end
+  end
+
+  function automatic logic signed [17:0] positive(input logic [16:0] value);
+    return {1'b0, value};
+  endfunction
+
+  // CENTRE SQUARES
+  // Each centre word is squared as it arrives, x before y of the same channel.
+  logic signed [17:0]        centre_x [CENTRES];
+  logic signed [17:0]        centre_y [CENTRES];
+  logic [35:0]               centre_squared [CENTRES];   // |c|^2, 2^-8
+  logic [1:0]                square_valid;
+  logic [4:0]                square_index [2];
+  logic [35:0]               square_x;
+
+  always_ff @(posedge clk)
+    if (centre_write) begin
+      if (centre_index[0]) centre_y[centre_index[4:1]] <= centre_data;
+      else                 centre_x[centre_index[4:1]] <= centre_data;
+    end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) square_valid <= '0;
+    else        square_valid <= {square_valid[0], centre_write};
+    square_index[0] <= centre_index;
+    square_index[1] <= square_index[0];
+    if (square_valid[1] && !square_index[1][0]) square_x <= 36'(product[0]);
+  end
+
+  always_ff @(posedge clk)
+    if (square_valid[1] && square_index[1][0])
+      centre_squared[square_index[1][4:1]] <= square_x + 36'(product[0]);
+
+  // EMISSION CONSTANTS
+  // r0^2, r0 dr and dr^2 on the third multiplier in the clocks after start.
+  logic [4:0]                constant_step;
+  logic [31:0]               r0_squared;                     // 2^-8
+  logic [31:0]               r0_dr;                          // 2^-12
+  logic [31:0]               dr_squared;                     // 2^-16
+  logic [39:0]               step;                           // 2 r0 dr + dr^2, 2^-16
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) constant_step <= '0;
+    else        constant_step <= {constant_step[3:0], start};
+    if (constant_step[1]) r0_squared <= 32'(product[2]);
+    if (constant_step[2]) r0_dr <= 32'(product[2]);
+    if (constant_step[3]) dr_squared <= 32'(product[2]);
+    if (constant_step[4]) begin
+      step <= {3'b0, r0_dr, 5'b0} + 40'(dr_squared);
+      ddq <= 25'({dr_squared, 1'b0});
+    end
+  end
+
+  // RECEIVE SEQUENCE
+  logic                      slot_phase;                     // 0 in the clock of an issue
+  logic                      running;
+  logic [3:0]                pair;
+  logic [2:0]                line;
+  logic [3:0]                channel;
+  logic [4:0]                outstanding;                    // issued and not yet taken
+  logic                      transmit_wait, transmit_claimed;
+  logic                      issue_receive, issue_transmit;
+  logic                      word_take;
+  logic                      last_setup;
+
+  assign direction_index = {pair[0], line};
+  assign issue_transmit = !slot_phase && transmit_wait && !transmit_claimed;
+  assign issue_receive = !slot_phase && !issue_transmit && running && pair < directions_ready
+                         && outstanding != 5'(WORDS);
+  assign last_setup = channel == 4'd15 && line == 3'd7;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_phase <= 1'b0;
+      running <= 1'b0;
+      directions_read <= '0;
+    end else begin
+      slot_phase <= !slot_phase;
+      if (start) begin
+        running <= pairs != 4'd0;
+        pair <= '0;
+        line <= '0;
+        channel <= '0;
+        directions_read <= '0;
+      end else if (issue_receive) begin
+        channel <= channel + 4'd1;
+        if (channel == 4'd15) line <= line + 3'd1;
+        if (last_setup) begin
+          pair <= pair + 4'd1;
+          directions_read <= pair + 4'd1;
+          if (pair + 4'd1 == pairs) running <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) outstanding <= '0;
+    else        outstanding <= outstanding + 5'(issue_receive) - 5'(word_take);
+  end
+
+  // SLOT PIPELINE
+  // kind and channel of the setup issued k clocks ago
+  kind_t                     kind [1:8];
+  kind_t                     issue_kind;
+  logic [3:0]                slot_channel [1:5];
+
+  always_comb begin
+    issue_kind = NONE;
+    if (issue_transmit)     issue_kind = TRANSMIT;
+    else if (issue_receive) issue_kind = RECEIVE;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int k = 1; k <= 8; k++) kind[k] <= NONE;
+    end else begin
+      kind[1] <= issue_kind;
+      for (int k = 2; k <= 8; k++) kind[k] <= kind[k-1];
+    end
+    slot_channel[1] <= channel;
+    for (int k = 2; k <= 5; k++) slot_channel[k] <= slot_channel[k-1];
+  end
+
+  // OPERANDS
+  logic signed [34:0]        b;                              // u_x c_x + u_y c_y, 2^-20
+  logic signed [17:0]        b_high;
+  logic signed [17:0]        b_low;
+
+  assign b_high = 18'(b >>> 17);
+  assign b_low = positive(b[16:0]);
+
+  always_comb begin
+    next_a[0] = 18'(direction_word[17:0]);
+    next_b[0] = centre_x[channel];
+    next_a[1] = 18'(direction_word[35:18]);
+    next_b[1] = centre_y[channel];
+    next_a[2] = {2'b0, dr};
+    next_b[2] = b_low;
+    if (slot_phase) begin
+      next_a[0] = {2'b0, r0};
+      next_b[0] = b_high;
+      next_a[1] = {2'b0, r0};
+      next_b[1] = b_low;
+      next_b[2] = b_high;
+    end
+    if (centre_write) begin
+      next_a[0] = centre_data;
+      next_b[0] = centre_data;
+    end
+    if (start) begin
+      next_a[2] = {2'b0, r0};
+      next_b[2] = {2'b0, r0};
+    end else if (constant_step[0]) begin
+      next_a[2] = {2'b0, r0};
+      next_b[2] = {2'b0, dr};
+    end else if (constant_step[1]) begin
+      next_b[2] = {2'b0, dr};
+    end
+  end
+
+  // Q0 AND DQ0
+  // rnd16(2 r0 b) = floor((r0 b + 2^6) / 2^7), rnd16(2 dr b) = floor((dr b + 2^10) / 2^11)
+  logic signed [47:0]        r0_term;
+  logic [36:0]               base;                           // r0^2 + |c|^2, 2^-8
+  logic signed [35:0]        dr_high;
+  logic signed [47:0]        q0, dq0;                        // 2^-16
+
+  always_ff @(posedge clk) begin
+    if (!slot_phase) b <= 35'(product[0] + product[1]);
+    if (kind[5] != NONE) begin
+      r0_term <= 48'(((54'(product[0]) <<< 17) + 54'(product[1]) + 54'sd64) >>> 7);
+      base <= 37'(r0_squared) + 37'(centre_squared[slot_channel[5]]);
+      dr_high <= product[2];
+    end
+    if (kind[6] != NONE) begin
+      q0 <= $signed({3'b0, base, 8'b0}) - r0_term;
+      dq0 <= $signed({8'b0, step})
+             - 48'(((54'(dr_high) <<< 17) + 54'(product[2]) + 54'sd1024) >>> 11);
+    end
+  end
+
+  // TRANSMIT HOLD
+  logic signed [47:0]        transmit_q0_held, transmit_dq0_held;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      transmit_wait <= 1'b0;
+      transmit_claimed <= 1'b0;
+    end else begin
+      if (transmit_valid) transmit_wait <= 1'b1;
+      else if (kind[7] == TRANSMIT) transmit_wait <= 1'b0;
+      if (issue_transmit) transmit_claimed <= 1'b1;
+      else if (kind[7] == TRANSMIT) transmit_claimed <= 1'b0;
+    end
+    if (transmit_valid) begin
+      transmit_q0_held <= transmit_q0;
+      transmit_dq0_held <= transmit_dq0;
+    end
+  end
+
+  // ROOTS
+  // D0 from Q0 in the slot's first clock, D1 from Q0 + dQ0 in its second.
+  // A negative Qt gives 0, one beyond the 36-bit range the largest root.
+  function automatic logic [35:0] clamp(input logic signed [47:0] q);
+    logic signed [43:0] qt;
+    qt = 44'(q >>> 4);
+    if (qt < 0) return '0;
+    if (qt[43:36] != '0) return '1;
+    return qt[35:0];
+  endfunction
+
+  logic signed [47:0]        setup_q0, setup_dq0;
+  logic signed [47:0]        q1;
+  logic                      root_in_valid;
+  logic [35:0]               root_in_value;
+  logic                      root_in_second;
+  logic                      root_valid;
+  logic [17:0]               root;
+  logic                      root_second;
+
+  assign setup_q0 = kind[7] == TRANSMIT ? transmit_q0_held : q0;
+  assign setup_dq0 = kind[7] == TRANSMIT ? transmit_dq0_held : dq0;
+
+  always_ff @(posedge clk) q1 <= setup_q0 + setup_dq0;
+
+  assign root_in_valid = kind[7] != NONE || kind[8] != NONE;
+  assign root_in_second = kind[7] == NONE;
+  assign root_in_value = clamp(root_in_second ? q1 : setup_q0);
+
+  root_unit #(.TAG_BITS(1)) u_root (
+    .clk, .rst_n,
+    .in_valid(root_in_valid), .in_value(root_in_value), .in_tag(root_in_second),
+    .out_valid(root_valid), .out_root(root), .out_tag(root_second)
+  );
+
+  // SETUPS IN FLIGHT
+  logic [72:0]               flight [FLIGHT];                // {transmit, dQ0, Q0}
+  logic [2:0]                flight_write, flight_read;
+  logic                      flight_transmit;
+  logic [35:0]               flight_q0, flight_dq0;
+  logic [17:0]               d0;
+  logic                      complete;
+
+  assign complete = root_valid && root_second;
+  assign {flight_transmit, flight_dq0, flight_q0} = flight[flight_read];
+
+  always_ff @(posedge clk)
+    if (kind[7] != NONE) flight[flight_write] <= {kind[7] == TRANSMIT, setup_dq0[35:0], setup_q0[35:0]};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flight_write <= '0;
+      flight_read <= '0;
+    end else begin
+      flight_write <= flight_write + 3'(kind[7] != NONE);
+      flight_read <= flight_read + 3'(complete);
+    end
+    if (root_valid && !root_second) d0 <= root;
+  end
+
+  // TRANSMIT RESULT
+  always_ff @(posedge clk) begin
+    if (!rst_n) transmit_done <= 1'b0;
+    else        transmit_done <= complete && flight_transmit;
+    if (complete) transmit_word <= {root, d0, flight_dq0, flight_q0};
+  end
+
+  // RECEIVE WORDS
+  logic [107:0]              words [WORDS];
+  logic [3:0]                word_write, word_read;
+  logic [4:0]                word_count;
+  logic                      word_push;
+
+  assign word_push = complete && !flight_transmit;
+  assign word_take = word_valid && word_ready;
+  assign word_valid = word_count != '0;
+  assign word = words[word_read];
+
+  always_ff @(posedge clk)
+    if (word_push) words[word_write] <= {root, d0, flight_dq0, flight_q0};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      word_write <= '0;
+      word_read <= '0;
+      word_count <= '0;
+    end else begin
+      word_write <= word_write + 4'(word_push);
+      word_read <= word_read + 4'(word_take);
+      word_count <= word_count + 5'(word_push) - 5'(word_take);
+    end
+  end
+
+`ifndef SYNTHESIS
+  // CHECKS
+  // The checks start once a reset has ended, because two-state simulation starts every
+  // flop at random, reset synchronizers included.
+  logic reset_seen;
+  logic checks_on;
+
+  initial reset_seen = 1'b0;
+  always @(posedge clk)
+    if (!rst_n) reset_seen <= 1'b1;
+  assign checks_on = reset_seen && rst_n;
+
+  always @(posedge clk) begin
+    if (checks_on && transmit_valid && transmit_wait)
+      $error("walker_setup: transmit setup arrived while the previous one waits");
+    if (checks_on && word_push && word_count == 5'(WORDS))
+      $error("walker_setup: receive word written into a full FIFO");
+    if (checks_on && centre_write && (outstanding != '0 || kind[7] != NONE || kind[8] != NONE))
+      $error("walker_setup: centres written while setups are in flight");
+  end
+`endif
+
+endmodule

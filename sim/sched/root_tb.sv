@@ -1,0 +1,130 @@
+// Testbench of root_unit on edge cases and random values against a floating-point root.
+module root_tb;
+
+  localparam int LATENCY = 10;
+  localparam int RANDOM_VALUES = 20000;
+
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  always #5 clk = ~clk;
+
+  logic        in_valid = 1'b0;
+  logic [35:0] in_value = '0;
+  logic [15:0] in_tag = '0;
+  logic        out_valid;
+  logic [17:0] out_root;
+  logic [15:0] out_tag;
+
+  root_unit #(.TAG_BITS(16)) dut (.*);
+
+  // REFERENCE
+  // The double root is within one of the integer root for 36-bit values and
+  // is corrected by exact products.
+  function automatic longint reference(input longint value);
+    longint root;
+    root = longint'($floor($sqrt(real'(value))));
+    while (root * root > value) root--;
+    while ((root + 1) * (root + 1) <= value) root++;
+    return root;
+  endfunction
+
+  // STIMULUS QUEUE
+  longint values [$];
+  longint sent [$];
+  int     errors = 0;
+  int     checked = 0;
+  longint clock_count = 0;
+  longint issue_clock [$];
+  bit     corrupt;
+
+  initial begin
+    longint square;
+    corrupt = $test$plusargs("corrupt");
+    values.push_back(0);
+    values.push_back(1);
+    values.push_back(2);
+    values.push_back(3);
+    values.push_back(4);
+    values.push_back((longint'(1) << 36) - 1);
+    values.push_back(longint'(1) << 35);
+    values.push_back((longint'(1) << 34) - 1);
+    for (longint root = 2; root < (longint'(1) << 18); root = root * 3 / 2 + 1) begin
+      square = root * root;
+      values.push_back(square);
+      values.push_back(square - 1);
+      values.push_back(square + 2 * root);
+    end
+    for (int bit_index = 0; bit_index < 18; bit_index++) begin
+      square = longint'(1) << (2 * bit_index);
+      values.push_back(square);
+      values.push_back(square - 1);
+    end
+    values.push_back(longint'(262143) * 262143);
+    values.push_back(longint'(262143) * 262143 - 1);
+    for (int n = 0; n < RANDOM_VALUES; n++)
+      values.push_back({$urandom, $urandom} & ((longint'(1) << (n % 36 + 1)) - 1));
+  end
+
+  // DRIVER
+  // Values go in back to back with random gaps, tagged with their index.
+  int next = 0;
+
+  always @(posedge clk) begin
+    longint value;
+    clock_count <= clock_count + 1;
+    if (rst_n && next < values.size() && $urandom_range(3) != 0) begin
+      value = values[next];
+      in_valid <= 1'b1;
+      in_value <= value[35:0];
+      in_tag <= 16'(next);
+      sent.push_back(values[next]);
+      issue_clock.push_back(clock_count);
+      next <= next + 1;
+    end else begin
+      in_valid <= 1'b0;
+    end
+  end
+
+  // CHECKER
+  always @(posedge clk) begin
+    if (out_valid) begin
+      longint value, expected, issued;
+      value = sent.pop_front();
+      issued = issue_clock.pop_front();
+      expected = reference(value);
+      if (corrupt && value == (longint'(1) << 36) - 1) expected = expected - 1;
+      if (clock_count - issued - 1 != LATENCY) begin
+        errors++;
+        $display("ERROR root of %0d came %0d clocks after the input, expected %0d", value,
+                 clock_count - issued - 1, LATENCY);
+      end
+      if (longint'(out_root) != expected) begin
+        errors++;
+        if (errors < 10)
+          $display("ERROR isqrt(%0d) = %0d, expected %0d", value, out_root, expected);
+      end
+      checked++;
+    end
+  end
+
+  initial begin
+    repeat (3) @(posedge clk);
+    rst_n <= 1'b1;
+    wait (checked == values.size() && values.size() > 0);
+    repeat (LATENCY + 2) @(posedge clk);
+    if (out_valid) begin
+      errors++;
+      $display("ERROR a root came out with nothing sent");
+    end
+    $display("%0d roots checked, %0d errors", checked, errors);
+    if (errors != 0 || checked < RANDOM_VALUES) $fatal(1, "FAIL");
+    $display("PASS");
+    $finish;
+  end
+
+  initial begin
+    repeat (200000) @(posedge clk);
+    $fatal(1, "FAIL: time-out after %0d roots", checked);
+  end
+
+endmodule
