@@ -211,9 +211,10 @@ of the specification. The fixes are those the specification now states.
      - Model sweeps: the root exact on 3,000 random and 80 focal lines and
        on the committed geometry, delay error 0.020 samples, image 0.61 dB,
        worst emission 12,548 clocks (``make test-model``, ``make
-       model-full``, ``make rate-full``). RTL walker against the model's
-       vectors (``make delay-sweep``) and whole-design pack (``make
-       pack-check``): planned.
+       model-full``, ``make rate-full``). RTL walkers against the model on
+       9.2 million quads (``make delay-sweep``). Whole-design pack at
+       136,915 logic cells, 164 % of the device (``make pack-check``), so the
+       finding stays open.
 
 The cycle model gives 16,355 clocks for the gather-rate case under its own
 reading of the earlier rules, against the 16,284 quoted in the failing case.

@@ -43,19 +43,20 @@ The protocol models need Debian's rumur.
 
 The slice and the FPGA top level are written at full size, every unit is
 tested against the bit-exact model, and the beamforming datapath matches the
-model on a full frame at full size. The whole design is about three times too
-large for the device and has not been placed or routed.
+model on a full frame at full size. The whole design is 64 % larger than the
+device and has not been placed or routed.
 
 | Figure | Target | Result | Run |
 |---|---|---|---|
-| Delay against double precision | 1/8 sample | 0.0196 (committed geometry), 0.0200 (lines through and beside the front sources) | `make model-full`, `runs/model-checks.md` |
-| Point-target image against double precision, down to -40 dB | 1 dB | 0.62 dB | `make model-full`, `runs/model-checks.md` |
-| Worst emission of the committed sequence, cycle model | 13,405 clocks (2.75 px/clk) | 11,917 clocks | `make rate-full`, `runs/rate-estimate.md` |
-| Worst emission, beamformer RTL at full size | 13,405 clocks | 12,317 clocks, full frame bit-exact | `make beamformer-full`, `runs/beamformer-rate.md` |
-| Full-size frame through the FPGA top level | every word equal to the model | 36,869 of 36,869 words, `WORST_CYCLES` 12,318 | `make top-full`, `runs/top-full.md` |
+| Delay against double precision | 1/8 sample | 0.0196 (committed geometry), 0.0200 (lines through and beside the front sources) | `make model-full`, `runs/walker-exact.md` |
+| Point-target image against double precision, down to -40 dB | 1 dB | 0.61 dB | `make model-full`, `runs/walker-exact.md` |
+| Worst emission of the committed sequence, cycle model | 13,405 clocks (2.75 px/clk) | 12,548 clocks | `make rate-full`, `runs/walker-exact.md` |
+| Worst emission, beamformer RTL at full size | 13,405 clocks | 12,933 clocks, full frame bit-exact | `make beamformer-full`, `runs/walker-exact.md` |
+| Full-size frame through the FPGA top level | every word equal to the model | 36,869 of 36,869 words, `WORST_CYCLES` 12,934 | `make top-full`, `runs/walker-exact.md` |
+| RTL walkers against the model, full sweep | every root and slot equal | 9.2 million quads, all equal | `make delay-sweep`, `runs/walker-exact.md` |
 | Hand-off protocol and built crossings | no property fails | all pass, 28 planted protocol bugs caught | `make model`, `runs/murphi.md`, `runs/murphi-crossings.md` |
-| Units out of context at 67 MHz (core) | about a third above 50 MHz | every unit meets it; link word clock 132 MHz against 120 | `runs/ooc-units.md` |
-| Device logic cells | at most 83,640 | 246,221 (294 %) | `make pack-check`, `runs/full-synth.md` |
+| Units out of context at 67 MHz (core) | about a third above 50 MHz | every unit but the scheduler (56 to 61 MHz) and one seed of the delay generator (65.5 MHz); link word clock 132 MHz against 120 | `runs/ooc-units.md`, `runs/walker-exact.md` |
+| Device logic cells | at most 83,640 | 136,915 (164 %) | `make pack-check`, `runs/full-synth.md` |
 
 Each run record names the commit it was made on.
 
@@ -64,16 +65,15 @@ Each run record names the commit it was made on.
 Each entry is open, with its reason. CI runs every check named here; none is
 skipped.
 
-1. **The design does not fit the device.** Whole-design packing takes 246,221
-   logic cells against 83,640 (`runs/full-synth.md`). Each delay generator
-   takes 12,012 LUTs against its 1,000 estimate, and the scheduler carries one
-   more copy of the walker: the slot rule asks for four walker steps per clock
-   per channel, each with four residual digits
-   (`runs/ooc-delay_gen.md`). A study of seven walker organizations found none
-   below 4,805 LUTs per unit that keeps the delay and image figures
-   (`runs/walker-area.md`), so the next revision needs a change of algorithm
-   or of the walker's share of the work (for example one line setup shared by
-   all channels), reviewed as an architecture change.
+1. **The design does not fit the device.** Whole-design packing takes 136,915
+   logic cells against 83,640 (`runs/full-synth.md`). The delay generators
+   take 4,462 cells each against their 1,000 estimate and the scheduler 11,465
+   against 3,200, together 83,000 of the 123,000 cells that the netlist
+   counts. The exact-root walker costs about 950 cells per lane, and a fit
+   needs about 250 (`runs/walker-exact.md`), while the other units already
+   come to some 45,000 packed cells. Closing that gap needs a decision beyond
+   the walker's implementation, such as fewer receive walker lanes on a
+   faster walker clock, and is reviewed as an architecture change.
 2. **Not placed or routed.** Because of item 1 no clock has a routed figure for
    the whole design, no seed has been run at full size, the clock crossings
    have no routed skew bounds and hold has not been analysed. The units meet
@@ -94,15 +94,15 @@ skipped.
    have not been run.
 6. **Estimates exceeded elsewhere.** Out of context the lanes take 3,713 LUTs
    each against 2,900 (the 6-bit interpolation fraction that the image figure
-   needs), a gather channel 1,162 against 750, the accumulator 2,347 against
-   1,400 and the scheduler's own logic about 4,250 against 3,200
-   (`runs/ooc-units.md`).
+   needs), a gather channel 1,162 against 750 and the accumulator 2,347
+   against 1,400 (`runs/ooc-units.md`). The walker takes one multiplier per
+   lane, so the design uses 138 of the 156 multipliers against 88 estimated.
 7. **First setup of each emission.** Each emission spends about 400 clocks on
    its first line-group pair before the first transmit quad, which the cycle
-   model leaves out; the worst emission still meets the goal with 1,088 clocks
+   model leaves out; the worst emission still meets the goal with 472 clocks
    to spare.
-8. **CI takes about 32 minutes**, of which 28 are the synthesis of the
-   oversized design in `pack-check`. It will shrink with the design.
+8. **CI time.** Whole-design synthesis in `pack-check` takes about 12 of CI's
+   minutes because of the oversized design. It will shrink with the design.
 9. **Mixed reset styles.** The delay generators and the scheduler reset their
    datapath synchronously and the other core units asynchronously, from the
    same synchronized reset; the lint waiver names it.
@@ -115,3 +115,7 @@ skipped.
     counts a word whose enables are not all set, and the speed bridge does not
     wait for a new sequence start when the accept bit is set again. Neither
     has a test yet.
+12. **Scheduler timing out of context.** The scheduler reaches 56 to 61 MHz
+    against the 67 MHz out-of-context target, and one seed of the delay
+    generator 65.5 MHz (`runs/walker-exact.md`). Both clear the 50 MHz core
+    clock out of context, which leaves no margin for the full device.

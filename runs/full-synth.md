@@ -1,5 +1,7 @@
 # Whole design synthesized and packed
 
+## Digit walker
+
 `make synth` (Yosys `synth_ecp5 -nowidelut` through `scripts/flow/synth.tcl`)
 and the `nextpnr-ecp5 --pack-only` step of `make pack-check` were run on
 commit 0c0690c, the first commit with the slice top level in the FPGA top.
@@ -23,3 +25,49 @@ delay generators and the scheduler's walker (`runs/ooc-units.md`,
 `runs/walker-area.md`). It was therefore not placed or routed, and no clock
 has a routed figure for the whole design. Packing finishes normally, so the
 flow itself, the pin constraints and the I/O cells are exercised in CI.
+
+## Exact-root walker
+
+`make synth` and `make pack-check` were run again on commit e87f283, which
+replaces the digit walker by the exact-root walker and moves the line setup
+into the scheduler. Synthesis took 12 minutes 7 seconds and 2.7 GB.
+
+| Resource | Digit walker | Exact-root walker | Device | Share |
+|---|---:|---:|---:|---:|
+| TRELLIS_COMB | 246,221 | 136,915 | 83,640 | 164 % |
+| TRELLIS_FF | 69,151 | 59,193 | 83,640 | 71 % |
+| DP16KD | 144 | 146 | 208 | 70 % |
+| MULT18X18D | 83 | 138 | 156 | 88 % |
+
+The split by unit below counts the cells of the synthesized netlist by
+instance name, weighting LUT4 as 1, CCU2C as 2 and TRELLIS_DPR16X4 as 4. The
+weighted sum is 123,477, so the packer adds about 11 % on top of it.
+
+| Unit | Count | Cells | Per unit | Estimate per unit |
+|---|---:|---:|---:|---:|
+| `delay_gen` | 16 | 71,391 | 4,462 | 1,000 |
+| `pixel_lane` | 4 | 13,902 | 3,476 | 2,900 |
+| `gather` | 16 | 12,157 | 760 | 500 |
+| `chan_sram` read paths | 16 | 3,930 | 246 | 250 |
+| `plane_sched` | 1 | 11,465 | 11,465 | 3,200 |
+| `emission_ctrl` | 1 | 2,862 | 2,862 | |
+| `plane_acc` | 1 | 1,886 | 1,886 | 1,400 |
+| `trace_cap` and `sdram_ctrl` | 1 | 2,349 | 2,349 | 3,800 |
+| link receiver, FIFO and speed bridge | 1 | 1,181 | 1,181 | 2,800 |
+| the rest | | 2,354 | | |
+
+The delay generators and the scheduler hold 83,000 of the 123,000 cells, and
+the other units come to about 40,600, or some 45,000 after packing. For the
+design to fit with some room for placement, the delay generators and the
+scheduler would have to come down to about 30,000 packed cells together,
+against 92,000 now. With the scheduler at 5,000 that leaves about 1,400
+cells per delay generator, or some 250 per walker lane once the buffers are
+paid for, against about 950 per lane now (`runs/walker-exact.md`). The
+design was therefore not placed or routed.
+
+```
+Info: 	              DP16KD:     146/    208    70%
+Info: 	          MULT18X18D:     138/    156    88%
+Info: 	          TRELLIS_FF:   59193/  83640    70%
+Info: 	        TRELLIS_COMB:  136915/  83640   163%
+```
