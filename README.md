@@ -72,8 +72,10 @@ skipped.
    counts. The exact-root walker costs about 950 cells per lane, and a fit
    needs about 250 (`runs/walker-exact.md`), while the other units already
    come to some 45,000 packed cells. Closing that gap needs a decision beyond
-   the walker's implementation, such as fewer receive walker lanes on a
-   faster walker clock, and is reviewed as an architecture change.
+   the walker's implementation. A study of pipelined square roots on a walker
+   clock at twice the core clock brings the estimate to about 87,000 packed
+   cells (`runs/walker-root-study.md`); it would be reviewed as an
+   architecture change.
 2. **Not placed or routed.** Because of item 1 no clock has a routed figure for
    the whole design, no seed has been run at full size, the clock crossings
    have no routed skew bounds and hold has not been analysed. The units meet
