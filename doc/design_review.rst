@@ -218,3 +218,65 @@ of the specification. The fixes are those the specification now states.
 
 The cycle model gives 16,355 clocks for the gather-rate case under its own
 reading of the earlier rules, against the 16,284 quoted in the failing case.
+
+Proposed walker on a doubled clock
+----------------------------------
+
+The study in ``runs/walker-root-study.md`` proposes two pipelined square-root
+walkers per delay generator on a 100 MHz walker clock from the fourth PLL
+output. It was worked through like the plan before any RTL was written, and
+it is not adopted. The findings below stand against it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 11 30 8 25 26
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - Negative ``Q``
+     - On the line through source 12 with ``r0 = 16.5`` λs, ``Q(126) = -2``.
+       The model gives ``D = 0``, while a 40-bit unsigned ring gives 262,143.
+     - serious
+     - ``Q`` and ``Q0`` kept as 41-bit signed values, and a negative ``Qt``
+       clamped to 0 before the root, as the transmit setup already does.
+     - The source-line vectors through a root-walker testbench.
+   * - Sixth clock
+     - The requirements name five clocks, and the specification relates no
+       two clocks in the ASIC. The proposal adds a walker clock and crosses
+       roots between it and the core clock without a synchronizer, which
+       only holds if the core clock is the walker clock divided by two.
+     - serious
+     - None that keeps a doubled clock. The root walkers could run on the
+       core clock (about 110,000 packed cells) or on the memory clock behind
+       FIFOs, which changes what a memory reset alone does.
+     - A further review of whichever is chosen.
+   * - Unchecked crossing
+     - A small placed design with a PLL giving 50 and 100 MHz shows that
+       nextpnr reports only a maximum delay between the two clocks, with no
+       slack, no clock skew and no hold check.
+     - serious
+     - A gray-pointer FIFO per root walker, listed and bounded like the
+       other crossings.
+     - ``check_timing.py`` on the routed design.
+   * - Hold of the root pipeline
+     - With a clock enable on the valid chain only, a two-clock hold drops
+       two roots and repeats another.
+     - minor
+     - A clock enable on every register of the ring and the root.
+     - The delay generator testbench's 30 % holds.
+   * - Pair reload
+     - Without load slots the eight walkers would reload within two core
+       clocks, four store words per clock, from a store with one read port.
+     - minor
+     - Keep four load slots at depth 0, which puts the worst emission at
+       11,769 clocks in the cycle model.
+     - ``make rate-full`` with the new slot rule.
+   * - Rate figure
+     - The proposal quoted the current 12,548 clocks. With one slot per depth
+       the cycle model gives 11,727.
+     - minor
+     - Quote the run of the new rule.
+     - ``make rate-full``.
