@@ -74,8 +74,11 @@ skipped.
    come to some 45,000 packed cells. Closing that gap needs a decision beyond
    the walker's implementation. A study of pipelined square roots on a walker
    clock at twice the core clock brings the estimate to about 87,000 packed
-   cells (`runs/walker-root-study.md`); it would be reviewed as an
-   architecture change.
+   cells (`runs/walker-root-study.md`), but it needs a sixth clock, which the
+   requirements do not allow, and has other faults listed in
+   `doc/design_review.rst`. The same roots on the core clock leave about
+   110,000 packed cells, and on the memory clock they would change what a
+   memory reset alone does.
 2. **Not placed or routed.** Because of item 1 no clock has a routed figure for
    the whole design, no seed has been run at full size, the clock crossings
    have no routed skew bounds and hold has not been analysed. The units meet

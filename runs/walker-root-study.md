@@ -64,6 +64,14 @@ packed cells.
 - The slot rule would change, since no depth needs a retry, and the cycle
   model has not been run with it.
 
+## Review
+
+The proposal built on this study was worked through in
+`doc/design_review.rst` ("Proposed walker on a doubled clock"). It needs a
+sixth clock, which the requirements do not allow, and the study module
+cannot represent the few negative values of `Q` that the specification
+allows near a source. It is not adopted.
+
 ## Study module
 
 `Q` is kept whole here (below 2^40 at 4,096 samples), because the root needs
