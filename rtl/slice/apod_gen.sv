@@ -23,14 +23,16 @@ module apod_gen
   // Holds the current pair's segments and the next pair's.
   logic [43:0]                         fifo [ENTRIES];
   logic [4:0]                          write_pointer, read_pointer;
-  logic [4:0]                          count;
   logic                                push;
+  logic [4:0]                          write_next, read_next;
   logic [3:0]                          skip;
   logic [16:0]                         head_start;
   logic signed [17:0]                  head_slope;
   logic [8:0]                          head_length;
 
   assign push = segment_valid && segment_ready;
+  assign write_next = write_pointer + 5'(push);
+  assign read_next = read_pointer + 5'(skip);
   assign {head_length, head_slope, head_start} = fifo[read_pointer[3:0]];
 
   always_ff @(posedge clk)
@@ -60,7 +62,6 @@ module apod_gen
     if (!rst_n) begin
       write_pointer <= '0;
       read_pointer <= '0;
-      count <= '0;
       segment_ready <= 1'b0;
       taken <= 4'd8;
       done <= 1'b1;
@@ -84,10 +85,10 @@ module apod_gen
         remaining <= remaining - 9'd1;
       end
 
-      read_pointer <= read_pointer + 5'(skip);
-      write_pointer <= write_pointer + 5'(push);
-      count <= count + 5'(push) - 5'(skip);
-      segment_ready <= (count + 5'(push) - 5'(skip)) < 5'(ENTRIES);
+      read_pointer <= read_next;
+      write_pointer <= write_next;
+      // full at sixteen entries, where the pointers differ in bit 4 only
+      segment_ready <= (write_next ^ read_next) != 5'(ENTRIES);
     end
   end
 

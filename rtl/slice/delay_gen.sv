@@ -97,19 +97,41 @@ module delay_gen
   );
 
   // TRANSMIT FIFO
-  tx_quad_t                          tx_fifo [QUADS];
-  logic [2:0]                        tx_write, tx_read;
+  // The tag and two gate bits wait in a ring of twice the depth until the quad
+  // leaves the receive buffer, so that buffer does not store them again. Each
+  // buffer holds at most eight quads, so the ring is never overrun. The gate
+  // is split between ring and buffer only to fill whole 4-bit columns of
+  // distributed RAM.
+  localparam int RING = 2 * QUADS;
+
+  typedef struct packed {
+    logic [NUM_LANES-1:0]                gate;
+    logic [NUM_LANES-1:0][DIST_BITS-1:0] t_tx;
+  } tx_entry_t;
+
+  typedef struct packed {
+    quad_tag_t                           tag;
+    logic [1:0]                          gate;        // lanes 3 and 2
+  } ring_entry_t;
+
+  tx_entry_t                         tx_fifo [QUADS];
+  ring_entry_t                       ring [RING];
+  logic [3:0]                        tx_write, rx_read;
+  logic [2:0]                        tx_read;         // also the receive write pointer
   logic [3:0]                        tx_count;
   logic                              tx_full;
   logic                              tx_push, tx_pop;
-  tx_quad_t                          tx_head;
+  tx_entry_t                         tx_head;
 
   assign tx_ready = !tx_full;
   assign tx_push = tx_valid && !tx_full;
   assign tx_head = tx_fifo[tx_read];
 
   always_ff @(posedge clk)
-    if (tx_push) tx_fifo[tx_write] <= tx_quad;
+    if (tx_push) begin
+      tx_fifo[tx_write[2:0]] <= {tx_quad.gate, tx_quad.t_tx};
+      ring[tx_write] <= {tx_quad.tag, tx_quad.gate[3:2]};
+    end
 
   // Full flags are registered from the count at the start of the clock, so
   // they are set one entry below capacity.
@@ -120,7 +142,7 @@ module delay_gen
       tx_count <= '0;
       tx_full <= 1'b1;
     end else begin
-      tx_write <= tx_write + 3'(tx_push);
+      tx_write <= tx_write + 4'(tx_push);
       tx_read <= tx_read + 3'(tx_pop);
       tx_count <= tx_count + 4'(tx_push) - 4'(tx_pop);
       tx_full <= tx_count >= 4'(QUADS - 1);
@@ -128,31 +150,35 @@ module delay_gen
   end
 
   // QUAD ASSEMBLY
-  localparam int TAU_BITS = DIST_BITS + 2;
+  // The sum is kept modulo 2^20. With t_tx signed and D below 2^18, bit 19
+  // is clear exactly when 0 <= k < 8192.
+  localparam int TAU_BITS = DIST_BITS;
 
-  rx_quad_t                          assembled;
   logic [12:0]                       last_index;      // L - 2
   lane_delay_t [NUM_LANES-1:0]       lanes;
 
   assign last_index = record_length - 13'd2;
 
   for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_assembly
-    logic signed [TAU_BITS-1:0] tau;
-    logic signed [TAU_BITS-FRAC_BITS-1:0] k;
+    logic [TAU_BITS-1:0] tau;
 
-    assign tau = TAU_BITS'($signed(tx_head.t_tx[lane])) + TAU_BITS'(emit_d[lane]);
-    assign k = tau[TAU_BITS-1:FRAC_BITS];
-    assign lanes[lane] = {tx_head.gate[lane] && !k[$high(k)] && k <= $signed({3'b0, last_index}),
-                          INDEX_BITS'(k), tau[FRAC_BITS-1:0]};
+    assign tau = TAU_BITS'(tx_head.t_tx[lane]) + TAU_BITS'(emit_d[lane]);
+    assign lanes[lane] = {tx_head.gate[lane] && !tau[19] && last_index >= tau[18:6],
+                          tau[19:6], tau[5:0]};
   end
-
-  assign assembled = {tx_head.tag, weight, tx_head.gate, lanes};
 
   // EMISSION AND HOLD
   // The walker stops on the receive buffer's full flag, and at a quad
   // position without a transmit quad.
-  rx_quad_t                          rx_fifo [QUADS];
-  logic [2:0]                        rx_write, rx_read;
+  typedef struct packed {
+    logic [1:0]                          gate;        // lanes 1 and 0
+    logic [WEIGHT_BITS-1:0]              weight;
+    lane_delay_t [NUM_LANES-1:0]         lanes;
+  } rx_entry_t;
+
+  rx_entry_t                         rx_fifo [QUADS];
+  rx_entry_t                         rx_head;
+  ring_entry_t                       ring_head;
   logic [3:0]                        rx_count;
   logic                              rx_full;
   logic                              rx_push, rx_pop;
@@ -162,20 +188,20 @@ module delay_gen
   assign tx_pop = rx_push;
   assign rx_valid = rx_count != 4'd0;
   assign rx_pop = rx_valid && rx_ready;
-  assign rx_quad = rx_fifo[rx_read];
+  assign rx_head = rx_fifo[rx_read[2:0]];
+  assign ring_head = ring[rx_read];
+  assign rx_quad = {ring_head.tag, rx_head.weight, ring_head.gate, rx_head.gate, rx_head.lanes};
 
   always_ff @(posedge clk)
-    if (rx_push) rx_fifo[rx_write] <= assembled;
+    if (rx_push) rx_fifo[tx_read] <= {tx_head.gate[1:0], weight, lanes};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      rx_write <= '0;
       rx_read <= '0;
       rx_count <= '0;
       rx_full <= 1'b0;
     end else begin
-      rx_write <= rx_write + 3'(rx_push);
-      rx_read <= rx_read + 3'(rx_pop);
+      rx_read <= rx_read + 4'(rx_pop);
       rx_count <= rx_count + 4'(rx_push) - 4'(rx_pop);
       rx_full <= rx_count >= 4'(QUADS - 1);
     end
