@@ -77,7 +77,7 @@ lane-planted:
 	@mkdir -p $(LANE_PLANTED)/vectors
 	$(PYTHON) sim/lane/make_vectors.py --out $(LANE_PLANTED)/vectors/vectors.txt \
 	  --lines 8 --depths 64 --random 500
-	$(call lane_plant,lane_round,rtl/slice/pixel_lane.sv,s/(scaled + SUM_BITS'"'"'(1)) >>> 1/scaled >>> 1/)
+	$(call lane_plant,lane_round,rtl/slice/pixel_lane.sv,s/ + LANE_BITS'"'"'(shifted\[0\]\[0\]);/;/)
 	$(LANE_VERILATOR) --top-module lane_tb -Mdir $(LANE_PLANTED)/lane_round/obj -o lane_tb \
 	  sim/lane/lint.vlt rtl/slice/slice_pkg.sv $(LANE_PLANTED)/lane_round/pixel_lane.sv \
 	  sim/lane/lane_tb.sv > $(LANE_PLANTED)/lane_round/build.log 2>&1

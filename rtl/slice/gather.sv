@@ -75,7 +75,7 @@ module gather
   // Arrays are [parity][lane] and [parity][lane][earlier lane].
   word_t  [1:0][NUM_LANES-1:0] in_word;
   lanes_t                      in_active;
-  lanes_t [1:0][NUM_LANES-1:0] in_same;
+  lanes_t [1:0][NUM_LANES-1:0] in_same;             // an active earlier lane has the word
   lanes_t [1:0]                in_leader;           // first lane with its word
   rank_t  [1:0][NUM_LANES-1:0] in_rank;             // grant order of the lane's word in its bank
   logic   [1:0][NUM_LANES-1:0][ADDRESS_BITS-1:0] in_address;
@@ -99,8 +99,19 @@ module gather
 
       for (genvar other = 0; other < NUM_LANES; other++) begin : others
         if (other < lane) begin : earlier
-          assign in_same[parity][lane][other] = in_active[lane] && in_active[other]
-                                                && in_word[parity][lane] == in_word[parity][other];
+          // The two-bit compares are kept as nets, so each maps to one LUT.
+          // Without the keep, synthesis spreads the word compares over about
+          // a sixth more LUTs.
+          (* keep *) logic [ADDRESS_BITS/2:0] pair_equal;
+
+          for (genvar bit_pair = 0; bit_pair <= ADDRESS_BITS / 2; bit_pair++) begin : pairs
+            localparam int HIGHEST = 2 * bit_pair + 1 > ADDRESS_BITS ? ADDRESS_BITS : 2 * bit_pair + 1;
+
+            assign pair_equal[bit_pair] = in_word[parity][lane][HIGHEST:2*bit_pair]
+                                          == in_word[parity][other][HIGHEST:2*bit_pair];
+          end
+
+          assign in_same[parity][lane][other] = in_active[other] && &pair_equal;
           assign ahead[other] = in_leader[parity][other]
                                 && in_word[parity][other][0] == in_word[parity][lane][0];
         end else begin : later
@@ -177,7 +188,10 @@ module gather
 
   // CAPTURE
   // A word arrives one clock after its grant, when the stage may already hold
-  // the next quad, so the route of every word is kept for that clock.
+  // the next quad, so the route of every word is kept for that clock. A lane
+  // has one capture register per port that can return its word. The one on
+  // the route loads the word and the others are cleared, so the FIFO takes
+  // their OR.
   lanes_t [1:0]                                  capture_load, capture_high, capture_port;
   logic   [1:0][NUM_LANES-1:0][SAMPLE_BITS-1:0]  capture;
 
@@ -194,15 +208,28 @@ module gather
 
   for (genvar parity = 0; parity < 2; parity++) begin : capture_words
     for (genvar lane = 0; lane < NUM_LANES; lane++) begin : lanes
-      logic high, port;
+      localparam int PORTS = lane == 0 ? 1 : 2;     // lane 0 always takes port A
+      logic [SAMPLE_BITS-1:0] from_port[2][PORTS];  // [bank div 2][port]
+      logic [SAMPLE_BITS-1:0] merged;
 
-      assign high = capture_high[parity][lane];
-      assign port = capture_port[parity][lane];
+      for (genvar high = 0; high < 2; high++) begin : banks
+        for (genvar port = 0; port < PORTS; port++) begin : ports
+          always_ff @(posedge clk)
+            if (capture_load[parity][lane])
+              from_port[high][port] <= capture_high[parity][lane] == 1'(high)
+                                       && capture_port[parity][lane] == 1'(port)
+                                       ? read_data[2 * high + parity][port] : '0;
+        end
+      end
 
-      always_ff @(posedge clk)
-        if (capture_load[parity][lane])
-          capture[parity][lane] <= high ? (port ? read_data[2 + parity][1] : read_data[2 + parity][0])
-                                        : (port ? read_data[parity][1] : read_data[parity][0]);
+      always_comb begin
+        merged = '0;
+        for (int high = 0; high < 2; high++)
+          for (int port = 0; port < PORTS; port++)
+            merged = merged | from_port[high][port];
+      end
+
+      assign capture[parity][lane] = merged;
     end
   end
 

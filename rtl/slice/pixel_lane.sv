@@ -17,18 +17,20 @@ module pixel_lane
 );
 
   localparam int DIFF_BITS    = SAMPLE_BITS + 1;                   // x[k+1] - x[k]
+  localparam int PAIR_BITS    = DIFF_BITS + 2;                     // (f mod 4) (x[k+1] - x[k])
   localparam int INTERP_BITS  = SAMPLE_BITS + FRAC_BITS;           // y
-  localparam int DIGITS       = FRAC_BITS / 2;                     // radix-4 digits of f
-  localparam int PRODUCT_BITS = INTERP_BITS + WEIGHT_BITS;         // P = y w
+  localparam int PRODUCT_BITS = INTERP_BITS + WEIGHT_BITS - 1;     // P = y w
   localparam int SUM_BITS     = PRODUCT_BITS + 4;                  // sum of 16 products
   localparam int LANE_MAX     = (1 << (LANE_BITS - 1)) - 1;
 
-  if (FRAC_BITS % 2 != 0) begin : odd_fraction
-    $error("pixel_lane: the radix-4 digits need an even FRAC_BITS");
+  // |y| <= 2^17 and w <= 2^16, so P fits S34 and the sum of 16 fits S38.
+  if (FRAC_BITS != 6) begin : fraction_width
+    $error("pixel_lane: the interpolation adders are laid out for a 6-bit fraction");
   end
 
   typedef logic signed [SAMPLE_BITS-1:0]  sample_t;
   typedef logic signed [DIFF_BITS-1:0]    diff_t;
+  typedef logic signed [PAIR_BITS-1:0]    pair_t;
   typedef logic signed [INTERP_BITS-1:0]  interp_t;
   typedef logic signed [PRODUCT_BITS-1:0] product_t;
   typedef logic        [WEIGHT_BITS-1:0]  weight_t;
@@ -80,83 +82,60 @@ module pixel_lane
         in_sample1[c] <= fetch[c].sample1;
       end
 
-  // DIFFERENCE
-  // With g the fraction read as a signed number, y = 2^F m + g d, where m is
-  // x[k+1] when the top fraction bit is set and x[k] otherwise. g d is then
-  // formed from radix-4 Booth digits. An inactive channel gets a zero weight,
-  // so its product is zero whatever its samples.
-  diff_t               difference[NUM_CHANNELS];
-  sample_t             pivot     [NUM_CHANNELS];
-  logic [DIGITS-1:0]   one       [NUM_CHANNELS];    // digit is +-1
-  logic [DIGITS-1:0]   two       [NUM_CHANNELS];    // digit is +-2
-  logic [DIGITS-1:0]   negative  [NUM_CHANNELS];
-  weight_t             weight2   [NUM_CHANNELS];
+  // The interpolation and adder stages load in every clock. The valid and
+  // control pipeline marks the stages that hold a pixel, and the term
+  // registers need their reset input free for the fraction bits.
+
+  // FRACTION TERMS
+  // y = 64 x[k] + sum of 2^i (x[k+1] - x[k]) over the set fraction bits i.
+  // Each term register is cleared by its fraction bit, which maps onto the
+  // flop's synchronous reset instead of a gate per bit. An inactive channel
+  // gets a zero weight, so its product is zero whatever its samples.
+  diff_t   term   [NUM_CHANNELS][FRAC_BITS];
+  sample_t base1  [NUM_CHANNELS];
+  weight_t weight1[NUM_CHANNELS];
 
   always_ff @(posedge clk)
-    if (valid[0])
-      for (int c = 0; c < NUM_CHANNELS; c++) begin
-        difference[c] <= DIFF_BITS'(in_sample1[c]) - DIFF_BITS'(in_sample0[c]);
-        pivot[c]      <= in_frac[c][FRAC_BITS-1] ? in_sample1[c] : in_sample0[c];
-        weight2[c]    <= in_active[c] ? in_weight[c] : '0;
-        for (int j = 0; j < DIGITS; j++) begin
-          logic high, middle, low;
-          high           = in_frac[c][2*j+1];
-          middle         = in_frac[c][2*j];
-          low            = j == 0 ? 1'b0 : in_frac[c][2*j-1];
-          one[c][j]      <= middle ^ low;
-          two[c][j]      <= (high && !middle && !low) || (!high && middle && low);
-          negative[c][j] <= high;
-        end
-      end
+    for (int c = 0; c < NUM_CHANNELS; c++) begin
+      for (int i = 0; i < FRAC_BITS; i++)
+        term[c][i] <= in_frac[c][i] ? DIFF_BITS'(in_sample1[c]) - DIFF_BITS'(in_sample0[c]) : '0;
+      base1[c]   <= in_sample0[c];
+      weight1[c] <= in_active[c] ? in_weight[c] : '0;
+    end
 
-  // BOOTH TERMS
-  // A negative digit takes the complement of its multiple, and the missing
-  // one is placed in the empty low bits of 2^F m, so no term needs its own
-  // carry. The sums wrap in INTERP_BITS, which is exact because y fits.
-  function automatic interp_t booth_term(diff_t value, logic is_one, logic is_two,
-                                         logic is_negative, int digit);
-    interp_t multiple;
-    multiple = is_one ? INTERP_BITS'(value) : is_two ? INTERP_BITS'(value) <<< 1 : '0;
-    return (is_negative ? ~multiple : multiple) << (2 * digit);
-  endfunction
-
-  function automatic interp_t booth_base(sample_t value, logic [DIGITS-1:0] is_negative);
-    interp_t base;
-    base = INTERP_BITS'(value) <<< FRAC_BITS;
-    for (int j = 0; j < DIGITS; j++) base[2*j] = is_negative[j];
-    return base;
-  endfunction
-
-  interp_t low_sum [NUM_CHANNELS];
-  interp_t high_sum[NUM_CHANNELS];
-  weight_t weight3 [NUM_CHANNELS];
+  // TERM PAIRS
+  pair_t   pair   [NUM_CHANNELS][FRAC_BITS/2];
+  sample_t base2  [NUM_CHANNELS];
+  weight_t weight2[NUM_CHANNELS];
 
   always_ff @(posedge clk)
-    if (valid[1])
-      for (int c = 0; c < NUM_CHANNELS; c++) begin
-        interp_t low, high;
-        low  = booth_base(pivot[c], negative[c]);
-        high = '0;
-        for (int j = 0; j < DIGITS; j++)
-          if (j < DIGITS / 2)
-            low  = low + booth_term(difference[c], one[c][j], two[c][j], negative[c][j], j);
-          else
-            high = high + booth_term(difference[c], one[c][j], two[c][j], negative[c][j], j);
-        low_sum[c]  <= low;
-        high_sum[c] <= high;
-        weight3[c]  <= weight2[c];
-      end
+    for (int c = 0; c < NUM_CHANNELS; c++) begin
+      for (int j = 0; j < FRAC_BITS / 2; j++)
+        pair[c][j] <= PAIR_BITS'(term[c][2*j]) + (PAIR_BITS'(term[c][2*j+1]) <<< 1);
+      base2[c]   <= base1[c];
+      weight2[c] <= weight1[c];
+    end
+
+  // Every adder ends in a register. Two chained adders in one stage are
+  // merged by synthesis into a LUT compressor that is larger than both.
 
   // INTERPOLATION
-  interp_t interpolated[NUM_CHANNELS];
-  weight_t weight4     [NUM_CHANNELS];
+  // The upper half is kept to the 14 bits that reach y. It wraps, which is
+  // exact because y fits.
+  logic signed [PAIR_BITS+1:0]   lower  [NUM_CHANNELS];   // (f mod 16) d
+  logic signed [INTERP_BITS-5:0] upper  [NUM_CHANNELS];   // (y - lower) / 16
+  weight_t                       weight3[NUM_CHANNELS];
+  interp_t                       interpolated[NUM_CHANNELS];
+  weight_t                       weight4[NUM_CHANNELS];
 
   always_ff @(posedge clk)
-    if (valid[2])
-      for (int c = 0; c < NUM_CHANNELS; c++) begin
-        interpolated[c] <= low_sum[c] + high_sum[c];
-        weight4[c]      <= weight3[c];
-      end
+    for (int c = 0; c < NUM_CHANNELS; c++) begin
+      lower[c]        <= (PAIR_BITS + 2)'(pair[c][0]) + ((PAIR_BITS + 2)'(pair[c][1]) <<< 2);
+      upper[c]        <= (INTERP_BITS - 4)'(pair[c][2]) + ((INTERP_BITS - 4)'(base2[c]) <<< 2);
+      weight3[c]      <= weight2[c];
+      interpolated[c] <= INTERP_BITS'(lower[c]) + (INTERP_BITS'(upper[c]) <<< 4);
+      weight4[c]      <= weight3[c];
+    end
 
   // APODIZATION
   product_t product[NUM_CHANNELS];
@@ -172,29 +151,45 @@ module pixel_lane
   logic signed [SUM_BITS-1:0]     total;
 
   always_ff @(posedge clk) begin
-    if (valid[3])
-      for (int i = 0; i < 8; i++)
-        sum8[i] <= (PRODUCT_BITS + 1)'(product[2*i]) + (PRODUCT_BITS + 1)'(product[2*i+1]);
-    if (valid[4])
-      for (int i = 0; i < 4; i++)
-        sum4[i] <= (PRODUCT_BITS + 2)'(sum8[2*i]) + (PRODUCT_BITS + 2)'(sum8[2*i+1]);
-    if (valid[5])
-      for (int i = 0; i < 2; i++)
-        sum2[i] <= (PRODUCT_BITS + 3)'(sum4[2*i]) + (PRODUCT_BITS + 3)'(sum4[2*i+1]);
-    if (valid[6])
-      total <= SUM_BITS'(sum2[0]) + SUM_BITS'(sum2[1]);
+    for (int i = 0; i < 8; i++)
+      sum8[i] <= (PRODUCT_BITS + 1)'(product[2*i]) + (PRODUCT_BITS + 1)'(product[2*i+1]);
+    for (int i = 0; i < 4; i++)
+      sum4[i] <= (PRODUCT_BITS + 2)'(sum8[2*i]) + (PRODUCT_BITS + 2)'(sum8[2*i+1]);
+    for (int i = 0; i < 2; i++)
+      sum2[i] <= (PRODUCT_BITS + 3)'(sum4[2*i]) + (PRODUCT_BITS + 3)'(sum4[2*i+1]);
+    total <= SUM_BITS'(sum2[0]) + SUM_BITS'(sum2[1]);
   end
 
   // ROUNDING
-  // floor((x + 2^(s-1)) / 2^s) equals floor((floor(x / 2^(s-1)) + 1) / 2),
-  // so the barrel shift comes first and the rounding add is one increment.
-  logic signed [SUM_BITS-1:0] scaled;
-  logic signed [SUM_BITS-1:0] rounded;
+  // With s = sh + 2, floor((x + 2^(s-1)) / 2^s) is floor(x / 2^s) plus bit
+  // s - 1 of x. The shifter forms only the window of bits s - 1 to s + 13,
+  // and every bit it drops above the window must equal the sign, or the
+  // result saturates.
+  localparam int SHIFTED_BITS = SUM_BITS - (FRAC_BITS - 4);
 
-  always_ff @(posedge clk)
-    if (valid[7]) scaled <= (total >>> (FRAC_BITS - 4)) >>> control[7].scale;
+  logic [4:0]                     scale;
+  logic                           sign;
+  logic signed [SHIFTED_BITS-1:0] shifted[6];     // [k] after the shift by 2^k
+  logic [5:0]                     beyond;         // a dropped bit differs from the sign
+  logic signed [LANE_BITS-1:0]    rounded;
+  logic                           wrapped;        // the increment passed the maximum
 
-  assign rounded = (scaled + SUM_BITS'(1)) >>> 1;
+  assign scale      = control[8].scale;
+  assign sign       = total[SUM_BITS-1];
+  assign shifted[5] = total[SUM_BITS-1:FRAC_BITS-4];
+  assign beyond[5]  = 1'b0;
+
+  for (genvar k = 4; k >= 0; k--) begin : shifter
+    localparam int KEEP = LANE_BITS + (1 << k) - 1;    // bits that later shifts can still use
+    logic signed [SHIFTED_BITS-1:0] moved;
+
+    assign moved      = scale[k] ? shifted[k+1] >>> (1 << k) : shifted[k+1];
+    assign shifted[k] = {{(SHIFTED_BITS - KEEP){sign}}, moved[KEEP-1:0]};
+    assign beyond[k]  = beyond[k+1] || moved[SHIFTED_BITS-1:KEEP] != {(SHIFTED_BITS - KEEP){sign}};
+  end
+
+  assign rounded = shifted[0][LANE_BITS:1] + LANE_BITS'(shifted[0][0]);
+  assign wrapped = !shifted[0][LANE_BITS] && rounded[LANE_BITS-1];
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) pixel_valid <= 1'b0;
@@ -203,10 +198,10 @@ module pixel_lane
   always_ff @(posedge clk)
     if (valid[8]) begin
       pixel.tag <= control[8].tag;
-      if (!control[8].gate)                        pixel.value <= '0;
-      else if (rounded > SUM_BITS'(LANE_MAX))      pixel.value <= LANE_BITS'(LANE_MAX);
-      else if (rounded < -SUM_BITS'(LANE_MAX + 1)) pixel.value <= LANE_BITS'(-(LANE_MAX + 1));
-      else                                         pixel.value <= LANE_BITS'(rounded);
+      if (!control[8].gate)          pixel.value <= '0;
+      else if (beyond[0] && sign)    pixel.value <= LANE_BITS'(-(LANE_MAX + 1));
+      else if (beyond[0] || wrapped) pixel.value <= LANE_BITS'(LANE_MAX);
+      else                           pixel.value <= rounded;
     end
 
 `ifndef SYNTHESIS
@@ -228,6 +223,13 @@ module pixel_lane
         if (fetch[c].tag != fetch[0].tag || fetch[c].gate != fetch[0].gate)
           $error("pixel_lane: channel %0d carries tag %h gate %0d, channel 0 tag %h gate %0d",
                  c, fetch[c].tag, fetch[c].gate, fetch[0].tag, fetch[0].gate);
+
+  // weights above 1.0 overflow the S34 products
+  always @(posedge clk)
+    if (checks_on && fetch_take)
+      for (int c = 0; c < NUM_CHANNELS; c++)
+        if (fetch[c].active && fetch[c].weight > WEIGHT_BITS'(1 << (WEIGHT_BITS - 1)))
+          $error("pixel_lane: channel %0d weight %0d above 1.0", c, fetch[c].weight);
 `endif
 
 endmodule
