@@ -62,7 +62,7 @@ HOST_BUILD := $(BUILD)/host
 HOST_RTL   := rtl/slice/host_bridge.sv rtl/slice/reg_ctrl.sv $(INFRA_RTL)
 HOST_MODEL := sim/models/usb_bridge.sv
 
-.PHONY: test-host lint-host
+.PHONY: test-host lint-host host-planted
 
 lint-host:
 	@mkdir -p $(HOST_BUILD)
@@ -100,3 +100,9 @@ test-host: lint-host $(HOST_BUILD)/tb/tb $(HOST_BUILD)/pins/tb $(HOST_BUILD)/res
 	done
 
 CI_TESTS += test-host
+
+# Each planted bug in a copy of the host bridge must make the testbench fail
+host-planted:
+	sim/host/planted.sh $(HOST_BUILD)/planted
+
+FULL_TARGETS += host-planted

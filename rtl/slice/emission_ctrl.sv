@@ -42,7 +42,8 @@ module emission_ctrl (
   output logic              switch_sets,          // beamformer idle, active set may change
   output logic [7:0]        config_number,
   output logic [31:0]       closed_frames,
-  output logic [31:0]       dropped_frames
+  output logic [31:0]       dropped_frames,
+  output logic              frame_dropped         // one clock at each drop
 );
 
   typedef enum logic [1:0] {
@@ -70,6 +71,7 @@ module emission_ctrl (
     logic          push_start;
     logic          activate;
     logic          switch_sets;
+    logic          frame_dropped;
 
     // SRAM and the record in flight
     logic          sram_beamformer;
@@ -119,6 +121,7 @@ module emission_ctrl (
   // DELIVERY
 
   function automatic control_t drop(control_t c, flags_t flags);
+    c.frame_dropped = 1'b1;
     c.dropped       = saturating_increment(c.dropped);
     c.carry         = c.carry | flags;
     c.carry_dropped = 1'b1;
@@ -311,6 +314,7 @@ module emission_ctrl (
     next.push_start     = 1'b0;
     next.activate       = 1'b0;
     next.switch_sets    = 1'b0;
+    next.frame_dropped  = 1'b0;
 
     if (push_done)
       next = take_push_done(next);
@@ -350,5 +354,6 @@ module emission_ctrl (
   assign config_number   = current.config_number;
   assign closed_frames   = current.closed;
   assign dropped_frames  = current.dropped;
+  assign frame_dropped   = current.frame_dropped;
 
 endmodule

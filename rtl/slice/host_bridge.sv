@@ -8,6 +8,7 @@ module host_bridge #(
 
   // USB FIFO BRIDGE PINS
   input  logic [31:0] usb_data_in,
+  input  logic [3:0]  usb_be_in,
   output logic [31:0] usb_data_out,
   output logic        usb_data_oe,
   output logic [3:0]  usb_be_out,
@@ -64,6 +65,7 @@ module host_bridge #(
   // with a strobe arrives here PIN_DELAY clocks later than without pin
   // registers. The strobe histories wait for it.
   logic [31:0]        data_in_q;
+  logic               whole_in_q;                  // all four byte enables set
   logic               txe_n_q;
   logic               rxf_n_q;
   logic [PIN_DELAY:0] read_history;                // bit i: RD_N and OE_N low i + 1 clocks ago
@@ -87,10 +89,13 @@ module host_bridge #(
   assign word_arrived = read_history[PIN_DELAY] && !rxf_n_q;
   assign offer_check  = write_history[PIN_DELAY];
 
-  always_ff @(posedge clk) data_in_q <= usb_data_in;
+  always_ff @(posedge clk) begin
+    data_in_q  <= usb_data_in;
+    whole_in_q <= usb_be_in == 4'hF;
+  end
 
   // RECEIVE BUFFER
-  logic [31:0]                 rx_words [RX_DEPTH];
+  logic [32:0]                 rx_words [RX_DEPTH];   // bit 32: all byte enables set
   logic [$clog2(RX_DEPTH)-1:0] rx_head, rx_tail;
   logic [$clog2(RX_DEPTH):0]   rx_count;
   logic                        rx_pop;
@@ -107,7 +112,7 @@ module host_bridge #(
     end
 
   always_ff @(posedge clk)
-    if (word_arrived) rx_words[rx_tail] <= data_in_q;
+    if (word_arrived) rx_words[rx_tail] <= {whole_in_q, data_in_q};
 
   // COMMAND PARSER
   typedef enum logic [1:0] {COMMAND, WRITE_DATA, ISSUE, WAIT_DONE} parse_state_t;
@@ -120,9 +125,10 @@ module host_bridge #(
   logic         response_sent;
   logic         request_is_read;
   logic [31:0]  rx_word;
+  logic         rx_whole;
   logic         rx_ready;
 
-  assign rx_word  = rx_words[rx_head];
+  assign {rx_whole, rx_word} = rx_words[rx_head];
   assign rx_ready = rx_count != 0;
   assign rx_pop   = rx_ready && (parse_state == COMMAND || parse_state == WRITE_DATA);
 
@@ -149,9 +155,9 @@ module host_bridge #(
         COMMAND:
           if (rx_ready) begin
             command_word <= rx_word[23:0];
-            if (rx_word[31:24] == COMMAND_MARK && rx_word[23:16] == OP_WRITE)
+            if (rx_whole && rx_word[31:24] == COMMAND_MARK && rx_word[23:16] == OP_WRITE)
               parse_state <= WRITE_DATA;
-            else if (rx_word[31:24] == COMMAND_MARK && rx_word[23:16] == OP_READ)
+            else if (rx_whole && rx_word[31:24] == COMMAND_MARK && rx_word[23:16] == OP_READ)
               parse_state <= ISSUE;
             else if (request_errors != 8'hFF)
               request_errors <= request_errors + 1'b1;
@@ -160,10 +166,12 @@ module host_bridge #(
             parse_state    <= WAIT_DONE;
           end
         WRITE_DATA:
-          if (rx_ready) begin
+          // a data word with an enable clear is dropped, and the next word is the data
+          if (rx_ready && rx_whole) begin
             request_wdata <= rx_word;
             parse_state   <= ISSUE;
-          end
+          end else if (rx_ready && request_errors != 8'hFF)
+            request_errors <= request_errors + 1'b1;
         ISSUE:
           // a second read waits until the packet of the first has gone
           if (request_valid && request_ready) begin

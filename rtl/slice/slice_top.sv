@@ -49,9 +49,7 @@ module slice_top
 
   // USB FIFO BRIDGE
   input  logic [31:0]     usb_data_in,
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [3:0]      usb_be_in,                // commands are whole words
-  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [3:0]      usb_be_in,
   output logic [31:0]     usb_data_out,
   output logic [3:0]      usb_be_out,
   output logic            usb_data_oe,
@@ -190,7 +188,6 @@ module slice_top
   logic             frame_close, frame_deliver, push_busy, push_busy_last, push_done;
   logic [3:0][31:0] frame_status;
   logic             frame_dropped;
-  logic [31:0]      dropped_frames, dropped_frames_last;
   logic             event_refused, event_crc_error, event_dropped, event_closed;
   logic [7:0]       config_number;
 
@@ -229,26 +226,23 @@ module slice_top
     .switch_sets       (),
     .config_number     (),
     .closed_frames     (),
-    .dropped_frames    (dropped_frames)
+    .dropped_frames    (),
+    .frame_dropped     (frame_dropped)
   );
 
   // CONTROLLER EVENTS
-  // A drop is seen as a step of the drop counter; the accumulator needs it to
-  // arm its first write.
+  // A drop closes a frame too, which arms the accumulator's first write.
   always_ff @(posedge clk_core or negedge rst_core_n)
     if (!rst_core_n) begin
       beamformer_busy_last <= 1'b0;
       push_busy_last       <= 1'b0;
-      dropped_frames_last  <= '0;
     end else begin
       beamformer_busy_last <= beamformer_busy;
       push_busy_last       <= push_busy;
-      dropped_frames_last  <= dropped_frames;
     end
 
   assign beamformer_done = beamformer_busy_last && !beamformer_busy;
   assign push_done       = push_busy_last && !push_busy;
-  assign frame_dropped   = dropped_frames != dropped_frames_last;
   assign frame_close     = frame_deliver || frame_dropped;
 
   // The scheduler sees every sequence-start header, admitted or refused, a clock
@@ -519,6 +513,7 @@ module slice_top
     .clk             (clk_host),
     .rst_n           (rst_host_n),
     .usb_data_in     (usb_data_in),
+    .usb_be_in       (usb_be_in),
     .usb_data_out    (usb_data_out),
     .usb_data_oe     (usb_data_oe),
     .usb_be_out      (usb_be_out),

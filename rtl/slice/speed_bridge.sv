@@ -174,7 +174,7 @@ module speed_bridge
 
   // A sequence start judged while a commit is pending takes the commit, so its length is
   // tested against the committed set. A waiting header is tested again when it is admitted,
-  // because the commit may come or go while it waits.
+  // because the commit or the accept bit may change while it waits.
   assign takes_commit = entry_sequence_start && commit_pending;
   assign length_match = entry_length == (takes_commit ? committed_record_length : record_length);
 
@@ -190,7 +190,7 @@ module speed_bridge
           else if (!admissible)          refuse = 1'b1;
           else if (owner_free)           admit = 1'b1;
         WAIT_OWNER:
-          if (owner_free && length_match)                          admit = 1'b1;
+          if (owner_free && admissible)                            admit = 1'b1;
           else if (owner_free)                                     refuse = 1'b1;
           else if (wait_count == ($clog2(WAIT_CLOCKS))'(WAIT_CLOCKS - 1)) refuse = 1'b1;
         LAND, DRAIN: begin
@@ -231,10 +231,11 @@ module speed_bridge
           IDLE, WAIT_OWNER: begin
             if (state == IDLE) wait_count <= '0;
             else               wait_count <= wait_count + 1'b1;
+            // a refused sequence start ends the wait too, so the rest of its frame can land
+            if ((admit || refuse) && entry_sequence_start) need_start <= 1'b0;
             if (admit) begin
               state  <= LAND;
               sample <= '0;
-              if (entry_sequence_start) need_start <= 1'b0;
             end else if (refuse)  state <= DRAIN;
             else if (state == IDLE && !entry_empty && entry_kind == KIND_HEADER)
               state <= WAIT_OWNER;
@@ -249,6 +250,9 @@ module speed_bridge
 
           default: state <= FLUSH_START;
         endcase
+
+      // a header is admitted again only from a sequence start after the accept bit is set
+      if (!accept) need_start <= 1'b1;
     end
 
   // SRAM WRITES

@@ -445,6 +445,30 @@
     if (dropped_frames != 32'd65537) error($sformatf("dropped_frames %0d, expected 65537", dropped_frames));
   endtask
 
+  // The count starts two below its limit, because four billion drops would take too long.
+  // Every drop must still give its pulse once the count stops.
+  task automatic case_drop_pulse_saturated();
+    int pulses;
+    begin_case("drop pulse with the drop count saturated", 1, 8, 4);
+    @(posedge clk);
+    #1;                                           // after the register update of this edge
+    dut.current.dropped = 32'hFFFF_FFFE;
+    model_dropped       = 32'hFFFF_FFFE;
+    expected.dropped    = 32'hFFFF_FFFE;
+    pulses              = drop_pulses;
+    add_record(0, 0);
+    add_item(ITEM_HOLD_PUSH);
+    for (int counter = 1; counter <= 3; counter++) add_record(counter, 0, .refuse(1'b1), .gap(0));
+    add_item(ITEM_RELEASE_PUSH, 10);
+    add_record(4, 0, .gap(50));
+    wait_quiet();
+    expect_push(0, 16'h0001, NO_FLAG, 0, 0, 32'hFFFF);
+    expect_push(4, 16'h0001, REFUSED | DROPPED, 0, 4, 32'hFFFF);
+    expect_no_push();
+    if (drop_pulses != pulses + 3) error($sformatf("%0d drop pulses for 3 drops", drop_pulses - pulses));
+    if (dropped_frames != 32'hFFFF_FFFF) error($sformatf("dropped_frames %h, expected ffffffff", dropped_frames));
+  endtask
+
   task automatic run_cases();
     case_h1();
     case_h2();
@@ -474,4 +498,5 @@
     case_commit_loss_next_clock();
     case_commit_refused_single();
     case_drop_saturation();
+    case_drop_pulse_saturated();
   endtask

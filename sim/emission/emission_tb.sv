@@ -63,6 +63,7 @@ module emission_tb;
   logic             activate, switch_sets;
   logic [7:0]       config_number;
   logic [31:0]      closed_frames, dropped_frames;
+  logic             frame_dropped;
 
   emission_ctrl dut (.*);
 
@@ -157,6 +158,7 @@ module emission_tb;
     logic [7:0]       config_number;
     logic [31:0]      closed;
     logic [31:0]      dropped;
+    bit               frame_dropped;
   } outputs_t;
 
   typedef struct {
@@ -241,9 +243,11 @@ module emission_tb;
     expected.config_number   = '0;
     expected.closed          = '0;
     expected.dropped         = '0;
+    expected.frame_dropped   = 1'b0;
   endfunction
 
   function automatic void model_drop(Frame frame);
+    expected.frame_dropped = 1'b1;
     model_dropped = saturating_increment(model_dropped);
     model_carry  |= frame.status[1][21:16] | DROPPED;
   endfunction
@@ -417,6 +421,7 @@ module emission_tb;
     expected.push_start     = 1'b0;
     expected.activate       = 1'b0;
     expected.switch_sets    = 1'b0;
+    expected.frame_dropped  = 1'b0;
     model_push_done_now     = e.push_done && model_push_busy;
 
     if (e.push_done) model_push_busy = 1'b0;
@@ -464,6 +469,8 @@ module emission_tb;
       error($sformatf("activate %b, expected %b", activate, expected.activate));
     if (switch_sets !== expected.switch_sets)
       error($sformatf("switch_sets %b, expected %b", switch_sets, expected.switch_sets));
+    if (frame_dropped !== expected.frame_dropped)
+      error($sformatf("frame_dropped %b, expected %b", frame_dropped, expected.frame_dropped));
     if (config_number !== expected.config_number)
       error($sformatf("config_number %0d, expected %0d", config_number, expected.config_number));
     // a counter that is off stays off, so it is reported when the difference changes
@@ -499,7 +506,7 @@ module emission_tb;
   longint           last_number;
   int               last_dropped;
   logic [3:0][31:0] push_log[$];
-  int               last_dropped_seen;
+  int               drop_pulses = 0;
   int               finish_counter = -1;          // push finishes at the header of this counter
   int               finish_delay;
 
@@ -638,7 +645,6 @@ module emission_tb;
     pusher_left        = 0;
     last_number        = -1;
     last_dropped       = 0;
-    last_dropped_seen  = 0;
     register_pending   = 1'b0;
     register_reloading = 1'b0;
     reload_left        = 0;
@@ -680,8 +686,10 @@ module emission_tb;
                beamform_start, beamform_first, beamform_buffer, !rst_n, commit_pending);
 
     // drops and pushes close a frame for the first-write rule
-    if (int'(dropped_frames) != last_dropped_seen) close_since_start = 1'b1;
-    last_dropped_seen = int'(dropped_frames);
+    if (frame_dropped) begin
+      close_since_start = 1'b1;
+      drop_pulses++;
+    end
 
     if (push_start) begin
       int          number = int'(push_status[0]);

@@ -25,6 +25,7 @@ bugs=(
   "s/if (push_done)/if (push_done \\&\\& !header_valid)/@a push finish in a header clock is lost"
   "s/    if (crc_ok) begin/    if (1'b1) begin/@a record that failed its CRC is beamformed"
   "s/if (start \\&\\& commit) begin/if (commit) begin/@any header takes a pending commit"
+  "s/    c.frame_dropped = 1'b1;/    c.frame_dropped = c.dropped != '1;/@no drop pulse once the drop count saturates"
 )
 
 build() {

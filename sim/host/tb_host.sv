@@ -68,25 +68,40 @@ module tb_host;
   // As the I/O cells of the FPGA top level, reset with the host domain to
   // high strobes, a released bus and high flags.
   localparam logic [39:0] OUTPUTS_IDLE = {3'b111, 1'b0, 4'h0, 32'h0};
-  localparam logic [33:0] INPUTS_IDLE  = {2'b11, 32'h0};
+  localparam logic [37:0] INPUTS_IDLE  = {2'b11, 4'h0, 32'h0};
 
   logic [31:0] slice_data_out, slice_data_in;
   logic        slice_data_oe;
-  logic [3:0]  slice_be_out;
+  logic [3:0]  slice_be_out, slice_be_in;
   logic        slice_txe_n, slice_rxf_n, slice_wr_n, slice_rd_n, slice_oe_n;
   logic [39:0] slice_outputs;
-  logic [33:0] pin_inputs;
+  logic [37:0] pin_inputs;
+
+  // PARTIAL BYTE ENABLES
+  // The bridge model sends every word with all four enables. A word listed in
+  // partial_words reaches the slice with the enables beside it instead.
+  localparam int PARTIAL_WORDS = 2;
+
+  logic [31:0] partial_words [PARTIAL_WORDS] = '{default: 32'h0};
+  logic [3:0]  partial_enables [PARTIAL_WORDS] = '{default: 4'hF};
+  logic [3:0]  bridge_be;
+
+  always_comb begin
+    bridge_be = usb_be;
+    for (int i = 0; i < PARTIAL_WORDS; i++)
+      if (usb_data == partial_words[i]) bridge_be = partial_enables[i];
+  end
 
   assign slice_outputs = {slice_wr_n, slice_rd_n, slice_oe_n, slice_data_oe, slice_be_out,
                           slice_data_out};
-  assign pin_inputs    = {usb_txe_n, usb_rxf_n, usb_data};
+  assign pin_inputs    = {usb_txe_n, usb_rxf_n, bridge_be, usb_data};
 
   if (PIN_STAGES == 0) begin : g_direct_pins
     assign {usb_wr_n, usb_rd_n, usb_oe_n, usb_data_oe, usb_be_out, usb_data_out} = slice_outputs;
-    assign {slice_txe_n, slice_rxf_n, slice_data_in} = pin_inputs;
+    assign {slice_txe_n, slice_rxf_n, slice_be_in, slice_data_in} = pin_inputs;
   end else begin : g_pin_registers
     logic [39:0] output_stage [PIN_STAGES];
-    logic [33:0] input_stage [PIN_STAGES];
+    logic [37:0] input_stage [PIN_STAGES];
 
     always @(posedge usb_clk or negedge host_rst_n)
       if (!host_rst_n) begin
@@ -105,7 +120,7 @@ module tb_host;
 
     assign {usb_wr_n, usb_rd_n, usb_oe_n, usb_data_oe, usb_be_out, usb_data_out} =
       output_stage[PIN_STAGES - 1];
-    assign {slice_txe_n, slice_rxf_n, slice_data_in} = input_stage[PIN_STAGES - 1];
+    assign {slice_txe_n, slice_rxf_n, slice_be_in, slice_data_in} = input_stage[PIN_STAGES - 1];
   end
 
   usb_bridge usb (
@@ -138,6 +153,7 @@ module tb_host;
     .clk          (usb_clk),
     .rst_n        (host_rst_n),
     .usb_data_in  (slice_data_in),
+    .usb_be_in    (slice_be_in),
     .usb_data_out (slice_data_out),
     .usb_data_oe  (slice_data_oe),
     .usb_be_out   (slice_be_out),
@@ -861,6 +877,25 @@ module tb_host;
     usb.send_word(32'hA501_0000);
     expect_register(16'h030, 32'hCAFE_0123);
     expect_register(16'h00D, 3);
+
+    // A write and a read with an enable clear are dropped. The data word of
+    // the dropped write then arrives as a command without its marker.
+    $display("%0t ps: partial byte enables", $time);
+    partial_words   = '{32'h5A01_0030, 32'h5A02_0000};
+    partial_enables = '{4'b1110, 4'b0111};
+    usb.send_write(16'h030, 32'h1234_5678);
+    usb.send_read(16'h000);
+    expect_register(16'h030, 32'hCAFE_0123);
+    expect_register(16'h00D, 6);
+
+    // a data word with an enable clear is dropped, and the next word is the data
+    partial_words   = '{32'h0BAD_0030, 32'h0};
+    partial_enables = '{4'b0001, 4'hF};
+    usb.send_write(16'h030, 32'h0BAD_0030);
+    usb.send_word(32'h0000_7777);
+    expect_register(16'h030, 32'h0000_7777);
+    expect_register(16'h00D, 7);
+    partial_words = '{default: 32'h0};
 
     // FRAMES
     $display("%0t ps: frames", $time);

@@ -28,6 +28,7 @@ module tb_reset_x;
     .clk          (usb_clk),
     .rst_n        (host_rst_n),
     .usb_data_in  (32'h0),
+    .usb_be_in    (4'h0),
     .usb_txe_n    (1'b1),
     .usb_rxf_n    (1'b1),
     .taken_ready  (1'b1),

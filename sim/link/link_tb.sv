@@ -114,6 +114,7 @@ module link_tb;
   );
 
   logic [12:0] record_length;
+  logic        accept = 1'b1;
   logic        sram_owned;
   logic [NUM_CHANNELS-1:0] sram_write;
   logic [1:0]  sram_bank;
@@ -140,7 +141,7 @@ module link_tb;
     .link_lost             (link_lost),
     .link_toggle           (link_toggle),
     .link_illegal_gray     (link_illegal_gray),
-    .accept                (1'b1),
+    .accept                (accept),
     .record_length         (record_length),
     .commit_pending        (1'b0),
     .committed_record_length (13'd0),
@@ -511,6 +512,84 @@ module link_tb;
     #(beamform_ns + 200.0);
   endtask
 
+  // A setting of the accept bit is followed by a wait for a sequence start,
+  // whether or not a header came while the bit was clear
+  task automatic accept_set_again();
+    real saved = beamform_ns;
+    $display("accept bit cleared and set again");
+    @(negedge clk_core) accept = 1'b0;
+    send(1'b1, 4'd0);
+    expect_header(counter - 1, 1'b0);
+    expect_done(1'b1, 1'b0);
+    @(negedge clk_core) accept = 1'b1;
+    send(1'b0, 4'd1);
+    expect_header(counter - 1, 1'b0);
+    expect_done(1'b1, 1'b0);
+    check(waiting_start, "no wait for a sequence start after the accept bit was set");
+    send(1'b1, 4'd0);
+    send(1'b0, 4'd1);
+    expect_header(counter - 2, 1'b1);
+    expect_done(1'b1, 1'b1);
+    expect_header(counter - 1, 1'b1);
+    expect_done(1'b1, 1'b1);
+    tx.drain();
+    #(beamform_ns + 200.0);
+
+    // cleared and set again with no header in between
+    @(negedge clk_core) accept = 1'b0;
+    repeat (20) @(negedge clk_core);
+    accept = 1'b1;
+    send(1'b0, 4'd2);
+    expect_header(counter - 1, 1'b0);
+    expect_done(1'b1, 1'b0);
+    send(1'b1, 4'd0);
+    expect_header(counter - 1, 1'b1);
+    check(!waiting_start, "still waiting after an admitted sequence start");
+    expect_done(1'b1, 1'b1);
+    tx.drain();
+    #(beamform_ns + 200.0);
+
+    // cleared while a header waits for the SRAM, which it then gets
+    beamform_ns = 4000.0;
+    send(1'b0, 4'd1);
+    send(1'b0, 4'd2);
+    expect_header(counter - 2, 1'b1);
+    expect_done(1'b1, 1'b1);
+    while (!header_waiting) @(posedge clk_core);
+    @(negedge clk_core) accept = 1'b0;
+    expect_header(counter - 1, 1'b0, beamform_ns + 2000.0);
+    expect_done(1'b1, 1'b0);
+    tx.drain();
+    #(beamform_ns + 200.0);
+    beamform_ns = saved;
+    @(negedge clk_core) accept = 1'b1;
+    send(1'b1, 4'd0);
+    expect_header(counter - 1, 1'b1);
+    expect_done(1'b1, 1'b1);
+    tx.drain();
+    #(beamform_ns + 200.0);
+  endtask
+
+  // The wait after a loss ends at the first sequence start, even a refused one
+  task automatic refused_start_after_loss();
+    int wrong = length < MAX_RECORD ? length + 1 : length - 1;
+    $display("refused sequence start after a loss");
+    tx.slip(5);
+    expect_loss(1'b0, 20000.0, loss_at);
+    tx.drain();
+    wait_link_up();
+    check(waiting_start, "no wait for a sequence start after the loss");
+    send(1'b1, 4'd0, wrong, -1, -1, 1, wrong);
+    expect_header(counter - 1, 1'b0);
+    expect_done(1'b1, 1'b0);
+    check(!waiting_start, "a refused sequence start did not end the wait");
+    send(1'b0, 4'd1);
+    expect_header(counter - 1, 1'b1);
+    expect_done(1'b1, 1'b1);
+    tx.drain();
+    #(beamform_ns + 200.0);
+  endtask
+
   task automatic single_errors();
     int illegal_before = illegal_periods;
     $display("one CRC error, one framing error in a sample and in a header");
@@ -703,6 +782,8 @@ module link_tb;
     refusal();
     loss_while_beamforming();
     wrong_length();
+    accept_set_again();
+    refused_start_after_loss();
     single_errors();
     two_crc_failures();
     two_framing_errors();

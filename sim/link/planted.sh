@@ -11,6 +11,9 @@ receiver=rtl/slice/link_rx.sv
 bugs=(
   "$bridge|s/sram_bank    <= sample\[1:0\];/sram_bank    <= sample[2:1];/|wrong bank"
   "$bridge|s/else if (owner_free)  *admit = 1'b1;/else admit = 1'b1;/|admits without the SRAM"
+  "$bridge|s/if (!accept) need_start <= 1'b1;/if (1'b0) need_start <= 1'b1;/|no wait for a sequence start after the accept bit is set"
+  "$bridge|s/if ((admit .. refuse) \&\& entry_sequence_start)/if (admit \&\& entry_sequence_start)/|a refused sequence start does not end the wait"
+  "$bridge|s/if (owner_free \&\& admissible)  *admit = 1'b1;/if (owner_free \&\& length_match) admit = 1'b1;/|a waiting header ignores the accept bit"
   "$receiver|s/illegal_run != 2'd0) lose = 1'b1;/illegal_run == 2'd3) lose = 1'b1;/|ignores illegal periods"
   "$receiver|s/32'h04C1_1DB7/32'h04C1_1DB5/|wrong CRC polynomial"
 )
