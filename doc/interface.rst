@@ -172,7 +172,8 @@ All bridge signals are driven and sampled on the rising edge of ``usb_clk``.
 - Reads and writes may alternate between any two words, so a command is taken
   even while a long packet waits for the host.
 - A command word whose ``usb_be`` is not 1111 is dropped and counted in
-  ``HOST_ERRORS``.
+  ``HOST_ERRORS``. The data word of a write is treated the same way, and the
+  write then takes the next whole word as its data.
 
 The bridge figures below are assumed for a typical such bridge and must be
 replaced by the data sheet of the fitted part.
@@ -292,7 +293,8 @@ Control and status
      - RO
      -
      - bit 0 forwarded clock running, bit 1 trained, bit 2 waiting for a
-       sequence start, bit 3 header waiting for the SRAM
+       sequence start (also while the accept bit is clear), bit 3 header
+       waiting for the SRAM
    * - 0x008
      - ``REFUSED``
      - RO

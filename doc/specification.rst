@@ -701,7 +701,8 @@ beamformer. After reset the bridge owns it.
 - The bridge admits a header only while it owns the SRAM, the link is trained,
   the accept bit (``CONTROL`` bit 0) is set, the record length in the header
   equals the record length register, and a sequence start has been seen since
-  the last loss, core reset or setting of the accept bit. It then writes the
+  the last loss, core reset or setting of the accept bit. A sequence start
+  that arrives while the accept bit is clear does not count. It then writes the
   record's samples, sample ``k`` of channel ``c`` to bank ``k mod 4`` at
   address ``k div 4`` of channel ``c``.
 - A header that cannot be admitted is refused. Its periods are drained, the
@@ -725,7 +726,9 @@ the record without loss. A header that arrives while the beamformer owns the
 SRAM waits at the head of the FIFO. It is refused if the release comes more
 than 12.8 µs after its arrival, and between 12 and 12.8 µs either outcome is
 allowed. A release and a waiting header in the same clock admit the header,
-and the SRAM never has two owners.
+and the SRAM never has two owners. A waiting header is judged by the admission
+rules as they stand when the SRAM returns, so it is refused if the accept bit
+was cleared while it waited.
 
 Frame boundaries
 ----------------

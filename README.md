@@ -115,12 +115,7 @@ skipped.
     outcome together with its header, so a loss between the last header of a
     frame and its beamforming cannot be expressed there. The emission
     controller's testbench follows the specification's rule for that case.
-11. **Two deviations from the interface, found by reading.** The host bridge
-    ignores the byte enables of command words, where the interface drops and
-    counts a word whose enables are not all set, and the speed bridge does not
-    wait for a new sequence start when the accept bit is set again. Neither
-    has a test yet.
-12. **Scheduler timing out of context.** The scheduler reaches 56 to 61 MHz
+11. **Scheduler timing out of context.** The scheduler reaches 56 to 61 MHz
     against the 67 MHz out-of-context target, and one seed of the delay
     generator 65.5 MHz (`runs/walker-exact.md`). Both clear the 50 MHz core
     clock out of context, which leaves no margin for the full device.
