@@ -156,8 +156,14 @@ def run(args):
             continue
         start = time.time()
         try:
+            # The caller's make variables would send the copy's build into the
+            # caller's own build folder, so the copy runs without them.
+            environment = {key: value for key, value in os.environ.items()
+                           if key not in ("MAKEFLAGS", "MFLAGS", "MAKELEVEL", "MAKEOVERRIDES",
+                                          "BUILD")}
             result = subprocess.run(["make", "--no-print-directory", "-C", root, row["check"]],
-                                    capture_output=True, text=True, timeout=args.timeout)
+                                    capture_output=True, text=True, timeout=args.timeout,
+                                    env=environment)
             caught = result.returncode != 0
             output = result.stdout + result.stderr
         except subprocess.TimeoutExpired:
