@@ -17,7 +17,7 @@ bugs=(
   "unit@rtl/slice/apod_gen.sv@s/remaining == 9'd1)/remaining == 9'd2)/@apodization segment one depth short"
   "walker2@rtl/slice/delay_walker.sv@s/assign pair_taken = advance \&\& init_step \&\& position == 3'd7;/assign pair_taken = advance \&\& init_step \&\& position == 3'd6;/@pair taken a clock before the last read"
   "walker2@rtl/slice/delay_walker.sv@s/assign extra_slot = advance \&\& /assign extra_slot = running \&\& /@retry slot flagged in held clocks"
-  "walker2@rtl/slice/delay_walker.sv@s/prediction = two_base + Y_BITS'(offset) + Y_BITS'(offset <<< 1);/prediction = two_base + Y_BITS'(offset);/@prediction loses part of the accepted step"
+  "walker2@rtl/slice/delay_walker.sv@s/shift = step_next ? triple : /shift = step_next ? offset : /@prediction loses part of the accepted step"
   "walker4@rtl/slice/delay_walker.sv@s/O_BITS'(k - WINDOW - 1)/O_BITS'(k - WINDOW)/@accepted root one step high"
 )
 
