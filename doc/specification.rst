@@ -198,8 +198,11 @@ equation 2), as reprinted in the thesis *Synthetic Aperture Compound Imaging*
 
 The beam axis of every emission is taken parallel to ``z``, so the plane through
 ``v`` normal to it is ``z = v_z``. The sign is decided by the exact linear form
-``L(i) = r_i u_z - v_z`` (S13.24), stepped by one add per depth, which avoids a
-divider for the crossing index.
+``L(i) = r_i u_z - v_z`` (S13.24). ``L`` is linear in ``i``, so the set of depths
+with ``L(i) < 0`` is a prefix of the line or its complement. The scheduler finds
+its last depth once per line by a binary search of nine steps on ``L`` (depth
+``i + 2^k`` tried from the last passing depth ``i``, ``k`` from 8 down), which
+avoids a divider, and each lane then compares the quad's depth with it.
 
 Delay budget
 ~~~~~~~~~~~~

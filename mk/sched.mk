@@ -5,7 +5,7 @@ SCHED_RTL     := rtl/slice/slice_pkg.sv rtl/slice/plane_sched.sv rtl/slice/sched
 SCHED_VECTORS := $(SCHED_DIR)/vectors
 SCHED_TB      := $(SCHED_DIR)/obj/sched_tb
 
-.PHONY: lint-sched test-sched test-sched-root sched-planted ooc-sched
+.PHONY: lint-sched test-sched test-sched-root test-sched-crossing sched-planted ooc-sched
 
 # LINT
 lint-sched:
@@ -33,7 +33,7 @@ $(SCHED_TB): $(SCHED_RTL) sim/sched/sched_tb.sv rtl/lint.vlt mk/sched.mk
 # The commit run checks presets, commit rules and every stream against the
 # model under random back-pressure. The rate run lets nothing stall and checks
 # every interval between transmit quads against the slot rule.
-test-sched: $(SCHED_TB) $(SCHED_VECTORS)/done test-sched-root
+test-sched: $(SCHED_TB) $(SCHED_VECTORS)/done test-sched-root test-sched-crossing
 	$(SCHED_TB) +vectors=$(SCHED_VECTORS) > $(SCHED_DIR)/commit.log 2>&1; \
 	  status=$$?; tail -n 3 $(SCHED_DIR)/commit.log; [ $$status -eq 0 ]
 	@grep -q '^PASS$$' $(SCHED_DIR)/commit.log
@@ -48,6 +48,19 @@ test-sched-root:
 	vvp -n $(SCHED_DIR)/root.vvp > $(SCHED_DIR)/root.log 2>&1; \
 	  status=$$?; tail -n 2 $(SCHED_DIR)/root.log; [ $$status -eq 0 ]
 	@grep -q '^PASS$$' $(SCHED_DIR)/root.log
+
+# The crossing search alone, on edge cases and random forms. The run with one
+# corrupted expectation must fail with exactly one error.
+test-sched-crossing:
+	@mkdir -p $(SCHED_DIR)
+	iverilog -g2012 -o $(SCHED_DIR)/crossing.vvp -s crossing_tb rtl/slice/sched_engine.sv \
+	  sim/sched/crossing_tb.sv
+	vvp -n $(SCHED_DIR)/crossing.vvp > $(SCHED_DIR)/crossing.log 2>&1; \
+	  status=$$?; tail -n 2 $(SCHED_DIR)/crossing.log; [ $$status -eq 0 ]
+	@grep -q '^PASS$$' $(SCHED_DIR)/crossing.log
+	@if vvp -n $(SCHED_DIR)/crossing.vvp +corrupt > $(SCHED_DIR)/crossing_bad.log 2>&1; then \
+	  echo "a corrupted crossing expectation passed"; exit 1; fi
+	@grep -q ' 1 errors$$' $(SCHED_DIR)/crossing_bad.log
 
 sched-planted: $(SCHED_VECTORS)/done
 	sim/sched/planted.sh $(SCHED_DIR)/planted $(SCHED_VECTORS)

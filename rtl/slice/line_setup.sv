@@ -5,6 +5,7 @@ module line_setup (
 
   input  logic [15:0]                      r0,              // U12.4
   input  logic [15:0]                      dr,              // U8.8
+  input  logic [39:0]                      dq_step,         // 2 r0 dr + dr^2, 2^-16
   input  logic signed [17:0]               target_x,        // q, S13.4
   input  logic signed [17:0]               target_y,
   input  logic signed [17:0]               target_z,
@@ -17,211 +18,246 @@ module line_setup (
   input  logic signed [17:0]               u_z,
 
   output logic                             result_valid,
-  output logic signed [47:0]               result_q0,       // 2^-16
-  output logic signed [47:0]               result_dq0
+  output logic signed [40:0]               result_q0,       // 2^-16
+  output logic signed [40:0]               result_dq0
 );
 
-  localparam int ACC_BITS    = 62;
-  localparam int Q_BITS      = 48;
+  localparam int ACC_BITS = 62;
+  localparam int Q_BITS   = 41;                             // Q below 2^40
 
-  typedef enum logic [1:0] {IDLE, CONSTANTS, PRODUCTS, HANDOFF} phase_t;
+  // OPERANDS AND DESTINATIONS
+  // A square takes B_SAME, so a value that is only squared has no B input.
+  typedef enum logic [3:0] {
+    A_NONE, A_UX, A_UY, A_UZ, A_QX, A_QY, A_QZ, A_N, A_PH, A_PL, A_R0, A_D,
+    A_MINUS_R0, A_MINUS_D, A_MINUS_2_9
+  } a_select_t;
 
-  phase_t                          phase;
-  logic [4:0]                      step;
+  typedef enum logic [3:0] {
+    B_NONE, B_SAME, B_QX, B_QY, B_QZ, B_CH, B_CL, B_B2, B_B1, B_B0, B_MINUS_ONE, B_MINUS_2_17
+  } b_select_t;
+
+  typedef enum logic [1:0] {KEEP, LOAD, ADD, SHIFT} mode_t;
+
+  typedef enum logic [3:0] {
+    D_NONE, D_QC, D_MINUS_R0, D_MINUS_D, D_N, D_P, D_C, D_B, D_Q0, D_DQ0
+  } dest_t;
+
+  typedef struct packed {
+    a_select_t a;
+    b_select_t b;
+    mode_t     mode;
+    dest_t     dest;
+  } micro_t;
+
+  function automatic micro_t op(input a_select_t a, input b_select_t b, input mode_t mode,
+                                input dest_t dest);
+    micro_t m;
+    m.a = a;
+    m.b = b;
+    m.mode = mode;
+    m.dest = dest;
+    return m;
+  endfunction
+
+  // PROGRAM
+  // The first walker of a pair starts at step 0 with the pair constants, the
+  // others at LINE_START. Each value is read no earlier than four steps after
+  // its last product. The projection is divided by |u| with the series
+  // 1 - n/2 + 3 n^2 / 8 of n = |u|^2 - 1.
+  localparam logic [5:0] LINE_START = 6'd6;
+  localparam logic [5:0] LAST_STEP  = 6'd32;
+
+  function automatic micro_t program_step(input logic [5:0] step);
+    case (step)
+      // q_c = (r0^2 + |q|^2) 2^8, -r0, -dr
+      6'd0:    return op(A_R0, B_SAME, LOAD, D_NONE);
+      6'd1:    return op(A_QX, B_SAME, ADD,  D_NONE);
+      6'd2:    return op(A_QY, B_SAME, ADD,  D_NONE);
+      6'd3:    return op(A_QZ, B_SAME, ADD,  D_QC);
+      6'd4:    return op(A_R0, B_MINUS_ONE, LOAD, D_MINUS_R0);
+      6'd5:    return op(A_D,  B_MINUS_ONE, LOAD, D_MINUS_D);
+      // n = |u|^2 - 1, 2^-32, in 18 bits
+      6'd6:    return op(A_UX, B_SAME, LOAD, D_NONE);
+      6'd7:    return op(A_UY, B_SAME, ADD,  D_NONE);
+      6'd8:    return op(A_UZ, B_SAME, ADD,  D_N);
+      // P = u . q, 2^-20
+      6'd9:    return op(A_UX, B_QX, LOAD, D_NONE);
+      6'd10:   return op(A_UY, B_QY, ADD,  D_NONE);
+      6'd11:   return op(A_UZ, B_QZ, ADD,  D_P);
+      // c = rnd27(3 n^2 - n 2^34)
+      6'd12:   return op(A_N, B_MINUS_2_17, LOAD, D_NONE);
+      6'd13:   return op(A_N, B_SAME, SHIFT, D_NONE);
+      6'd14:   return op(A_N, B_SAME, ADD,   D_NONE);
+      6'd15:   return op(A_N, B_SAME, ADD,   D_NONE);
+      6'd16:   return op(A_MINUS_2_9, B_MINUS_2_17, ADD, D_C);
+      // b = P 2^4 + rnd36(P c), 2^-24
+      6'd20:   return op(A_PH, B_CH, LOAD,  D_NONE);
+      6'd21:   return op(A_PH, B_CL, SHIFT, D_NONE);
+      6'd22:   return op(A_PL, B_CH, ADD,   D_NONE);
+      6'd23:   return op(A_PL, B_CL, SHIFT, D_B);
+      // -r0 b and -dr b
+      6'd27:   return op(A_MINUS_R0, B_B2, LOAD,  D_NONE);
+      6'd28:   return op(A_MINUS_R0, B_B1, SHIFT, D_NONE);
+      6'd29:   return op(A_MINUS_R0, B_B0, SHIFT, D_Q0);
+      6'd30:   return op(A_MINUS_D,  B_B2, LOAD,  D_NONE);
+      6'd31:   return op(A_MINUS_D,  B_B1, SHIFT, D_NONE);
+      6'd32:   return op(A_MINUS_D,  B_B0, SHIFT, D_DQ0);
+      default: return op(A_NONE, B_NONE, KEEP, D_NONE);
+    endcase
+  endfunction
+
+  // SEQUENCER
+  logic                            running;
+  logic [5:0]                      step;
+  micro_t                          micro;
+
+  assign micro = running ? program_step(step) : op(A_NONE, B_NONE, KEEP, D_NONE);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      running <= 1'b0;
+      direction_ready <= 1'b0;
+    end else if (!running) begin
+      direction_ready <= 1'b1;
+      if (direction_valid && direction_ready) begin
+        direction_ready <= 1'b0;
+        running <= 1'b1;
+        step <= direction_first ? 6'd0 : LINE_START;
+      end
+    end else begin
+      step <= step + 6'd1;
+      if (step == LAST_STEP) running <= 1'b0;
+    end
+  end
+
   logic signed [17:0]              direction [3];
 
+  always_ff @(posedge clk)
+    if (direction_valid && direction_ready) begin
+      direction[0] <= u_x;
+      direction[1] <= u_y;
+      direction[2] <= u_z;
+    end
+
+  // LINE REGISTERS
+  logic signed [17:0]              norm;                    // n, 2^-32
+  logic signed [36:0]              projection;              // P, 2^-20
+  logic signed [25:0]              correction;              // c, 2^-40
+  logic signed [40:0]              b;                       // 2^-24
+  logic signed [Q_BITS-1:0]        q_constant;              // 2^-16
+  logic signed [17:0]              minus_r0, minus_dr;
+
+  // OPERAND SELECTION
   function automatic logic signed [17:0] positive(input logic [16:0] value);
     return {1'b0, value};
   endfunction
 
-  // MULTIPLIER
-  // One product per clock, two clocks from operands to product.
+  logic signed [17:0]              next_a, next_b;
   logic signed [17:0]              operand_a, operand_b;
+
+  always_comb begin
+    case (micro.a)
+      A_UX:        next_a = direction[0];
+      A_UY:        next_a = direction[1];
+      A_UZ:        next_a = direction[2];
+      A_QX:        next_a = target_x;
+      A_QY:        next_a = target_y;
+      A_QZ:        next_a = target_z;
+      A_N:         next_a = norm;
+      A_PH:        next_a = 18'(projection >>> 17);
+      A_PL:        next_a = positive(projection[16:0]);
+      A_R0:        next_a = {2'b0, r0};
+      A_D:         next_a = {2'b0, dr};
+      A_MINUS_R0:  next_a = minus_r0;
+      A_MINUS_D:   next_a = minus_dr;
+      A_MINUS_2_9: next_a = -18'sd512;
+      default:     next_a = '0;
+    endcase
+
+    case (micro.b)
+      B_SAME:       next_b = next_a;
+      B_QX:         next_b = target_x;
+      B_QY:         next_b = target_y;
+      B_QZ:         next_b = target_z;
+      B_CH:         next_b = 18'(correction >>> 17);
+      B_CL:         next_b = positive(correction[16:0]);
+      B_B2:         next_b = 18'(b >>> 34);
+      B_B1:         next_b = positive(b[33:17]);
+      B_B0:         next_b = positive(b[16:0]);
+      B_MINUS_ONE:  next_b = -18'sd1;
+      B_MINUS_2_17: next_b = -18'sd131072;
+      default:      next_b = '0;
+    endcase
+  end
+
+  // MULTIPLIER AND ACCUMULATOR
+  // Products arrive two clocks after their operands, the accumulator takes
+  // them in the third clock and a destination is written in the fourth.
   logic signed [35:0]              product;
   logic signed [ACC_BITS-1:0]      acc;
-  logic signed [ACC_BITS-1:0]      wide_product;
+  logic signed [ACC_BITS-1:0]      acc_base;
+  mode_t                           mode_one, mode_two;
+  dest_t                           dest_one, dest_two, dest_three;
 
-  always_ff @(posedge clk) product <= operand_a * operand_b;
-  assign wide_product = ACC_BITS'(product);
+  always_ff @(posedge clk) begin
+    operand_a <= next_a;
+    operand_b <= next_b;
+    product <= operand_a * operand_b;
+  end
 
-  // PAIR CONSTANTS
-  logic signed [Q_BITS-1:0]        q_constant;             // r0^2 + |q|^2, 2^-16
-  logic signed [Q_BITS-1:0]        dq_constant;            // 2 r0 dr + dr^2, 2^-16
-
-  // NORMALIZED PROJECTION
-  // b = u . q / |u| in 2^-24, with 1 / |u| = 1 + c 2^-40 from the series
-  // 1 - n/2 + 3 n^2 / 8 of n = |u|^2 - 1.
-  logic signed [36:0]              projection;             // u . q, 2^-20
-  logic signed [17:0]              norm;                   // |u|^2 - 1, 2^-32
-  logic signed [25:0]              correction;             // c
-  logic signed [40:0]              b;                      // 2^-24
-  logic signed [ACC_BITS-1:0]      r0_b;                   // r0 b, 2^-28
-  logic signed [25:0]              correction_next;
-  logic signed [40:0]              b_next;
-  logic signed [Q_BITS-1:0]        q0_next;
-  logic signed [Q_BITS-1:0]        dq0_next;
-
-  assign correction_next = -(26'(norm) <<< 7) + 26'(acc >>> 27) + 26'(acc[26]);
-  assign b_next = (41'(projection) <<< 4) + 41'(acc >>> 36) + 41'(acc[35]);
-
-  // rnd16(2 r0 b) = (T >> 11) + T[10], rnd16(2 dr b) = (U >> 15) + U[14]
-  assign q0_next = q_constant - Q_BITS'(r0_b >>> 11) - Q_BITS'(r0_b[10]);
-  assign dq0_next = dq_constant - Q_BITS'(acc >>> 15) - Q_BITS'(acc[14]);
-
-  // PRODUCT SEQUENCE
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      phase <= IDLE;
-      step <= '0;
-      direction_ready <= 1'b0;
+      mode_one <= KEEP;
+      mode_two <= KEEP;
+      dest_one <= D_NONE;
+      dest_two <= D_NONE;
+      dest_three <= D_NONE;
     end else begin
-      step <= step + 5'd1;
-      operand_a <= '0;
-      operand_b <= '0;
-
-      case (phase)
-        IDLE: begin
-          direction_ready <= 1'b1;
-          if (direction_valid && direction_ready) begin
-            direction_ready <= 1'b0;
-            direction[0] <= u_x;
-            direction[1] <= u_y;
-            direction[2] <= u_z;
-            step <= '0;
-            if (direction_first) phase <= CONSTANTS;
-            else phase <= PRODUCTS;
-          end
-        end
-
-        // r0^2 + |q|^2, then (r0 dr << 5) + dr^2
-        CONSTANTS: begin
-          case (step)
-            5'd0: begin operand_a <= positive({1'b0, r0}); operand_b <= positive({1'b0, r0}); end
-            5'd1: begin operand_a <= target_x; operand_b <= target_x; end
-            5'd2: begin operand_a <= target_y; operand_b <= target_y; acc <= wide_product; end
-            5'd3: begin operand_a <= target_z; operand_b <= target_z; acc <= acc + wide_product; end
-            5'd4: begin
-              operand_a <= positive({1'b0, r0});
-              operand_b <= positive({1'b0, dr});
-              acc <= acc + wide_product;
-            end
-            5'd5: begin
-              operand_a <= positive({1'b0, dr});
-              operand_b <= positive({1'b0, dr});
-              acc <= acc + wide_product;
-            end
-            5'd6: begin q_constant <= Q_BITS'(acc <<< 8); acc <= wide_product; end
-            5'd7: acc <= (acc <<< 5) + wide_product;
-            default: begin
-              dq_constant <= Q_BITS'(acc);
-              step <= '0;
-              phase <= PRODUCTS;
-            end
-          endcase
-        end
-
-        // u . q and |u|^2, then n^2 twice for 3 n^2, then (u . q) c in four
-        // partial products, then r0 b and dr b in three each
-        PRODUCTS: begin
-          case (step)
-            5'd0: begin operand_a <= direction[0]; operand_b <= target_x; end
-            5'd1: begin operand_a <= direction[1]; operand_b <= target_y; end
-            5'd2: begin operand_a <= direction[2]; operand_b <= target_z; acc <= wide_product; end
-            5'd3: begin
-              operand_a <= direction[0];
-              operand_b <= direction[0];
-              acc <= acc + wide_product;
-            end
-            5'd4: begin
-              operand_a <= direction[1];
-              operand_b <= direction[1];
-              acc <= acc + wide_product;
-            end
-            5'd5: begin
-              operand_a <= direction[2];
-              operand_b <= direction[2];
-              projection <= 37'(acc);
-              acc <= wide_product;
-            end
-            5'd6: acc <= acc + wide_product;
-            5'd7: acc <= acc + wide_product;
-            5'd8: begin
-              norm <= 18'(acc - (ACC_BITS'(1) <<< 32));
-              operand_a <= 18'(acc - (ACC_BITS'(1) <<< 32));
-              operand_b <= 18'(acc - (ACC_BITS'(1) <<< 32));
-            end
-            5'd9: begin operand_a <= norm; operand_b <= norm; end
-            5'd10: acc <= wide_product;
-            5'd11: acc <= (acc <<< 1) + wide_product;
-            5'd12: begin
-              correction <= correction_next;
-              operand_a <= 18'(projection >>> 17);
-              operand_b <= 18'(correction_next >>> 17);
-            end
-            5'd13: begin
-              operand_a <= 18'(projection >>> 17);
-              operand_b <= positive(correction[16:0]);
-            end
-            5'd14: begin
-              operand_a <= positive(projection[16:0]);
-              operand_b <= 18'(correction >>> 17);
-              acc <= wide_product;
-            end
-            5'd15: begin
-              operand_a <= positive(projection[16:0]);
-              operand_b <= positive(correction[16:0]);
-              acc <= (acc <<< 17) + wide_product;
-            end
-            5'd16: acc <= acc + wide_product;
-            5'd17: acc <= (acc <<< 17) + wide_product;
-            5'd18: b <= b_next;
-            5'd19: begin operand_a <= positive({1'b0, r0}); operand_b <= 18'(b >>> 34); end
-            5'd20: begin operand_a <= positive({1'b0, r0}); operand_b <= positive(b[33:17]); end
-            5'd21: begin
-              operand_a <= positive({1'b0, r0});
-              operand_b <= positive(b[16:0]);
-              acc <= wide_product;
-            end
-            5'd22: begin
-              operand_a <= positive({1'b0, dr});
-              operand_b <= 18'(b >>> 34);
-              acc <= (acc <<< 17) + wide_product;
-            end
-            5'd23: begin
-              operand_a <= positive({1'b0, dr});
-              operand_b <= positive(b[33:17]);
-              acc <= (acc <<< 17) + wide_product;
-            end
-            5'd24: begin
-              operand_a <= positive({1'b0, dr});
-              operand_b <= positive(b[16:0]);
-              r0_b <= acc;
-              acc <= wide_product;
-            end
-            5'd25: acc <= (acc <<< 17) + wide_product;
-            default: begin
-              acc <= (acc <<< 17) + wide_product;
-              phase <= HANDOFF;
-            end
-          endcase
-        end
-
-        default: phase <= IDLE;
-      endcase
+      mode_one <= micro.mode;
+      mode_two <= mode_one;
+      dest_one <= micro.dest;
+      dest_two <= dest_one;
+      dest_three <= dest_two;
     end
   end
 
-  // RESULT
+  always_comb
+    case (mode_two)
+      ADD:     acc_base = acc;
+      SHIFT:   acc_base = acc <<< 17;
+      default: acc_base = '0;
+    endcase
+
+  always_ff @(posedge clk)
+    if (mode_two != KEEP) acc <= acc_base + ACC_BITS'(product);
+
+  // STORES
+  // rnd_k(x) = (x >> k) + x[k-1], on an adder only where a sum is formed.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      result_valid <= 1'b0;
-    end else begin
-      result_valid <= phase == HANDOFF;
-      if (phase == HANDOFF) begin
-        result_q0 <= q0_next;
-        result_dq0 <= dq0_next;
-      end
-    end
+    case (dest_three)
+      D_QC:       q_constant <= Q_BITS'(acc <<< 8);
+      D_MINUS_R0: minus_r0 <= 18'(acc);
+      D_MINUS_D:  minus_dr <= 18'(acc);
+      D_N:        norm <= 18'(acc);
+      D_P:        projection <= 37'(acc);
+      D_C:        correction <= 26'(acc >>> 27);
+      D_B:        b <= (41'(projection) <<< 4) + 41'(acc >>> 36) + 41'(acc[35]);
+      default:    ;
+    endcase
+  end
+
+  // RESULT
+  // With x = -r0 b, q_c - rnd11(r0 b) = q_c + floor((x + 2^10 - 1) / 2^11), so
+  // the sum takes a carry where the low bits of x exceed 2^10, and no
+  // subtractor is needed. dQ0 likewise with 2^14. The sums are formed modulo
+  // 2^Q_BITS, because every distance below 4,096 lambda keeps Q below 2^40.
+  always_ff @(posedge clk) begin
+    if (!rst_n) result_valid <= 1'b0;
+    else        result_valid <= dest_three == D_DQ0;
+    if (dest_three == D_Q0)
+      result_q0 <= q_constant + Q_BITS'(acc >>> 11) + Q_BITS'(acc[10:0] > 11'd1024);
+    if (dest_three == D_DQ0)
+      result_dq0 <= Q_BITS'(dq_step) + Q_BITS'(acc >>> 15) + Q_BITS'(acc[14:0] > 15'd16384);
   end
 
 endmodule

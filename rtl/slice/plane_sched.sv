@@ -197,36 +197,35 @@ module plane_sched
   assign centre_write = load_capture && capture_count >= 6'd4;
   assign centre_index = 5'(capture_count - 6'd4);
 
-  // Transmit time constant: -|v - o| - t_start behind, |v - o| - t_start in front
+  // Transmit time constant: -|v - o| - t_start + 1 behind, |v - o| - t_start + 1 in front
   logic                          behind;
-  logic signed [20:0]            time_offset;
+  logic [DIST_BITS-1:0]          time_base;
 
   always_ff @(posedge clk)
     if (engine_start) begin
       behind <= source_z <= 18'sd0;
-      time_offset <= (source_z <= 18'sd0 ? -21'(source_offset) : 21'(source_offset))
-                     - 21'(emission_t_start);
+      time_base <= DIST_BITS'((source_z <= 18'sd0 ? -21'(source_offset) : 21'(source_offset))
+                              - 21'(emission_t_start) + 21'sd1);
     end
 
   // GEOMETRY ENGINE
-  // Directions are read by the transmit line setup and by the receive setup
-  // on ports of their own. A slot is free again once both have read its pair.
-  logic [3:0]                    directions_sent, directions_ready;
-  logic [3:0]                    direction_index;
-  logic [53:0]                   direction_word;
+  // The receive setup reads the directions on a port of its own, and the
+  // transmit line setup takes each line from the engine as the engine works
+  // on it. A slot is free again once the receive setup has read its pair.
+  logic [3:0]                    directions_ready;
   logic [3:0]                    receive_index;
   logic [35:0]                   receive_word;
-  logic [3:0]                    receive_read, transmit_read;
+  logic [3:0]                    receive_read;
+  logic                          line_valid, line_taken, line_first;
+  logic [53:0]                   line_direction;
+  logic                          transmit_free;
   logic                          directions_valid;   // directions_ready belongs to this emission
   logic                          gate_pending;
   logic                          pair_start;
   logic [7:0][45:0]              gate_g0;
   logic [7:0][40:0]              gate_g1;
   logic [7:0][35:0]              gate_g2;
-  logic [7:0][41:0]              cross_l0;
-  logic [7:0][33:0]              cross_step;
-
-  assign directions_sent = receive_read < transmit_read ? receive_read : transmit_read;
+  logic [7:0][10:0]              crossing;
 
   always_ff @(posedge clk) begin
     if (!rst_n || begin_emission) directions_valid <= 1'b0;
@@ -238,16 +237,17 @@ module plane_sched
     .start(engine_start), .r0(emission_r0), .dr(emission_dr), .tan2(emission_tan2),
     .source_x, .source_y, .source_z, .pairs_per_plane(emission_lines[5:3]),
     .trig_read(engine_read), .trig_index(engine_index), .trig_data(geometry_data),
-    .directions_sent, .directions_ready, .direction_index, .direction_word,
-    .receive_index, .receive_word,
-    .gate_pending, .gate_taken(pair_start),
-    .gate_g0, .gate_g1, .gate_g2, .cross_l0, .cross_step
+    .directions_sent(receive_read), .directions_ready, .receive_index, .receive_word,
+    .line_valid, .line_taken, .line_first, .line_direction,
+    .gate_pending, .gate_taken(pair_start), .transmit_free,
+    .gate_g0, .gate_g1, .gate_g2, .crossing
   );
 
   // RECEIVE AND TRANSMIT SETUP
   logic [3:0]                    stream_pairs;
   logic                          transmit_setup_valid;
-  logic signed [47:0]            transmit_q0, transmit_dq0;
+  logic signed [40:0]            transmit_q0, transmit_dq0;
+  logic [39:0]                   dq_step;
   logic                          transmit_done;
   logic [107:0]                  transmit_word;
   logic                          word_valid, word_ready;
@@ -258,7 +258,7 @@ module plane_sched
   walker_setup u_walker_setup (
     .clk, .rst_n,
     .start(engine_start), .r0(emission_r0), .dr(emission_dr), .pairs(stream_pairs),
-    .ddq(emission_ddq),
+    .ddq(emission_ddq), .dq_step,
     .centre_write, .centre_index, .centre_data(geometry_data),
     .directions_ready(directions_valid ? directions_ready : 4'd0),
     .directions_read(receive_read), .direction_index(receive_index),
@@ -303,8 +303,12 @@ module plane_sched
     end
   end
 
-  assign setup_data = in_walkers ? bus_word
-                                 : {64'd0, segment_length, segment_slope, segment_start};
+  // bus_word is cleared outside the walker words, so only the segment bits
+  // need a multiplexer.
+  logic [43:0]                   segment_word;
+
+  assign segment_word = {segment_length, segment_slope, segment_start};
+  assign setup_data = {bus_word[107:44], in_walkers ? bus_word[43:0] : segment_word};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -335,7 +339,6 @@ module plane_sched
         end
       end else begin
         if (word_valid && word_ready) begin
-          bus_word <= word;
           bus_valid <= 1'b1;
           fetch_count <= fetch_count + 8'd1;
         end else if (bus_take) begin
@@ -361,38 +364,30 @@ module plane_sched
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (!rst_n || begin_emission || (bus_take && word_count == 7'd127)) bus_word <= '0;
+    else if (word_valid && word_ready)                                  bus_word <= word;
+  end
+
   // TRANSMIT LINE SETUP
-  // Line 0 of pair k starts once the walker has taken pair k - 1, so the
-  // results never overwrite a pair that waits in the store.
-  logic [3:0]                    transmit_pair;
-  logic [2:0]                    transmit_line;
+  // The engine starts the lines of pair k once the walker has taken pair
+  // k - 1 from the store, so the results never overwrite a pair that waits
+  // there.
   logic [3:0]                    transmit_taken;      // pairs the walker has taken
   logic [3:0]                    transmit_written;    // pairs complete in the store
   logic [2:0]                    result_index;
-  logic                          own_valid, own_ready;
+  logic                          own_ready;
   logic                          pair_taken;
 
-  assign direction_index = {transmit_pair[0], transmit_line};
-  assign own_valid = directions_valid && transmit_pair < directions_ready
-                     && transmit_pair != stream_pairs
-                     && (transmit_line != 3'd0 || transmit_pair <= transmit_taken);
+  assign transmit_free = transmit_written == transmit_taken;
+  assign line_taken = line_valid && own_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n || begin_emission) begin
-      transmit_pair <= '0;
-      transmit_line <= '0;
-      transmit_read <= '0;
       transmit_taken <= '0;
       transmit_written <= '0;
       result_index <= '0;
     end else begin
-      if (own_valid && own_ready) begin
-        transmit_line <= transmit_line + 3'd1;
-        if (transmit_line == 3'd7) begin
-          transmit_pair <= transmit_pair + 4'd1;
-          transmit_read <= transmit_pair + 4'd1;
-        end
-      end
       if (transmit_done) result_index <= result_index + 3'd1;
       if (transmit_done && result_index == 3'd7) transmit_written <= transmit_written + 4'd1;
       if (pair_taken) transmit_taken <= transmit_taken + 4'd1;
@@ -400,11 +395,10 @@ module plane_sched
   end
 
   line_setup u_line_setup (
-    .clk, .rst_n, .r0(emission_r0), .dr(emission_dr),
+    .clk, .rst_n, .r0(emission_r0), .dr(emission_dr), .dq_step,
     .target_x(source_x), .target_y(source_y), .target_z(source_z),
-    .direction_valid(own_valid), .direction_ready(own_ready),
-    .direction_first(transmit_line == 3'd0),
-    .u_x(direction_word[17:0]), .u_y(direction_word[35:18]), .u_z(direction_word[53:36]),
+    .direction_valid(line_valid), .direction_ready(own_ready), .direction_first(line_first),
+    .u_x(line_direction[17:0]), .u_y(line_direction[35:18]), .u_z(line_direction[53:36]),
     .result_valid(transmit_setup_valid), .result_q0(transmit_q0), .result_dq0(transmit_dq0)
   );
 
@@ -435,64 +429,68 @@ module plane_sched
     .pair_start, .emit, .emit_context, .emit_d, .extra_slot()
   );
 
-  // GATE AND CROSSING FORMS
+  // GATE FORMS
   // Contexts alternate A, B, A, B, so each lane keeps the state of the context
   // that emits next in the head registers and the other one behind them. The
   // second differences stay put and are picked by the emitting context.
-  logic [NUM_LANES-1:0][47:0]    head_g, back_g;       // G, 2^-12
-  logic [NUM_LANES-1:0][41:0]    head_dg, back_dg;
-  logic [NUM_LANES-1:0][41:0]    head_l, back_l;       // L, 2^-24
-  logic [NUM_LANES-1:0][35:0]    g2_a, g2_b;
-  logic [NUM_LANES-1:0][33:0]    step_a, step_b;
+  // The lanes step G - 1, so a depth is inside where it is negative. It is
+  // stepped modulo 2^G_BITS. |h| <= 4 |p - v|^2 (T < 4) with every distance
+  // below 4,096 lambda, so G stays below 2^38 in 2^-12 and its sign is exact.
+  // G2 = 2 a' dr^2 with |a'| below 4 and dr at most 8 lambda stays below 2^22.
+  localparam int G_BITS = 40;
+  localparam int G2_BITS = 23;
+
+  logic [NUM_LANES-1:0][G_BITS-1:0]    head_g, back_g;     // G - 1, 2^-12
+  logic [NUM_LANES-1:0][G_BITS-1:0]    head_dg, back_dg;
+  logic [NUM_LANES-1:0][G2_BITS-1:0]   g2_a, g2_b;
+  logic [NUM_LANES-1:0][10:0]          crossing_a, crossing_b;
   logic [NUM_LANES-1:0][DIST_BITS-1:0] lane_time;
-  logic [NUM_LANES-1:0]          lane_gate;
+  logic [NUM_LANES-1:0]                lane_gate;
+  logic [8:0]                          quad_depth;
 
   for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_lane
-    logic signed [35:0] g2;
-    logic signed [33:0] step;
+    logic signed [G2_BITS-1:0] g2;
 
     assign g2 = emit_context ? g2_b[lane] : g2_a[lane];
-    assign step = emit_context ? step_b[lane] : step_a[lane];
 
     always_ff @(posedge clk)
       if (pair_start) begin
-        g2_a[lane] <= gate_g2[lane];
-        g2_b[lane] <= gate_g2[NUM_LANES + lane];
-        step_a[lane] <= cross_step[lane];
-        step_b[lane] <= cross_step[NUM_LANES + lane];
+        g2_a[lane] <= G2_BITS'(gate_g2[lane]);
+        g2_b[lane] <= G2_BITS'(gate_g2[NUM_LANES + lane]);
+        crossing_a[lane] <= crossing[lane];
+        crossing_b[lane] <= crossing[NUM_LANES + lane];
       end
 
     always_ff @(posedge clk) begin
       if (pair_start) begin
-        head_g[lane] <= 48'($signed(gate_g0[lane]));
-        head_dg[lane] <= 42'($signed(gate_g1[lane]));
-        head_l[lane] <= cross_l0[lane];
-        back_g[lane] <= 48'($signed(gate_g0[NUM_LANES + lane]));
-        back_dg[lane] <= 42'($signed(gate_g1[NUM_LANES + lane]));
-        back_l[lane] <= cross_l0[NUM_LANES + lane];
+        head_g[lane] <= G_BITS'(gate_g0[lane]);
+        head_dg[lane] <= G_BITS'(gate_g1[lane]);
+        back_g[lane] <= G_BITS'(gate_g0[NUM_LANES + lane]);
+        back_dg[lane] <= G_BITS'(gate_g1[NUM_LANES + lane]);
       end else if (push) begin
         head_g[lane] <= back_g[lane];
         head_dg[lane] <= back_dg[lane];
-        head_l[lane] <= back_l[lane];
-        back_g[lane] <= head_g[lane] + 48'($signed(head_dg[lane]));
-        back_dg[lane] <= head_dg[lane] + 42'(g2);
-        back_l[lane] <= head_l[lane] + 42'(step);
+        back_g[lane] <= head_g[lane] + head_dg[lane];
+        back_dg[lane] <= head_dg[lane] + G_BITS'(g2);
       end
     end
 
-    // t_tx = |v - o| + sigma D - t_start, or D - |v - o| - t_start, with the
-    // output digit 2 D + 1 rounding it up
-    logic negative;
-    logic signed [20:0] distance;
+    // The source plane is crossed where L(i) changes sign: L < 0 at the depths
+    // up to the last passing one, or past it for a falling L.
+    logic [10:0] side;
+    logic        negative;
 
-    assign negative = !behind && head_l[lane][41];
-    assign distance = negative ? -21'(emit_d[lane]) : 21'(emit_d[lane]);
-    assign lane_time[lane] = DIST_BITS'(time_offset + distance + 21'(!negative));
-    assign lane_gate[lane] = head_g[lane][47] || head_g[lane] == '0;
+    assign side = emit_context ? crossing_b[lane] : crossing_a[lane];
+    assign negative = !behind && (side[10] ^ (side[9] && quad_depth <= side[8:0]));
+
+    // t_tx = |v - o| + sigma D - t_start, or D - |v - o| - t_start, with the
+    // output digit 2 D + 1 rounding it up. -D - 1 is ~D, so the +1 of the
+    // digit sits in time_base.
+    assign lane_time[lane] = time_base + ({DIST_BITS{negative}} ^ DIST_BITS'(emit_d[lane]));
+    assign lane_gate[lane] = head_g[lane][G_BITS-1];
   end
 
   // QUAD TAGS
-  logic [8:0]                    quad_depth;
   logic [2:0]                    quad_pair_in_plane;
   logic                          quad_plane;
   logic                          last_depth, last_pair_in_plane;

@@ -19,21 +19,25 @@ module sched_engine (
   input  logic signed [17:0]        trig_data,
 
   // DIRECTIONS, TWO PAIRS BUFFERED
-  input  logic [3:0]                directions_sent,     // pairs read by both setups so far
+  input  logic [3:0]                directions_sent,     // pairs read by the receive setup so far
   output logic [3:0]                directions_ready,    // pairs computed so far
-  input  logic [3:0]                direction_index,     // {pair parity, line}
-  output logic [53:0]               direction_word,      // {u_z, u_y, u_x}
   input  logic [3:0]                receive_index,
   output logic [35:0]               receive_word,        // {u_y, u_x}
+
+  // DIRECTION OF EACH LINE, FOR THE TRANSMIT SETUP
+  output logic                      line_valid,
+  input  logic                      line_taken,
+  output logic                      line_first,          // line 0 of a pair
+  output logic [53:0]               line_direction,      // {u_z, u_y, u_x}
 
   // GATE AND CROSSING SETUP OF THE NEXT PAIR, INDEXED {CONTEXT, LANE}
   output logic                      gate_pending,
   input  logic                      gate_taken,
-  output logic [7:0][45:0]          gate_g0,             // 2^-12
+  input  logic                      transmit_free,       // the transmit store can take a pair
+  output logic [7:0][45:0]          gate_g0,             // G0 - 1, 2^-12
   output logic [7:0][40:0]          gate_g1,
   output logic [7:0][35:0]          gate_g2,
-  output logic [7:0][41:0]          cross_l0,            // 2^-24
-  output logic [7:0][33:0]          cross_step
+  output logic [7:0][10:0]          crossing             // {falling, first, last}
 );
 
   localparam int ACC_BITS = 72;
@@ -136,7 +140,7 @@ module sched_engine (
       6'd26:   return op(A_A0, B_W1, ADD,   D_NONE);
       6'd27:   return op(A_B0, B_MINUS_ONE, ADD, D_NONE);
       6'd28:   return op(A_A0, B_W0, SHIFT, D_X1);
-      // G0 = rnd20(r0 X0 + c' 2^24)
+      // G0 - 1 = rnd20(r0 X0 + c' 2^24) - 1
       6'd29:   return op(A_C2, B_ONE, LOAD,  D_NONE);
       6'd30:   return op(A_X2, B_R0, SHIFT, D_NONE);
       6'd31:   return op(A_C1, B_ONE, ADD,   D_NONE);
@@ -213,7 +217,7 @@ module sched_engine (
         WAIT_GATE: begin
           step <= '0;
           line <= '0;
-          if (!gate_pending || gate_taken) phase <= LINES;
+          if ((!gate_pending || gate_taken) && transmit_free) phase <= LINES;
         end
 
         default: begin
@@ -299,8 +303,6 @@ module sched_engine (
     if (phase == DIRECTIONS && step >= 6'd4 && step <= 6'd19 && !step[0])
       direction_z[{parity, direction_line}] <= trig_data;
 
-  assign direction_word = {direction_z[direction_index], direction_y[direction_index],
-                           direction_x[direction_index]};
   assign receive_word = {direction_y[receive_index], direction_x[receive_index]};
 
   // LINE REGISTERS
@@ -312,11 +314,30 @@ module sched_engine (
   logic signed [51:0]               x1_term;
 
   always_ff @(posedge clk)
-    if ((phase == LINES && step == 6'(LINE_STEPS - 1) && line != 3'd7) || phase == WAIT_GATE) begin
+    if ((phase == LINES && step == 6'd14 && line != 3'd7) || phase == WAIT_GATE) begin
       u_x <= direction_x[{parity, phase == LINES ? line + 3'd1 : 3'd0}];
       u_y <= direction_y[{parity, phase == LINES ? line + 3'd1 : 3'd0}];
       u_z <= direction_z[{parity, phase == LINES ? line + 3'd1 : 3'd0}];
     end
+
+  // The line program reads u for the last time in step 13, so the next line's
+  // direction is loaded in step 14 and offered to the transmit setup from step
+  // 15, ahead of its line.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      line_valid <= 1'b0;
+    end else if (phase == LINES && step == 6'd0 && line == 3'd0) begin
+      line_valid <= 1'b1;
+      line_first <= 1'b1;
+    end else if (phase == LINES && step == 6'd15 && line != 3'd7) begin
+      line_valid <= 1'b1;
+      line_first <= 1'b0;
+    end else if (line_taken) begin
+      line_valid <= 1'b0;
+    end
+  end
+
+  assign line_direction = {u_z, u_y, u_x};
 
   // OPERAND SELECTION
   function automatic logic signed [17:0] positive(input logic [16:0] value);
@@ -423,13 +444,18 @@ module sched_engine (
     index_three <= index_two;
   end
 
-  always_ff @(posedge clk)
+  // One adder for every mode
+  logic signed [ACC_BITS-1:0]       acc_base;
+
+  always_comb
     case (mode_two)
-      LOAD:    acc <= ACC_BITS'(product);
-      ADD:     acc <= acc + ACC_BITS'(product);
-      SHIFT:   acc <= (acc <<< 17) + ACC_BITS'(product);
-      default: ;
+      ADD:     acc_base = acc;
+      SHIFT:   acc_base = acc <<< 17;
+      default: acc_base = '0;
     endcase
+
+  always_ff @(posedge clk)
+    if (mode_two != KEEP) acc <= acc_base + ACC_BITS'(product);
 
   // ROUNDING AND STORES
   // rnd_n(acc) = floor((acc + 2^(n-1)) / 2^n) on one shared adder
@@ -443,7 +469,7 @@ module sched_engine (
       D_A:        half = ACC_BITS'(1) << 24;
       D_B:        half = ACC_BITS'(1) << 20;
       D_G2:       half = ACC_BITS'(1) << 26;
-      D_G0:       half = ACC_BITS'(1) << 19;
+      D_G0:       half = -(ACC_BITS'(1) << 19);   // rounds G0 - 1
       D_G1:       half = ACC_BITS'(1) << 27;
       default:    half = '0;
     endcase
@@ -475,14 +501,29 @@ module sched_engine (
 
   always_ff @(posedge clk) begin
     case (dest_three)
-      D_L0:    cross_l0[index_three[2:0]] <= 42'(rounded) <<< 4;
-      D_LSTEP: cross_step[index_three[2:0]] <= 34'(rounded);
       D_G2:    gate_g2[index_three[2:0]] <= 36'(rounded >>> 27);
       D_G0:    gate_g0[index_three[2:0]] <= 46'(rounded >>> 20);
       D_G1:    gate_g1[index_three[2:0]] <= 41'(rounded >>> 28);
       default: ;
     endcase
   end
+
+  // CROSSING SEARCH
+  // The depths with L(i) < 0 form a prefix or a suffix of the line, so one
+  // search per line replaces an add per depth in every lane.
+  logic                             crossing_valid;
+  logic [2:0]                       crossing_line;
+  logic [10:0]                      crossing_word;
+
+  crossing_search u_crossing (
+    .clk, .rst_n,
+    .start_valid(dest_three == D_L0), .start(44'(rounded <<< 4)),
+    .step_valid(dest_three == D_LSTEP), .step(34'(rounded)), .step_line(index_three[2:0]),
+    .result_valid(crossing_valid), .result_line(crossing_line), .result(crossing_word)
+  );
+
+  always_ff @(posedge clk)
+    if (crossing_valid) crossing[crossing_line] <= crossing_word;
 
 `ifndef SYNTHESIS
   // CHECKS
@@ -496,9 +537,80 @@ module sched_engine (
     if (!rst_n) reset_seen <= 1'b1;
   assign checks_on = reset_seen && rst_n;
 
-  always @(posedge clk)
+  always @(posedge clk) begin
     if (checks_on && phase == LINES && gate_pending && !gate_taken && step == 6'd0 && line == 3'd0)
       $error("sched_engine: gate store written while the walker has not taken it");
+    if (checks_on && line_valid && !line_taken
+        && ((phase == LINES && step == 6'd14 && line != 3'd7) || phase == WAIT_GATE))
+      $error("sched_engine: line direction replaced before the transmit setup took it");
+  end
 `endif
+
+endmodule
+
+// Last depth of 0 .. 511 on one side of the zero of a linear form L(i) = L0 + i step.
+/* verilator lint_off DECLFILENAME */
+module crossing_search (
+  input  logic               clk,
+  input  logic               rst_n,
+
+  input  logic               start_valid,
+  input  logic signed [43:0] start,             // L0, at most 42 bits
+  input  logic               step_valid,        // the clock after start_valid
+  input  logic signed [33:0] step,
+  input  logic [2:0]         step_line,
+
+  output logic               result_valid,      // ten clocks after step_valid
+  output logic [2:0]         result_line,
+  output logic [10:0]        result             // {falling, first, last}
+);
+
+  // pass(i) = (L(i) < 0) xor falling holds on a prefix of 0 .. 511, with
+  // falling set for a negative step. first is pass(0) and last the largest
+  // passing depth, 0 where none passes. Depth i + 2^k is tried from the last
+  // passing depth i, k from 8 down. 44 bits hold L(i) of every depth tried.
+  logic signed [43:0]        value;             // L at the depth reached
+  logic signed [43:0]        stride;            // step 2^k
+  logic signed [43:0]        sum;
+  logic                      searching;
+  logic                      pass;
+  logic                      falling, first;
+  logic [7:0]                last;
+  logic [3:0]                count;
+
+  assign sum = value + stride;
+  assign pass = sum[43] ^ falling;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      searching <= 1'b0;
+      result_valid <= 1'b0;
+    end else begin
+      result_valid <= searching && count == 4'd0;
+      if (step_valid) begin
+        searching <= 1'b1;
+        count <= 4'd8;
+      end else if (searching) begin
+        count <= count - 4'd1;
+        if (count == 4'd0) searching <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start_valid) begin
+      value <= start;
+    end else if (step_valid) begin
+      stride <= 44'(step) <<< 8;
+      falling <= step[33];
+      first <= value[43] ^ step[33];
+      result_line <= step_line;
+    end else if (searching) begin
+      if (pass) value <= sum;
+      stride <= stride >>> 1;
+      last <= {last[6:0], pass};
+      if (count == 4'd0) result <= {falling, first, last, pass};
+    end
+  end
 
 endmodule

@@ -103,7 +103,10 @@ module sched_preset (
     end else if (bus_address[15:10] == 6'b000001 && bus_address[1:0] != 2'd3) begin
       target = SEGMENT;
       case (bus_address[1:0])
-        2'd0: begin value_signed = 1'b0; in_range = bus_wdata <= 32'h1_0000; end
+        2'd0: begin
+          value_signed = 1'b0;
+          in_range = fits(bus_wdata, 17) && bus_wdata[16:0] <= 17'h1_0000;
+        end
         2'd2: begin value_signed = 1'b0; in_range = fits(bus_wdata, 9); end
         default: ;
       endcase
@@ -114,12 +117,15 @@ module sched_preset (
       case (bus_address[3:0])
         4'h0, 4'h1: in_range = fits(bus_wdata, 16);
         4'h3:       in_range = fits(bus_wdata, 18);
-        4'h4:       in_range = bus_wdata >= 32'd8 && bus_wdata <= 32'd48
-                               && bus_wdata[2:0] == 3'd0;
-        4'h5:       in_range = bus_wdata >= 32'd1 && bus_wdata <= 32'd384;
-        4'h6:       in_range = bus_wdata >= 32'd1 && bus_wdata <= 32'd16;
-        4'h7:       in_range = bus_wdata >= 32'd2 && bus_wdata <= 32'd4096;
-        4'h8:       in_range = bus_wdata >= 32'd1 && bus_wdata <= 32'd31;
+        4'h4:       in_range = fits(bus_wdata, 6) && bus_wdata[5:3] != 3'd0
+                               && bus_wdata[5:3] != 3'd7 && bus_wdata[2:0] == 3'd0;
+        4'h5:       in_range = fits(bus_wdata, 9) && bus_wdata[8:0] != 9'd0
+                               && bus_wdata[8:0] <= 9'd384;
+        4'h6:       in_range = fits(bus_wdata, 5) && bus_wdata[4:0] != 5'd0
+                               && bus_wdata[4:0] <= 5'd16;
+        4'h7:       in_range = fits(bus_wdata, 13) && bus_wdata[12:1] != 12'd0
+                               && bus_wdata[12:0] <= 13'd4096;
+        4'h8:       in_range = fits(bus_wdata, 5) && bus_wdata[4:0] != 5'd0;
         default:    in_range = 1'b1;
       endcase
     end

@@ -9,6 +9,7 @@ module walker_setup (
   input  logic [15:0]        dr,                // U8.8
   input  logic [3:0]         pairs,             // line-group pairs of the emission
   output logic [24:0]        ddq,               // 2 dr^2, 2^-16
+  output logic [39:0]        dq_step,           // 2 r0 dr + dr^2, 2^-16
 
   // CENTRES, ONE WORD PER CLOCK BEFORE START
   input  logic               centre_write,
@@ -23,8 +24,8 @@ module walker_setup (
 
   // TRANSMIT SETUPS
   input  logic               transmit_valid,    // at most one per 16 clocks
-  input  logic signed [47:0] transmit_q0,       // 2^-16
-  input  logic signed [47:0] transmit_dq0,
+  input  logic signed [40:0] transmit_q0,       // 2^-16
+  input  logic signed [40:0] transmit_dq0,
   output logic               transmit_done,
   output logic [107:0]       transmit_word,     // {D1, D0, dQ0, Q0}
 
@@ -36,7 +37,6 @@ module walker_setup (
 
   localparam int CENTRES = 16;
   localparam int WORDS = 16;                     // output FIFO
-  localparam int FLIGHT = 8;                     // setups waiting for their roots
 
   typedef enum logic [1:0] {NONE, RECEIVE, TRANSMIT} kind_t;
 
@@ -95,7 +95,6 @@ module walker_setup (
   logic [31:0]               r0_squared;                     // 2^-8
   logic [31:0]               r0_dr;                          // 2^-12
   logic [31:0]               dr_squared;                     // 2^-16
-  logic [39:0]               step;                           // 2 r0 dr + dr^2, 2^-16
 
   always_ff @(posedge clk) begin
     if (!rst_n) constant_step <= '0;
@@ -104,7 +103,7 @@ module walker_setup (
     if (constant_step[2]) r0_dr <= 32'(product[2]);
     if (constant_step[3]) dr_squared <= 32'(product[2]);
     if (constant_step[4]) begin
-      step <= {3'b0, r0_dr, 5'b0} + 40'(dr_squared);
+      dq_step <= {3'b0, r0_dr, 5'b0} + 40'(dr_squared);
       ddq <= 25'({dr_squared, 1'b0});
     end
   end
@@ -218,28 +217,33 @@ module walker_setup (
   end
 
   // Q0 AND DQ0
-  // rnd16(2 r0 b) = floor((r0 b + 2^6) / 2^7), rnd16(2 dr b) = floor((dr b + 2^10) / 2^11)
-  logic signed [47:0]        r0_term;
+  // rnd16(2 r0 b) = floor((r0 b + 2^6) / 2^7) = p0 2^10 + (p1 >> 7) + p1[6] with
+  // r0 b = p0 2^17 + p1, and rnd16(2 dr b) = floor((dr b + 2^10) / 2^11). Every
+  // distance is below 4,096 lambda, so Q stays below 2^40 and Q_BITS holds it
+  // with its sign.
+  localparam int Q_BITS = 41;
+
+  logic signed [Q_BITS-1:0]  r0_term;
   logic [36:0]               base;                           // r0^2 + |c|^2, 2^-8
   logic signed [35:0]        dr_high;
-  logic signed [47:0]        q0, dq0;                        // 2^-16
+  logic signed [Q_BITS-1:0]  q0, dq0;                        // 2^-16
 
   always_ff @(posedge clk) begin
     if (!slot_phase) b <= 35'(product[0] + product[1]);
     if (kind[5] != NONE) begin
-      r0_term <= 48'(((54'(product[0]) <<< 17) + 54'(product[1]) + 54'sd64) >>> 7);
+      r0_term <= (Q_BITS'(product[0]) <<< 10) + Q_BITS'(product[1] >>> 7) + Q_BITS'(product[1][6]);
       base <= 37'(r0_squared) + 37'(centre_squared[slot_channel[5]]);
       dr_high <= product[2];
     end
     if (kind[6] != NONE) begin
-      q0 <= $signed({3'b0, base, 8'b0}) - r0_term;
-      dq0 <= $signed({8'b0, step})
-             - 48'(((54'(dr_high) <<< 17) + 54'(product[2]) + 54'sd1024) >>> 11);
+      q0 <= Q_BITS'({base, 8'b0}) - r0_term;
+      dq0 <= Q_BITS'(dq_step)
+             - Q_BITS'(((54'(dr_high) <<< 17) + 54'(product[2]) + 54'sd1024) >>> 11);
     end
   end
 
   // TRANSMIT HOLD
-  logic signed [47:0]        transmit_q0_held, transmit_dq0_held;
+  logic signed [Q_BITS-1:0]  transmit_q0_held, transmit_dq0_held;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -259,17 +263,13 @@ module walker_setup (
 
   // ROOTS
   // D0 from Q0 in the slot's first clock, D1 from Q0 + dQ0 in its second.
-  // A negative Qt gives 0, one beyond the 36-bit range the largest root.
-  function automatic logic [35:0] clamp(input logic signed [47:0] q);
-    logic signed [43:0] qt;
-    qt = 44'(q >>> 4);
-    if (qt < 0) return '0;
-    if (qt[43:36] != '0) return '1;
-    return qt[35:0];
+  // A negative Qt gives 0.
+  function automatic logic [35:0] clamp(input logic signed [Q_BITS-1:0] q);
+    return q[Q_BITS-1] ? '0 : q[39:4];
   endfunction
 
-  logic signed [47:0]        setup_q0, setup_dq0;
-  logic signed [47:0]        q1;
+  logic signed [Q_BITS-1:0]  setup_q0, setup_dq0;
+  logic signed [Q_BITS-1:0]  q1;
   logic                      root_in_valid;
   logic [35:0]               root_in_value;
   logic                      root_in_second;
@@ -286,36 +286,30 @@ module walker_setup (
   assign root_in_second = kind[7] == NONE;
   assign root_in_value = clamp(root_in_second ? q1 : setup_q0);
 
-  root_unit #(.TAG_BITS(1)) u_root (
-    .clk, .rst_n,
-    .in_valid(root_in_valid), .in_value(root_in_value), .in_tag(root_in_second),
-    .out_valid(root_valid), .out_root(root), .out_tag(root_second)
-  );
-
   // SETUPS IN FLIGHT
-  logic [72:0]               flight [FLIGHT];                // {transmit, dQ0, Q0}
-  logic [2:0]                flight_write, flight_read;
+  // The root unit carries Q0 and dQ0 of a setup as the tag of its D1, because
+  // the roots come out a fixed number of clocks later. The tag pipeline is
+  // registers only.
+  logic [72:0]               flight;                         // {transmit, dQ0, Q0}
   logic                      flight_transmit;
   logic [35:0]               flight_q0, flight_dq0;
   logic [17:0]               d0;
   logic                      complete;
 
+  always_ff @(posedge clk)
+    if (kind[7] != NONE) flight <= {kind[7] == TRANSMIT, setup_dq0[35:0], setup_q0[35:0]};
+
+  root_unit #(.TAG_BITS(74)) u_root (
+    .clk, .rst_n,
+    .in_valid(root_in_valid), .in_value(root_in_value), .in_tag({root_in_second, flight}),
+    .out_valid(root_valid), .out_root(root),
+    .out_tag({root_second, flight_transmit, flight_dq0, flight_q0})
+  );
+
   assign complete = root_valid && root_second;
-  assign {flight_transmit, flight_dq0, flight_q0} = flight[flight_read];
 
   always_ff @(posedge clk)
-    if (kind[7] != NONE) flight[flight_write] <= {kind[7] == TRANSMIT, setup_dq0[35:0], setup_q0[35:0]};
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      flight_write <= '0;
-      flight_read <= '0;
-    end else begin
-      flight_write <= flight_write + 3'(kind[7] != NONE);
-      flight_read <= flight_read + 3'(complete);
-    end
     if (root_valid && !root_second) d0 <= root;
-  end
 
   // TRANSMIT RESULT
   always_ff @(posedge clk) begin

@@ -10,11 +10,13 @@ mkdir -p "$out"
 # an error of its own. file@expression@what the bug does
 bugs=(
   "rtl/slice/sched_engine.sv@s/D_A:        half = ACC_BITS'(1) << 24;/D_A:        half = ACC_BITS'(1) << 23;/@a' rounded at the wrong bit"
-  "rtl/slice/plane_sched.sv@s/21'(!negative));/21'(1));/@transmit time rounded up where the root is subtracted"
+  "rtl/slice/plane_sched.sv@s/= time_base + (/= time_base + DIST_BITS'(negative) + (/@transmit time rounded up where the root is subtracted"
   "rtl/slice/plane_sched.sv@s/assign segment_index = {stream_plane, /assign segment_index = {1'b0, /@plane 0 segments sent for plane 1"
   "rtl/slice/plane_sched.sv@s/assign push = emit \&\& \&tx_ready;/assign push = emit \&\& |tx_ready;/@writes when any transmit FIFO has room"
   "rtl/slice/sched_preset.sv@s/assign activate = sequence_start \&\& pending_before;/assign activate = sequence_start \&\& (pending_before || commit_write);/@commit applies in the clock of the header"
   "rtl/slice/sched_preset.sv@s/assign locked = commit_pending || pending_before || reload_wait || reloading;/assign locked = commit_pending || pending_before || reload_wait;/@shadow writable during the reload"
+  "rtl/slice/sched_engine.sv@s/first <= value\[43\] ^ step\[33\];/first <= step[33];/@no depth on the near side of the source plane"
+  "rtl/slice/line_setup.sv@s/ + 41'(acc\[35\]);/;/@transmit projection truncated instead of rounded"
 )
 
 sources="rtl/slice/slice_pkg.sv rtl/slice/plane_sched.sv rtl/slice/sched_preset.sv

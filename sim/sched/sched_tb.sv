@@ -155,7 +155,7 @@ module sched_tb;
   // LINE SETUP OF EVERY PAIR
   // Compared inside the engine when a pair's gate and crossing setup is
   // complete, because a rounding slip there rarely flips a gate decision.
-  logic [198:0]          expected_lines [96];
+  logic [133:0]          expected_lines [96];
   int                    lines_total;
   int                    pairs_checked;
   int                    line_errors = 0;
@@ -168,13 +168,13 @@ module sched_tb;
     end else if (dut.u_engine.gate_pending && !pending_seen) begin
       for (int k = 0; k < 8; k++)
         if ({dut.u_engine.gate_g0[k], dut.u_engine.gate_g1[k], dut.u_engine.gate_g2[k],
-             dut.u_engine.cross_l0[k], dut.u_engine.cross_step[k]}
+             dut.u_engine.crossing[k]}
             !== expected_lines[8 * pairs_checked + k]) begin
           line_errors <= line_errors + 1;
           if (line_errors < 10)
             $display("ERROR pair %0d line %0d setup %h, expected %h", pairs_checked, k,
                      {dut.u_engine.gate_g0[k], dut.u_engine.gate_g1[k], dut.u_engine.gate_g2[k],
-                      dut.u_engine.cross_l0[k], dut.u_engine.cross_step[k]},
+                      dut.u_engine.crossing[k]},
                      expected_lines[8 * pairs_checked + k]);
         end
       pairs_checked <= pairs_checked + 1;

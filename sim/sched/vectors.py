@@ -14,6 +14,7 @@ DIST_BITS = 20
 Q_BITS = 36
 D_BITS = 18
 LOAD_CLOCKS = 8
+CROSSING_DEPTHS = 512
 
 
 def field(value, bits):
@@ -146,16 +147,28 @@ def transmit_quads(geom, source):
     return quads, intervals
 
 
+def crossing_word(start, step):
+    """{falling, first, last} of L(i) = start + i step over depths 0 .. 511:
+    pass(i) = (L(i) < 0) xor falling, first = pass(0) and last the largest
+    passing depth, 0 where none passes."""
+    falling = step < 0
+    passing = [((start + i * step) < 0) != falling for i in range(CROSSING_DEPTHS)]
+    last = max((i for i, p in enumerate(passing) if p), default=0)
+    return pack([(int(falling), 1), (int(passing[0]), 1), (last, 9)])
+
+
 def line_setups(geom, source):
-    """G0, G1, G2 (2^-12), L0 and its step (2^-24) of every line, in pair order."""
+    """G0 - 1, G1, G2 (2^-12) and the crossing word of every line, in pair order."""
     gate = gate_setup(geom, source)
     form = crossing_form(geom.with_sizes(depths=2), source)
     words = []
     for plane in range(2):
         for line in range(geom.lines):
-            words.append(pack([(gate[0, plane, line], 46), (gate[1, plane, line], 41),
-                               (gate[2, plane, line], 36), (form[plane, line, 0], 42),
-                               (form[plane, line, 1] - form[plane, line, 0], 34)]))
+            start = int(form[plane, line, 0])
+            step = int(form[plane, line, 1]) - start
+            words.append((pack([(gate[0, plane, line] - 1, 46), (gate[1, plane, line], 41),
+                                (gate[2, plane, line], 36)]) << 11)
+                         | crossing_word(start, step))
     return words
 
 
@@ -178,7 +191,7 @@ def write_configuration(path, geom, sources):
         with open(os.path.join(path, f"interval{source:02d}.txt"), "w") as handle:
             handle.write("".join(f"{n}\n" for n in intervals))
         with open(os.path.join(path, f"lines{source:02d}.hex"), "w") as handle:
-            handle.write("".join(f"{w:050x}\n" for w in line_setups(geom, source)))
+            handle.write("".join(f"{w:034x}\n" for w in line_setups(geom, source)))
         with open(os.path.join(path, f"transmit{source:02d}.hex"), "w") as handle:
             handle.write("".join(f"{w:027x}\n" for w in transmit_words(geom, source)))
     with open(os.path.join(path, "params.txt"), "w") as handle:
