@@ -43,6 +43,9 @@ Target                   What it checks
                          model, resets in mid-capture
 ``test-top``             the FPGA design at its ports: registers, records,
                          frames, drops, commits, link restart
+``test-top-cases``       the FPGA design at its ports: each domain reset
+                         alone, slips, clock stops and hand-off cases (see
+                         Top-level cases)
 ``pinplan-check``,       pin plan against the device database, timing report
 ``test-check-timing``    parser on good and bad reports
 ``pack-check``           whole-design synthesis and packing
@@ -57,8 +60,57 @@ Full-size runs
 model over the committed sequence, the delay generator sweep against the
 model, the gather over every emission, the full-length link, the beamformer
 frame of the committed sequence with clocks per emission, the full top-level
-frame, the trace capture of the whole SDRAM, the out-of-context timing of the
-units and the Murphi models. Their figures are recorded in ``runs/``.
+frame, eight full-size frames to a host draining 20 MB/s with a 20 ms host
+stall (``top-host-rate``), the planted words of the top-level cases
+(``top-cases-planted``), the trace capture of the whole SDRAM, the
+out-of-context timing of the units and the Murphi models. Their figures are
+recorded in ``runs/``.
+
+Top-level cases
+---------------
+
+Each case is one scenario of ``sim/top/stimulus.py`` on the short sizes (8
+lines, 24 depths, 2 sources, records of 512 samples) unless the table says
+otherwise. It starts with a clean
+frame and ends with a read of every counter against the model's count.
+``test-top-cases`` runs them side by side. The expected frame packets come
+from the model's frame sequencer, with two additions in the stimulus: a record
+cut by a loss after its header (frame boundaries and counter gap only), and a
+fresh sequencer after a core reset, because every register and the open frame
+return to reset.
+
+==================  ==========================================================
+Scenario            Cases
+==================  ==========================================================
+``link_reset``      link restart while the second record of a frame lands,
+                    register access at the release, refusal until the next
+                    sequence start, then a restart between frames
+``core_reset``      core reset during beamforming with commands waiting in
+                    the bridge, which must read reset values; core reset with
+                    a held frame packet, which is padded (F1)
+``memory_reset``    memory reset during a ring capture with records flowing,
+                    readback of the kept words, a new capture, memory reset
+                    during a readback
+``host_reset``      host reset in the middle of a held push, the frame sent
+                    again whole, the next frame carrying the drop (H5)
+``slips_low``,      slips of 1 to 8, 9 to 15 and 16 to 23 bits while a record
+``slips_middle``,   lands, two illegal periods each, and a slip of 12 bits
+``slips_high``      between records, read as a false header
+``clock_stop``      0.5 µs stop keeping the framing, 0.5 µs stop coming back
+                    5 bits late, 1.5 µs stops while a record lands and while
+                    the beamformer owns the SRAM
+``waiting_header``  a header waiting for the SRAM when the link restarts or
+                    the clock stops (F2)
+``handoff``         H1, R1, R2, P1 and P4 with a held host, H4
+``long_emission``   H2, H3, P3 and P5 on 48 lines by 48 depths, where an
+                    emission (96 µs) outlasts the landing of a record
+==================  ==========================================================
+
+Every register access that follows a reset is sent at the clock edge on which
+the reset ends or, for the core, is already waiting in the bridge. The access
+cannot be placed closer from the ports. ``top-cases-planted`` flips one
+expected pixel word in the last packet of each scenario and requires the
+testbench to report that word.
 
 Planned
 -------
@@ -66,17 +118,10 @@ Planned
 These cases follow from the design review and the hand-off models and have no
 testbench yet.
 
-- Top level: each domain reset alone in mid-traffic (link during a record, host
-  during a push, memory during a capture, core during beamforming) and an
-  access in the first clock after each reset ends.
-- Top level: slips of every size from 1 to 23 bits and a 0.5 µs clock stop,
-  each retraining, resuming at the next sequence start and flagging the partial
-  frame (the link unit testbench covers the link side of these).
-- Top level: the hand-off cases of ``tests/cases/handoff_cases.md``, including
-  a loss while the beamformer owns the SRAM.
-- Top level: a host draining at 20 MB/s receiving 125 frames per second at full
-  size with no drop, and a 20 ms host stall dropping frames and carrying their
-  flags.
+- Top level: the hand-off cases H5 (variant), H6 and F3, which need a reset or
+  a release placed on a given clock.
+- Top level: a slip of 12 bits inside a record, whose false header is made of
+  sample data.
 - Line coverage of the RTL by the testbenches (goal 90 %) and the smoke test on
   the synthesized netlist.
 - An Icarus four-state run of the whole design after reset.

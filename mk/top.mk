@@ -15,7 +15,7 @@ TOP_RUN        = $(1) +folder=$(2) $(TOP_SEED)$(3) +limit_us=$(4) > $(5) 2>&1; \
                  status=$$?; grep -E '^(ERROR|top_tb)|%Error' $(5) | tail -n 20; [ $$status -eq 0 ] \
                  && grep -q '^top_tb PASSED' $(5)
 
-.PHONY: test-top top-full top-smoke top-planted
+.PHONY: test-top top-full top-smoke top-planted test-top-cases top-cases-planted top-host-rate
 
 # STIMULUS
 $(TOP_DIR)/%/script.hex: $(TOP_STIMULUS)
@@ -25,15 +25,18 @@ $(TOP_DIR)/%/script.hex: $(TOP_STIMULUS)
 # TESTBENCH
 # CI builds at -O1, which keeps the build of the whole design near half a
 # minute. The full-size run builds its own copy at Verilator's default level.
+# The build takes a lock because test-top and test-top-cases share it and CI
+# may run them side by side. The second to get the lock finds every generated
+# file unchanged and rebuilds nothing.
 $(TOP_DIR)/obj/top_tb: $(TOP_SIM) sim/top/lint.vlt mk/top.mk
 	@mkdir -p $(TOP_DIR)
-	$(TOP_VERILATOR) -Mdir $(TOP_DIR)/obj -o top_tb \
+	flock $(TOP_DIR)/obj.lock $(TOP_VERILATOR) -Mdir $(TOP_DIR)/obj -o top_tb \
 	  -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1" $(TOP_SIM) \
 	  > $(TOP_DIR)/build.log 2>&1 || { tail -n 40 $(TOP_DIR)/build.log; exit 1; }
 
 $(TOP_DIR)/full/top_tb: $(TOP_SIM) sim/top/lint.vlt mk/top.mk
 	@mkdir -p $(TOP_DIR)
-	$(TOP_VERILATOR) -Mdir $(TOP_DIR)/full -o top_tb $(TOP_SIM) \
+	flock $(TOP_DIR)/full.lock $(TOP_VERILATOR) -Mdir $(TOP_DIR)/full -o top_tb $(TOP_SIM) \
 	  > $(TOP_DIR)/build_full.log 2>&1 || { tail -n 40 $(TOP_DIR)/build_full.log; exit 1; }
 
 # RUNS
@@ -57,6 +60,11 @@ top-full: $(TOP_DIR)/full/top_tb $(TOP_DIR)/full/script.hex
 	$(call TOP_RUN,$<,$(TOP_DIR)/full,1,20000,$(TOP_DIR)/full.log)
 	@grep -E 'LAST_CYCLES|WORST_CYCLES' $(TOP_DIR)/full.log
 
+# Full-size frames to a host draining 20 MB/s, and a 20 ms host stall.
+top-host-rate: $(TOP_DIR)/full/top_tb $(TOP_DIR)/host_rate/script.hex
+	$(call TOP_RUN,$<,$(TOP_DIR)/host_rate,1,100000,$(TOP_DIR)/host_rate.log)
+	@grep -E 'frame [0-9]+,|DROPPED|WORST_CYCLES' $(TOP_DIR)/host_rate.log
+
 # A wrong expected word must fail the smoke run.
 top-planted: $(TOP_DIR)/obj/top_tb $(TOP_STIMULUS)
 	$(PYTHON) sim/top/stimulus.py --scenario smoke --plant 700 --out $(TOP_DIR)/planted
@@ -66,5 +74,44 @@ top-planted: $(TOP_DIR)/obj/top_tb $(TOP_STIMULUS)
 	  || { echo "the planted run failed for another reason"; exit 1; }
 	@echo "planted word caught"
 
-CI_TESTS += test-top
-FULL_TARGETS += top-full
+# CASES
+# Resets of one domain, slips, clock stops and hand-off cases, one scenario
+# each, run side by side on one random initial state.
+TOP_CASES := link_reset core_reset memory_reset host_reset slips_low slips_middle slips_high \
+             clock_stop waiting_header handoff long_emission
+
+test-top-cases: $(TOP_DIR)/obj/top_tb $(foreach case,$(TOP_CASES),$(TOP_DIR)/$(case)/script.hex)
+	@for case in $(TOP_CASES); do \
+	  ( $(call TOP_RUN,$<,$(TOP_DIR)/$$case,1,20000,$(TOP_DIR)/$$case.log) ) \
+	    > $(TOP_DIR)/$$case.summary 2>&1 & \
+	done; wait; \
+	failed=0; for case in $(TOP_CASES); do \
+	  if grep -q '^top_tb PASSED' $(TOP_DIR)/$$case.log; then echo "$$case: passed"; \
+	  else echo "$$case: FAILED"; sed 's/^/  /' $(TOP_DIR)/$$case.summary; failed=1; fi; \
+	done; \
+	[ $$failed -eq 0 ]
+
+# Every case must fail on one wrong expected word of its last packet. The
+# run must show that word itself, because a case that fails on the RTL
+# already differs elsewhere.
+top-cases-planted: $(TOP_DIR)/obj/top_tb $(TOP_STIMULUS)
+	@for case in $(TOP_CASES); do \
+	  $(PYTHON) sim/top/stimulus.py --scenario $$case --plant -3 \
+	    --out $(TOP_DIR)/planted_$$case | grep '^planted' > $(TOP_DIR)/planted_$$case.word \
+	    || exit 1; \
+	  ( $(call TOP_RUN,$<,$(TOP_DIR)/planted_$$case,1,20000,$(TOP_DIR)/planted_$$case.log) ) \
+	    > /dev/null 2>&1 & \
+	done; wait; \
+	failed=0; for case in $(TOP_CASES); do \
+	  log=$(TOP_DIR)/planted_$$case.log; \
+	  set -- $$(sed 's/.*frame packet \([0-9]*\), expected \([0-9a-f]*\)/\1 \2/' \
+	              $(TOP_DIR)/planted_$$case.word); \
+	  if grep -q "^  frame packet $$1 [^:]*: [0-9a-f]*, expected $$2" $$log; then \
+	    echo "$$case: planted word caught in frame packet $$1"; \
+	  else echo "$$case: planted word not caught"; grep -E '^(ERROR|top_tb)' $$log | head -n 3; \
+	    failed=1; fi; \
+	done; \
+	[ $$failed -eq 0 ]
+
+CI_TESTS += test-top test-top-cases
+FULL_TARGETS += top-full top-host-rate top-cases-planted

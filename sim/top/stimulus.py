@@ -49,8 +49,28 @@ OPS = {
     "bad_word": 0x0C,     # word sent as a command
     "leds": 0x0D,         # value, mask
     "led_toggles": 0x0E,  # count of led[3] changes
+    "reset_wait": 0x0F,   # domain, released, timeout us, traffic required
+    "slip": 0x10,         # bits
+    "clock_stop": 0x11,   # ns, bits slipped after it
+    "drain_rate": 0x12,   # host drain, bytes per ms
+    "host_hold": 0x13,    # 1 holds the host, 0 lets it drain
+    "count": 0x14,        # which, value, 0, compare (0 equal, 1 at most)
+    "send_as": 0x15,      # first period, count, emission counter
+    "until": 0x16,        # signal, level, timeout us
 }
 COMPARE_EQUAL, COMPARE_AT_MOST, COMPARE_PRINT = 0, 1, 2
+
+# Domains of reset_wait, probes of until and counts of count
+LINK, CORE, MEMORY, HOST = 0, 1, 2, 3
+BEAMFORMING, PUSH, CAPTURE, LANDING, WAITING, BRIDGE_FULL = 0, 1, 2, 3, 4, 5
+PADDED, CUT, TRACE, TRACE_WORDS, ABORTS = 0, 1, 2, 3, 4
+
+# TRACE REGISTERS
+TRACE_CONTROL = 0x020
+TRACE_COMMAND = 0x021
+TRACE_STATUS = 0x022
+TRACE_READ_ADDRESS = 0x025
+TRACE_READ_LENGTH = 0x026
 
 PERIOD_NS = 50
 FIFO_HOLD_NS = 12_000             # a waiting header survives this long
@@ -97,6 +117,27 @@ def swapped_sources(geom, picks):
 
 # SCENARIO
 
+class Sequencer(slice_model.FrameSequencer):
+    """The model's frame sequencer, with a record that a loss cuts after its header."""
+
+    def abandoned(self, counter, index, sequence_start):
+        """Frame boundaries and the counter gap of a header, without an outcome."""
+        sources = int(self.geom.reg["sources"])
+        closed = []
+        frame = self.open
+        if (frame is None
+                or sequence_start
+                or (counter - frame.first_counter) % slice_model.COUNTER_MODULUS >= sources):
+            if frame is not None:
+                closed.append(self._close())
+            self._start(counter, index, sequence_start)
+        if (self.previous_counter is not None
+                and counter != (self.previous_counter + 1) % slice_model.COUNTER_MODULUS):
+            self.open.flags.add("counter_gap")
+        self.previous_counter = counter
+        return closed
+
+
 class Scenario:
     """Script, link periods and expected packets, built step by step.
 
@@ -111,8 +152,9 @@ class Scenario:
         self.script = []
         self.periods = []
         self.expected = []
+        self.packet_starts = []
         self.notes = []
-        self.sequencer = slice_model.FrameSequencer(geom, config=0)
+        self.sequencer = Sequencer(geom, config=0)
         self.counter = counter
         self.noise = noise
         self.random = np.random.default_rng(seed)
@@ -121,8 +163,11 @@ class Scenario:
         self.stalled = False
         self.push_busy = False
         self.delivered = 0
+        self.reset_counts()
+
+    def reset_counts(self):
         self.counts = dict(frames=0, emissions=0, refused=0, crc=0, losses=0, dropped=0,
-                           preset_errors=0, host_errors=0)
+                           preset_errors=0, host_errors=0, stops=0, illegal=0)
 
     # steps
     def op(self, name, address=0, a=0, b=0, c=0, note=None):
@@ -142,6 +187,15 @@ class Scenario:
     def poll(self, address, value, mask=ALL, timeout_us=100):
         self.op("poll", address, value, mask, timeout_us)
 
+    def until(self, signal, level=1, timeout_us=200, note=None):
+        self.op("until", signal, level, timeout_us, note=note)
+
+    def reset_wait(self, domain, released, timeout_us=20, traffic=False):
+        self.op("reset_wait", domain, int(released), timeout_us, int(traffic))
+
+    def count(self, which, value, compare=COMPARE_EQUAL):
+        self.op("count", which, value, 0, compare)
+
     def frames(self, timeout_us):
         self.op("frames", 0, self.delivered, timeout_us,
                 note=f"wait for {self.delivered} frame packets")
@@ -149,6 +203,9 @@ class Scenario:
     def settle(self, timeout_us):
         self.op("drain")
         self.frames(timeout_us)
+
+    def trained(self, timeout_us=200):
+        self.poll(LINK_STATUS, 0x3, 0x3, timeout_us)
 
     # records
     def record_samples(self, geom, index, length):
@@ -171,8 +228,14 @@ class Scenario:
                 for p, j, i in picks]
 
     def record(self, index, sequence_start=True, fault=None, idle=None):
-        """One emission on the link: 'crc' corrupts a sample after the CRC,
-        'length' announces one sample more than the record length register."""
+        """One emission on the link, with the outcome that fault gives it.
+
+        'crc' corrupts a sample after the CRC, 'length' announces one sample
+        more than the record length register, 'refused' is refused for a reason
+        the caller arranges, 'abandon' is cut by a loss that the caller
+        declares while the record lands, and 'lost' has its header period made
+        illegal, so the receiver never sees the record.
+        """
         length = int(self.active.reg["record_length"])
         sent = length + 1 if fault == "length" else length
         samples = self.record_samples(self.active, index, sent)
@@ -185,22 +248,44 @@ class Scenario:
 
         first = len(self.periods)
         self.periods += periods
-        self.op("send", 0, first, len(periods),
+        self.op("send", 0, first, len(periods), int(fault == "lost"),
                 note=f"record {self.counter:06x} index {index} start {int(sequence_start)} "
                      f"{fault or 'good'} config {self.sequencer.config}")
         self.op("idle", 0, self.idle if idle is None else idle)
 
-        if fault is None:
-            lanes = slice_model.beamform_emission(self.active, index, samples)
-            outcome = "beamformed"
-            self.counts["emissions"] += 1
-        elif fault == "crc":
-            lanes, outcome = None, "crc_error"
-            self.counts["crc"] += 1
+        sent_record = dict(first=first, count=len(periods), index=index,
+                           sequence_start=sequence_start, lanes=None)
+        closed = []
+        if fault == "lost":
+            self.counts["illegal"] += 1
+        elif fault == "abandon":
+            closed = self.sequencer.abandoned(self.counter, index, sequence_start)
         else:
-            lanes, outcome = None, "refused"
-            self.counts["refused"] += 1
-        for frame in self.sequencer.header(self.counter, index, sequence_start, outcome, lanes):
+            if fault is None:
+                lanes = slice_model.beamform_emission(self.active, index, samples)
+                outcome = "beamformed"
+                self.counts["emissions"] += 1
+            elif fault == "crc":
+                lanes, outcome = None, "crc_error"
+                self.counts["crc"] += 1
+            else:
+                lanes, outcome = None, "refused"
+                self.counts["refused"] += 1
+            closed = self.sequencer.header(self.counter, index, sequence_start, outcome, lanes)
+            sent_record["lanes"] = lanes
+        for frame in closed:
+            self.deliver(frame)
+        self.counter = (self.counter + 1) % slice_model.COUNTER_MODULUS
+        return sent_record
+
+    def repeat(self, sent, idle):
+        """A good record sent again from its stored periods under the next counter."""
+        self.op("send_as", 0, sent["first"], sent["count"], self.counter,
+                note=f"record {self.counter:06x} index {sent['index']} repeated")
+        self.op("idle", 0, idle)
+        self.counts["emissions"] += 1
+        for frame in self.sequencer.header(self.counter, sent["index"], sent["sequence_start"],
+                                           "beamformed", sent["lanes"]):
             self.deliver(frame)
         self.counter = (self.counter + 1) % slice_model.COUNTER_MODULUS
 
@@ -217,6 +302,7 @@ class Scenario:
             self.notes.append(f"       frame {frame.number} dropped")
             return
         packet = slice_model.frame_packet(words)
+        self.packet_starts.append(len(self.expected))
         self.expected += packet
         self.delivered += 1
         self.notes.append(f"       frame {frame.number} delivered: status "
@@ -224,29 +310,64 @@ class Scenario:
         if self.stalled:
             self.push_busy = True
 
+    def may_be_cut(self):
+        """Let a core reset pad the last delivered packet (A6 in place of A5)."""
+        start = self.packet_starts[-1]
+        self.expected[start] = (self.expected[start] & 0x00FF_FFFF) | 0xA600_0000
+        self.notes.append("       the last packet may be padded")
+
     # host
     def stall(self, microseconds):
         self.op("stall", 0, microseconds, note=f"host stalled for {microseconds} us")
         self.stalled = True
 
+    def hold(self, busy=False):
+        """Hold the host; busy when the last delivered frame's push is already held."""
+        self.op("host_hold", 0, 1, note="host holds")
+        self.stalled = True
+        self.push_busy = busy
+
+    def release(self):
+        self.op("host_hold", 0, 0, note="host drains")
+        self.stall_over()
+
     def stall_over(self):
         self.stalled = False
         self.push_busy = False
 
+    # link and resets
     def link_loss(self):
         closed = self.sequencer.link_loss()
         assert not closed, "the scenario declares losses only between frames"
         self.counts["losses"] += 1
 
-    def counters(self):
+    def loss(self, stop=False):
+        """A loss declared by the testbench's own fault, at any point."""
+        for frame in self.sequencer.link_loss():
+            self.deliver(frame)
+        self.counts["losses"] += 1
+        self.counts["stops"] += int(stop)
+
+    def core_reset(self):
+        """Model state as the core domain leaves its reset."""
+        self.sequencer = Sequencer(self.geom, config=0)
+        self.active = self.geom
+        self.reset_counts()
+        self.notes.append("       core reset")
+
+    def counters(self, illegal=True):
         c = self.counts
         for address, value in ((FRAMES, c["frames"]), (EMISSIONS, c["emissions"]),
                                (REFUSED, c["refused"]), (CRC_ERRORS, c["crc"]),
                                (LINK_LOSSES, c["losses"]), (DROPPED, c["dropped"]),
                                (PRESET_ERRORS, c["preset_errors"]),
-                               (HOST_ERRORS, c["host_errors"]), (CLOCK_STOPS, 0)):
+                               (HOST_ERRORS, c["host_errors"]), (CLOCK_STOPS, c["stops"])):
             self.read(address, value)
-        for address in (LAST_CYCLES, WORST_CYCLES, ILLEGAL_PERIODS):
+        if illegal:
+            self.read(ILLEGAL_PERIODS, c["illegal"])
+        else:
+            self.show(ILLEGAL_PERIODS)
+        for address in (LAST_CYCLES, WORST_CYCLES):
             self.show(address)
 
 
@@ -405,6 +526,479 @@ def full_scenario(args):
     return s
 
 
+def host_rate_scenario(args):
+    """Full-size frames at 125 frames per second to a host draining 20 MB/s,
+    then a 20 ms host stall with a CRC error and a refused record behind it."""
+    geom = geometry.load_geometry()
+    sources = int(geom.reg["sources"])
+    check_geometry(geom, range(sources))
+    s = Scenario(geom, args.counter, args.noise, args.seed, 0)
+    start(s, geom, (-100_000, 50_000, 370_000))
+    s.op("drain_rate", 0, 20_000, note="host drains 20 MB/s")
+    length = int(geom.reg["record_length"])
+    idle = EMISSION_PERIODS - (length + 2)
+    frame_us = sources * EMISSION_PERIODS * PERIOD_NS // 1000
+
+    # four frames, the last three repeating the records of the first
+    sent = [s.record(index, index == 0, idle=idle) for index in range(sources)]
+    for _ in range(3):
+        for record in sent:
+            s.repeat(record, idle)
+    s.settle(2 * frame_us)
+    s.read(DROPPED, 0)
+
+    # The host stalls right after a whole frame. The next frame closes 8 ms
+    # later and waits in its push until 7.4 ms after the stall, so the two
+    # frames after it are dropped and the third is delivered.
+    s.stall(20_000)
+    for frame in range(4):
+        for index, record in enumerate(sent):
+            if frame == 1 and index == 5:
+                s.record(index, False, fault="crc", idle=idle)
+            elif frame == 2 and index == 9:
+                s.record(index, False, fault="length", idle=idle)
+            else:
+                s.repeat(record, idle)
+        if frame == 2:
+            s.stall_over()
+    s.settle(2 * frame_us)
+    s.counters()
+    s.read(WORST_CYCLES, 13_405, ALL, COMPARE_AT_MOST)
+    return s
+
+
+# CASES
+# Each case scenario starts like the short one and ends with the counters.
+
+def case_start(args):
+    base = geometry.load_geometry().with_sizes(lines=args.lines, depths=args.depths,
+                                               sources=args.sources,
+                                               record_length=args.record_length)
+    check_geometry(base, range(args.sources))
+    s = Scenario(base, args.counter, args.noise, args.seed, args.idle)
+    start(s, base, (-100_000, 50_000, 37_000))
+    record_ns = (args.record_length + 2 + args.idle) * PERIOD_NS
+    s.frame_us = (args.sources * record_ns) // 1000 + 200
+    s.frame()
+    s.settle(s.frame_us)
+    return s
+
+
+def partial_frame(s):
+    """First record of a frame beamformed, the second landing when this returns."""
+    s.record(0)
+    s.until(BEAMFORMING, 1, s.frame_us, note="first record beamformed")
+    s.record(1, False, fault="abandon")
+    s.until(LANDING, 1, s.frame_us, note="second record lands")
+
+
+def resume(s):
+    """Retrain, refuse a record without a sequence start, then a whole frame."""
+    s.trained()
+    s.read(LINK_STATUS, 0x7, 0x7)
+    s.record(1, False, fault="refused")
+    s.frame()
+    s.settle(s.frame_us)
+
+
+def link_reset_scenario(args):
+    s = case_start(args)
+
+    # link restart while a record lands, then a register access at the release
+    partial_frame(s)
+    s.write(RESET, 1)
+    s.reset_wait(LINK, False, 20, traffic=True)
+    s.reset_wait(LINK, True, 20)
+    s.loss()
+    s.read(LINK_LOSSES, s.counts["losses"])
+    s.read(SCRATCH, 0xC3A5_5A3C)
+    s.read(LINK_STATUS, 0x1, 0x1)
+    resume(s)
+
+    # a second restart between frames
+    s.write(RESET, 1)
+    s.reset_wait(LINK, False, 20)
+    s.reset_wait(LINK, True, 20)
+    s.link_loss()
+    s.read(LINK_LOSSES, s.counts["losses"])
+    s.trained()
+    s.frame()
+    s.settle(s.frame_us)
+    s.counters()
+    return s
+
+
+def waiting_header_scenario(args):
+    """F2: a header waiting for the SRAM when the link is lost is refused."""
+    s = case_start(args)
+
+    # link restart
+    s.record(0, idle=1)
+    s.record(1, False, fault="refused")
+    s.until(WAITING, 1, s.frame_us, note="second header waits for the SRAM")
+    s.write(RESET, 1)
+    s.reset_wait(LINK, False, 20)
+    s.reset_wait(LINK, True, 20)
+    s.loss()
+    s.read(LINK_LOSSES, s.counts["losses"])
+    s.trained()
+    s.frame()
+    s.settle(s.frame_us)
+
+    # forwarded clock stopped for 1.5 us
+    s.record(0, idle=1)
+    s.record(1, False, fault="refused")
+    s.until(WAITING, 1, s.frame_us, note="second header waits for the SRAM")
+    s.op("clock_stop", 0, 1500, 0)
+    s.loss(stop=True)
+    s.poll(CLOCK_STOPS, s.counts["stops"], ALL, 20)
+    s.trained()
+    s.frame()
+    s.settle(s.frame_us)
+    s.counters()
+    return s
+
+
+def core_reset_scenario(args):
+    s = case_start(args)
+
+    # core reset while an emission is beamformed; the commands sent during
+    # the reset are taken in its first clocks after it
+    s.record(0)
+    s.until(BEAMFORMING, 1, s.frame_us)
+    s.write(RESET, 2)
+    s.reset_wait(CORE, False, 20, traffic=True)
+    s.core_reset()
+    s.read(SCRATCH, 0)
+    s.read(FRAMES, 0)
+    s.read(EMISSIONS, 0)
+    s.read(STATUS, 0x0004, 0xFF0F)
+    s.read(CONTROL, 0)
+    s.write(0x178, 5)
+    s.read(0x178, 5)
+    s.read(PRESET_ERRORS, 0)
+    for address, value in ((0x174, 48), (0x175, 384), (0x176, 16), (0x177, 4096), (0x170, 0)):
+        s.read(address, value)
+
+    # frames start again from number 0 under configuration 1
+    start(s, s.geom, (-100_000, 50_000, 37_000))
+    s.frame()
+    s.settle(s.frame_us)
+    s.read(STATUS, 0x0104, 0xFF0F)
+
+    # core reset with part of a frame packet in the core-to-host FIFO; the
+    # host takes words again at the release
+    s.hold()
+    s.frame()
+    s.op("drain")
+    s.until(PUSH, 1, s.frame_us, note="push waits for the host")
+    s.until(BRIDGE_FULL, 1, 50)
+    s.write(RESET, 2)
+    s.reset_wait(CORE, False, 20)
+    s.reset_wait(CORE, True, 20)
+    s.release()
+    s.may_be_cut()
+    s.core_reset()
+    s.read(FRAMES, 0)
+    start(s, s.geom, (-100_000, 50_000, 37_000))
+    s.frame()
+    s.settle(s.frame_us)
+    s.count(PADDED, 1)
+    s.counters()
+    return s
+
+
+def memory_reset_scenario(args):
+    s = case_start(args)
+
+    # ring capture with records flowing
+    s.write(TRACE_CONTROL, 2)
+    s.write(CONTROL, 3)
+    s.write(TRACE_COMMAND, 1)
+    s.read(TRACE_STATUS, 0x42, 0x7F)
+
+    # memory reset during the capture, register access at the release
+    s.record(0)
+    s.until(LANDING, 1, s.frame_us)
+    s.write(RESET, 4)
+    s.reset_wait(MEMORY, False, 20, traffic=True)
+    s.reset_wait(MEMORY, True, 20)
+    s.read(TRACE_STATUS, 0x20, 0x23)
+    s.poll(TRACE_STATUS, 0x60, 0x63, 50)
+    s.record(1, False)
+    s.settle(s.frame_us)
+
+    # the SDRAM keeps what was written: read part of it back
+    s.write(TRACE_READ_LENGTH, 64)
+    s.write(TRACE_COMMAND, 4)
+    s.poll(TRACE_STATUS, 0x40, 0xC0, 50)
+    s.read(SCRATCH, 0xC3A5_5A3C)
+    s.count(TRACE, 1)
+    s.count(TRACE_WORDS, 64)
+
+    # a new capture, stopped and read back
+    s.write(TRACE_COMMAND, 1)
+    s.read(TRACE_STATUS, 0x42, 0x7F)
+    s.frame()
+    s.settle(s.frame_us)
+    s.write(TRACE_COMMAND, 2)
+    s.read(TRACE_STATUS, 0x40, 0x63)
+    s.write(TRACE_READ_ADDRESS, 0)
+    s.write(TRACE_COMMAND, 4)
+    s.poll(TRACE_STATUS, 0x40, 0xC0, 50)
+    s.read(SCRATCH, 0xC3A5_5A3C)
+    s.count(TRACE, 2)
+    s.count(TRACE_WORDS, 128)
+
+    # memory reset during a readback: the packet is padded and marked cut
+    s.write(TRACE_READ_LENGTH, 4096)
+    s.write(TRACE_COMMAND, 4)
+    s.op("wait", 0, 5000)
+    s.write(RESET, 4)
+    s.reset_wait(MEMORY, False, 20)
+    s.reset_wait(MEMORY, True, 20)
+    s.read(TRACE_STATUS, 0x200, 0x202)
+    s.poll(TRACE_STATUS, 0x40, 0xC0, 50)
+    s.read(SCRATCH, 0xC3A5_5A3C)
+    s.count(TRACE, 3)
+    s.count(TRACE_WORDS, 128 + 4096)
+    s.frame()
+    s.settle(s.frame_us)
+    s.counters()
+    return s
+
+
+def host_reset_scenario(args):
+    s = case_start(args)
+
+    # The host stops in the middle of a frame packet, with more of it left in
+    # the slice than the bridge buffers, and the next frame is dropped.
+    s.frame()
+    s.op("drain")
+    s.until(PUSH, 1, s.frame_us)
+    s.op("wait", 0, 2000)
+    s.hold(busy=True)
+    s.until(BRIDGE_FULL, 1, 50)
+    s.frame(faults={0: "crc"})
+    s.op("drain")
+    s.op("wait", 0, 2 * FIFO_HOLD_NS)
+
+    # host reset in mid-push; the host drains and reads at the release
+    s.write(RESET, 8)
+    s.reset_wait(HOST, False, 20, traffic=True)
+    s.reset_wait(HOST, True, 20)
+    s.release()
+    s.read(SCRATCH, 0xC3A5_5A3C)
+    s.frames(s.frame_us)
+    s.count(CUT, 1)
+
+    # the next frame carries the drop
+    s.frame()
+    s.settle(s.frame_us)
+    s.counters()
+    return s
+
+
+def slip_scenario(args, sizes, twelve=False):
+    s = case_start(args)
+    for bits in sizes:
+        partial_frame(s)
+        s.op("slip", 0, bits)
+        s.loss()
+        s.counts["illegal"] += 2
+        s.poll(LINK_LOSSES, s.counts["losses"], ALL, 20)
+        resume(s)
+
+    # A slip of 12 bits between records reads two idle periods as a header
+    # of zeros (counter 0, index 0, length 1), which is refused and opens a
+    # frame, and the next two periods are illegal.
+    if twelve:
+        s.op("drain")
+        s.op("slip", 0, 12)
+        for frame in s.sequencer.header(0, 0, False, "refused"):
+            s.deliver(frame)
+        s.counts["refused"] += 1
+        s.loss()
+        s.counts["illegal"] += 2
+        s.poll(LINK_LOSSES, s.counts["losses"], ALL, 20)
+        resume(s)
+    s.counters()
+    return s
+
+
+def clock_stop_scenario(args):
+    s = case_start(args)
+
+    # a 0.5 us stop that keeps the framing loses nothing
+    s.record(0)
+    s.until(LANDING, 1, s.frame_us)
+    s.op("clock_stop", 0, 500, 0)
+    s.record(1, False)
+    s.settle(s.frame_us)
+    s.read(LINK_LOSSES, 0)
+
+    # a 0.5 us stop that comes back 5 bits late breaks the framing
+    partial_frame(s)
+    s.op("clock_stop", 0, 500, 5)
+    s.loss()
+    s.counts["illegal"] += 2
+    s.poll(LINK_LOSSES, s.counts["losses"], ALL, 20)
+    resume(s)
+
+    # a 1.5 us stop while a record lands
+    partial_frame(s)
+    s.op("clock_stop", 0, 1500, 0)
+    s.loss(stop=True)
+    s.poll(CLOCK_STOPS, s.counts["stops"], ALL, 20)
+    resume(s)
+
+    # a 1.5 us stop while the beamformer owns the SRAM
+    s.record(0)
+    s.until(BEAMFORMING, 1, s.frame_us)
+    s.op("clock_stop", 0, 1500, 0)
+    s.loss(stop=True)
+    s.poll(CLOCK_STOPS, s.counts["stops"], ALL, 20)
+    s.until(BEAMFORMING, 0, s.frame_us)
+    resume(s)
+    s.counters()
+    return s
+
+
+# A frame packet of 48 lines by 48 depths takes 184 us to push, longer than
+# an emission (96 us). A frame that closes before the push of the one before
+# it finishes is dropped, so the record after a refused sequence start waits
+# this many periods to let the push end first.
+PUSH_GAP = 5000
+
+
+def long_emission_scenario(args):
+    """H2, H3, P3 and P5, on 48 lines by 48 depths, so that an emission
+    beamforms for longer than a record lands."""
+    args = argparse.Namespace(**{**vars(args), "lines": 48, "depths": 48, "idle": 2400})
+    s = case_start(args)
+    base = s.geom
+
+    # P3, P5: the last record of a frame refused while the first beamforms
+    s.record(0, idle=1)
+    s.record(1, False, fault="refused")
+    s.frame()
+    s.settle(2 * s.frame_us)
+
+    # H2: loss while the beamformer owns the SRAM, then a sequence start
+    # that waits past its limit and is refused
+    s.counter = 0
+    s.record(0, idle=1)
+    s.until(BEAMFORMING, 1, s.frame_us)
+    s.op("clock_stop", 0, 1500, 0)
+    s.loss(stop=True)
+    s.trained()
+    s.counter = 2
+    s.record(0, True, fault="refused", idle=PUSH_GAP)
+    s.record(1, False)
+    s.settle(2 * s.frame_us)
+
+    # H3: commit taken while an emission beamforms
+    s.counter = 0
+    s.record(0, idle=1)
+    s.until(BEAMFORMING, 1, s.frame_us)
+    second = base.variant(lane_shift=base.phys["lane_shift"] - 1)
+    s.write(0x178, second.reg["lane_shift"])
+    s.write(COMMIT, 1)
+    s.read(STATUS, 0x0103, 0xFF0B)
+    s.counter = 2
+    s.active = second
+    s.sequencer.geom = second
+    s.sequencer.config = 2
+    s.record(0, True, fault="refused", idle=PUSH_GAP)
+    s.record(1, False)
+    s.settle(2 * s.frame_us)
+    s.read(STATUS, 0x0204, 0xFF0F)
+    s.counters()
+    return s
+
+
+def handoff_scenario(args):
+    s = case_start(args)
+    base = s.geom
+
+    # H1: counter restart across a loss, another preset committed
+    s.counter = 0
+    s.record(0, True, fault="crc")
+    s.op("drain")
+    s.op("clock_stop", 0, 1500, 0)
+    s.loss(stop=True)
+    s.trained()
+    second = base.variant(lane_shift=base.phys["lane_shift"] - 1)
+    s.write(0x178, second.reg["lane_shift"])
+    s.write(COMMIT, 1)
+    s.read(STATUS, 0x0103, 0xFF0B)
+    s.counter = 0
+    s.active = second
+    s.sequencer.geom = second
+    s.sequencer.config = 2
+    s.record(0, True, fault="crc")
+    s.record(1, False)
+    s.settle(s.frame_us)
+    s.read(STATUS, 0x0204, 0xFF0F)
+
+    # R1: a missed sequence start
+    s.counter = 10
+    s.record(0, True)
+    s.record(1, False, fault="lost")
+    s.record(0, True, fault="lost")
+    s.record(1, False)
+    s.settle(2 * s.frame_us)
+
+    # R2: a refused first record; header 20 waits behind emission 19 past
+    # its limit
+    s.counter = 18
+    s.record(0, True)
+    s.record(1, False, idle=1)
+    s.record(0, True, fault="refused")
+    s.record(1, False)
+    s.settle(2 * s.frame_us)
+
+    # P1, P2, P4: flags of frames dropped behind a held push
+    s.hold()
+    s.frame()
+    s.op("drain")
+    s.until(PUSH, 1, s.frame_us)
+    s.frame(faults={1: "crc"})
+    s.frame(faults={0: "length"})
+    s.op("drain")
+    s.op("wait", 0, 2 * FIFO_HOLD_NS)
+    s.release()
+    s.frame()
+    s.settle(2 * s.frame_us)
+
+    # H4: back-to-back records of two samples, one depth per line
+    short = base.variant(lane_shift=second.phys["lane_shift"], depths=1, record_length=2)
+    for (address, value), (_, old) in zip(preset_registers(short.reg),
+                                          preset_registers(second.reg)):
+        if value != old:
+            s.write(address, value)
+    s.write(COMMIT, 1)
+    s.read(STATUS, 0x0203, 0xFF0B)
+    s.active = short
+    s.sequencer.geom = short
+    s.sequencer.config = 3
+    # An emission of this geometry takes 15 to 21 us, far longer than a record,
+    # so each record is sent 10 us into the emission before it, to wait for the
+    # SRAM and take it at the release.
+    for record in range(20):
+        s.record(record % 2, record % 2 == 0, idle=1)
+        if record == 0:
+            s.until(BEAMFORMING, 1, 100)
+        else:
+            s.until(BEAMFORMING, 0, 100)
+            s.until(BEAMFORMING, 1, 100)
+        s.op("wait", 0, 10_000)
+    s.settle(400)
+    s.read(STATUS, 0x0304, 0xFF0F)
+    s.counters()
+    return s
+
+
 # FILES
 
 def write_files(scenario, out, label):
@@ -426,10 +1020,29 @@ def write_files(scenario, out, label):
     return script_path
 
 
+SCENARIOS = {
+    "smoke": short_scenario,
+    "short": short_scenario,
+    "full": full_scenario,
+    "link_reset": link_reset_scenario,
+    "core_reset": core_reset_scenario,
+    "memory_reset": memory_reset_scenario,
+    "host_reset": host_reset_scenario,
+    "slips_low": lambda args: slip_scenario(args, range(1, 9)),
+    "slips_high": lambda args: slip_scenario(args, range(16, 24)),
+    "slips_middle": lambda args: slip_scenario(args, [9, 10, 11, 13, 14, 15], twelve=True),
+    "host_rate": host_rate_scenario,
+    "clock_stop": clock_stop_scenario,
+    "waiting_header": waiting_header_scenario,
+    "handoff": handoff_scenario,
+    "long_emission": long_emission_scenario,
+}
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(description="Stimulus and expected packets of the top testbench")
     parser.add_argument("--out", required=True)
-    parser.add_argument("--scenario", choices=["smoke", "short", "full"], default="short")
+    parser.add_argument("--scenario", choices=sorted(SCENARIOS), default="short")
     parser.add_argument("--lines", type=int, default=8)
     parser.add_argument("--depths", type=int, default=24)
     parser.add_argument("--sources", type=int, default=2)
@@ -443,9 +1056,14 @@ def main(argv=None):
                         "the testbench fail")
     args = parser.parse_args(argv)
 
-    scenario = full_scenario(args) if args.scenario == "full" else short_scenario(args)
+    scenario = SCENARIOS[args.scenario](args)
     if args.plant is not None:
-        scenario.expected[args.plant] ^= 1
+        word = args.plant % len(scenario.expected)
+        packet = max(n for n, first in enumerate(scenario.packet_starts) if first <= word)
+        if word == scenario.packet_starts[packet]:
+            raise SystemExit("plant a word after a packet header")
+        scenario.expected[word] ^= 1
+        print(f"planted in frame packet {packet}, expected {scenario.expected[word]:08x}")
     write_files(scenario, args.out, args.scenario)
     c = scenario.counts
     print(f"{args.scenario}: {len(scenario.script)} steps, {len(scenario.periods)} link periods, "

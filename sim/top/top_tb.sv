@@ -5,11 +5,11 @@ module top_tb;
   // SETTINGS
   localparam int SCRIPT_STEPS  = 1 << 14;
   localparam int LINK_PERIODS  = 1 << 17;
-  localparam int PACKET_WORDS  = 1 << 17;
+  localparam int PACKET_WORDS  = 1 << 19;
   localparam int PRINT_LIMIT   = 8;               // mismatches shown per packet
-  // A read can wait behind a whole frame packet, 36,869 words at one word
-  // per four bridge clocks (1.47 ms).
-  localparam real READ_TIMEOUT_US = 2000.0;
+  // A read can wait behind a whole frame packet, 36,869 words, which takes
+  // 7.4 ms for a host draining 20 MB/s.
+  localparam real READ_TIMEOUT_US = 10_000.0;
 
   string folder;
   real   limit_us;
@@ -549,7 +549,7 @@ module top_tb;
       SIGNAL_CAPTURE:     return dut.slice.capture_busy;
       SIGNAL_LANDING:     return dut.slice.sram_write != '0;
       SIGNAL_WAITING:     return dut.slice.link_header_waiting;
-      default:            return !usb_txe_n;
+      default:            return usb_txe_n;
     endcase
   endfunction
 

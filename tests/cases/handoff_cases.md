@@ -4,6 +4,8 @@ Each case comes from a counterexample of the hand-off models (`doc/handoff.rst`)
 
 ## H1. Counter restart across a loss
 
+Top-level scenario: `handoff`, on the short sizes (24 depths, record length 512).
+
 Initial state: preset P1 written and committed.
 
 1. Header 0/0, admitted, record with a CRC error.
@@ -19,6 +21,8 @@ Expected:
 - No frame names one configuration in its status and carries pixels of another.
 
 ## H2. Loss while the beamformer owns the SRAM
+
+Top-level scenario: `long_emission`, on 48 lines by 48 depths (96 µs per emission, records of 512 samples).
 
 Initial state: 48 lines and 384 depths, so that an emission beamforms for far longer than a record lands.
 
@@ -36,6 +40,8 @@ Expected:
 
 ## H3. Commit taken while an emission is beamforming
 
+Top-level scenario: `long_emission`, on 48 lines by 48 depths.
+
 Initial state: 48 lines and 384 depths, preset P1 active (configuration k).
 
 1. Header 0/0, admitted, good CRC. Beamforming starts.
@@ -51,6 +57,8 @@ Expected:
 
 ## H4. Back-to-back short records
 
+Top-level scenario: `handoff`, with each record sent 10 µs into the emission before it instead of one idle period after the record, because an emission of this size takes 15 to 21 µs and a queue of records one period apart would be refused after 12.8 µs.
+
 Initial state: 8 lines, 1 depth, record length 2, one idle period between records, at least ten frames.
 
 Expected:
@@ -59,6 +67,8 @@ Expected:
 - Every delivered frame holds exactly the sum of its two emissions, and none is dropped.
 
 ## H5. Host-domain reset during a push
+
+Top-level scenario: `host_reset`; the variant has none yet.
 
 1. A frame is delivered. The host takes its status word and half of its pixels, then stalls.
 2. The next frame closes and is dropped.
@@ -72,6 +82,8 @@ Expected:
 - Variant: if the reset comes right after the host took the last word, that frame arrives once or twice, whole each time, and frame numbers never decrease.
 
 ## H6. Taken report across a core reset
+
+Top-level scenario: none yet.
 
 Initial state: frame packets that fit in the core-to-host FIFO (the defaults above).
 
@@ -88,6 +100,8 @@ Expected:
 
 ## F1. Core reset alone with words in the core-to-host FIFO
 
+Top-level scenario: `core_reset`, second reset.
+
 1. The host stalls with the core-to-host FIFO holding words of a frame.
 2. Core reset for a few clocks, then released.
 3. The host reads in the first clock after the core reset ends.
@@ -95,6 +109,8 @@ Expected:
 Expected: the host receives no word written before the core reset, and the next word it receives starts a packet.
 
 ## F2. Link reset alone with words in the link-to-core FIFO
+
+Top-level scenario: `waiting_header`, once by a link restart and once by a 1.5 µs clock stop.
 
 1. With the beamformer busy, a header waits in the link-to-core FIFO.
 2. The forwarded clock stops, the link domain resets, and the clock returns.
@@ -104,9 +120,13 @@ Expected: the core pops no word written before the link reset, the waiting heade
 
 ## F3. Link-to-core FIFO at its depth
 
+Top-level scenario: none yet.
+
 A header waits 12.7 µs (511 periods) for the SRAM and is then admitted. Expected: the record lands whole with a good CRC, and the FIFO never overwrites an unread entry.
 
 ## P1. Flags of dropped frames
+
+Top-level scenarios: `handoff` with a shorter stall, and `host_rate` (full size, outside CI) with the 20 ms stall.
 
 1. The host stalls for 20 ms.
 2. During the stall, one frame has a record with a CRC error and a later frame has a refused record.
@@ -116,9 +136,13 @@ Expected: the first frame delivered after the stall carries the refused, CRC-err
 
 ## P2. Buffer reuse after a drop
 
+Top-level scenarios: `handoff`, `host_reset`.
+
 After a dropped frame, the next delivered frame holds only its own emissions, and its first emission writes instead of adding.
 
 ## P3. Close before the last record retires
+
+Top-level scenario: `long_emission`, on 48 lines by 48 depths, without the accumulator assertion.
 
 Initial state: 48 lines and 384 depths.
 
@@ -129,13 +153,19 @@ Expected: the frame is pushed only after emission 0 retires, its pixels are the 
 
 ## P4. Close while a push is in progress
 
+Top-level scenarios: `handoff`, `host_reset`.
+
 A frame closes while the host is still draining the previous one. Expected: the frame is dropped and counted, and no second push starts on top of the first.
 
 ## P5. Progress after a close that waits
 
+Top-level scenario: `long_emission`.
+
 After P3 the next sequence start is admitted and its frame is delivered.
 
 ## R1. Missed sequence start
+
+Top-level scenario: `handoff`.
 
 1. Header 10/0, admitted, good CRC.
 2. Header 11/1 and header 12/0 are lost (their header periods corrupted).
@@ -144,5 +174,7 @@ After P3 the next sequence start is admitted and its frame is delivered.
 Expected: two frames. The first has mask bit 0. The second has first counter 12, mask bit 1, and the missing-start and counter-gap flags. No frame holds emissions 10 and 13 together.
 
 ## R2. Refused first record
+
+Top-level scenario: `handoff`.
 
 Header 20/0 is refused while the beamformer owns the SRAM, and header 21/1 is admitted. Expected: one frame with first counter 20, mask bit 1 and the refused flag, whose pixels are emission 21 written, not added.
