@@ -40,3 +40,23 @@ about sevenfold. The full design has therefore not been placed.
 The lanes are 28 % over their estimate because the delay keeps a 6-bit
 fraction, and the accumulator 68 % over because of the nine-way read
 multiplexers of each 9,216-word bank.
+
+## After the walker change and the area cuts
+
+The same runs were made again on commit bb4d394 in a clean clone: `make
+ooc-delay ooc-sched ooc-walker ooc-gather ooc-lane`, seeds 1 to 3 (the lane
+target runs seed 1 only).
+
+| Unit | Count | Logic cells (placed) | FF | MULT18 | Fmax (MHz) | Before |
+|---|---|---|---|---|---|---|
+| `delay_gen` | 16 | 3,554 | 1,647 | 4 | 75.9, 78.9, 78.8 | 12,012 (digit walker), 5,113 (first exact-root walker) |
+| `delay_walker`, window 2 | 16 | 2,643 | 1,546 | 4 | 79.0, 82.1, 80.8 | about 4,160 |
+| `delay_walker`, window 4 | 1 | 3,517 | 1,554 | 4 | 77.0, 76.3, 75.8 | |
+| `plane_sched` | 1 | 9,459 | 7,528 | 9 | 75.8, 74.5, 76.3 | 13,248 at 56 to 61 MHz |
+| `plane_sched` without its walker | 1 | 6,236 | 6,070 | 5 | 122.0, 115.7, 120.2 | 8,304 |
+| `gather` and `chan_sram` | 16 | 1,008 | 485 | 0 | 176.2, 172.9, 165.8 | 1,162 |
+| `pixel_lane` | 4 | 2,905 | 5,728 | 16 | 130.4 | 3,713 |
+
+The lane now forms its interpolation terms in flip-flops cleared through their
+synchronous reset and ends every adder in a register, so it trades 808 logic
+cells for 1,969 flip-flops. Every unit meets 67 MHz on every seed run.
