@@ -55,7 +55,7 @@ device and has not been placed or routed.
 | Full-size frame through the FPGA top level | every word equal to the model | 36,869 of 36,869 words, `WORST_CYCLES` 12,934 | `make top-full`, `runs/walker-exact.md` |
 | RTL walkers against the model, full sweep | every root and slot equal | 9.2 million quads, all equal | `make delay-sweep`, `runs/walker-exact.md` |
 | Hand-off protocol and built crossings | no property fails | all pass, 28 planted protocol bugs caught | `make model`, `runs/murphi.md`, `runs/murphi-crossings.md` |
-| Units out of context at 67 MHz (core) | about a third above 50 MHz | every unit but the scheduler (56 to 61 MHz) and one seed of the delay generator (65.5 MHz); link word clock 132 MHz against 120 | `runs/ooc-units.md`, `runs/walker-exact.md` |
+| Units out of context at 67 MHz (core) | about a third above 50 MHz | every unit on every seed run, the scheduler at 74.5 MHz and the delay generator at 75.9 MHz at worst; link word clock 132 MHz against 120 | `runs/ooc-units.md` |
 | Device logic cells | at most 83,640 | 136,915 (164 %) | `make pack-check`, `runs/full-synth.md` |
 
 Each run record names the commit it was made on.
@@ -100,11 +100,11 @@ skipped.
 5. **Release checks not yet run.** Line coverage of the RTL, the smoke test on
    the synthesized netlist and an Icarus four-state run of the whole design
    have not been run.
-6. **Estimates exceeded elsewhere.** Out of context the lanes take 3,713 LUTs
-   each against 2,900 (the 6-bit interpolation fraction that the image figure
-   needs), a gather channel 1,162 against 750 and the accumulator 2,347
-   against 1,400 (`runs/ooc-units.md`). The walker takes one multiplier per
-   lane, so the design uses 138 of the 156 multipliers against 88 estimated.
+6. **Estimates exceeded elsewhere.** Out of context a gather channel takes
+   1,008 logic cells against 750, the accumulator 2,347 against 1,400 and a
+   lane 2,905 against 2,900 (`runs/ooc-units.md`). The walker takes one
+   multiplier per lane, so the design uses 138 of the 156 multipliers against
+   88 estimated.
 7. **First setup of each emission.** Each emission spends about 400 clocks on
    its first line-group pair before the first transmit quad, which the cycle
    model leaves out; the worst emission still meets the goal with 472 clocks
@@ -118,7 +118,3 @@ skipped.
     outcome together with its header, so a loss between the last header of a
     frame and its beamforming cannot be expressed there. The emission
     controller's testbench follows the specification's rule for that case.
-11. **Scheduler timing out of context.** The scheduler reaches 56 to 61 MHz
-    against the 67 MHz out-of-context target, and one seed of the delay
-    generator 65.5 MHz (`runs/walker-exact.md`). Both clear the 50 MHz core
-    clock out of context, which leaves no margin for the full device.
