@@ -43,7 +43,7 @@ The protocol models need Debian's rumur.
 
 The slice and the FPGA top level are written at full size, every unit is
 tested against the bit-exact model, and the beamforming datapath matches the
-model on a full frame at full size. The whole design is 64 % larger than the
+model on a full frame at full size. The whole design is 24 % larger than the
 device and has not been placed or routed.
 
 | Figure | Target | Result | Run |
@@ -56,7 +56,7 @@ device and has not been placed or routed.
 | RTL walkers against the model, full sweep | every root and slot equal | 9.2 million quads, all equal | `make delay-sweep`, `runs/walker-exact.md` |
 | Hand-off protocol and built crossings | no property fails | all pass, 28 planted protocol bugs caught | `make model`, `runs/murphi.md`, `runs/murphi-crossings.md` |
 | Units out of context at 67 MHz (core) | about a third above 50 MHz | every unit on every seed run, the scheduler at 74.5 MHz and the delay generator at 75.9 MHz at worst; link word clock 132 MHz against 120 | `runs/ooc-units.md` |
-| Device logic cells | at most 83,640 | 136,915 (164 %) | `make pack-check`, `runs/full-synth.md` |
+| Device logic cells | at most 83,640 | 104,019 (124 %) | `make pack-check`, `runs/full-synth.md` |
 
 Each run record names the commit it was made on.
 
@@ -65,20 +65,18 @@ Each run record names the commit it was made on.
 Each entry is open, with its reason. CI runs every check named here; none is
 skipped.
 
-1. **The design does not fit the device.** Whole-design packing takes 136,915
+1. **The design does not fit the device.** Whole-design packing takes 104,019
    logic cells against 83,640 (`runs/full-synth.md`). The delay generators
-   take 4,462 cells each against their 1,000 estimate and the scheduler 11,465
-   against 3,200, together 83,000 of the 123,000 cells that the netlist
-   counts. The exact-root walker costs about 950 cells per lane, and a fit
-   needs about 250 (`runs/walker-exact.md`), while the other units already
-   come to some 45,000 packed cells. Closing that gap needs a decision beyond
-   the walker's implementation. A study of pipelined square roots on a walker
-   clock at twice the core clock brings the estimate to about 87,000 packed
-   cells (`runs/walker-root-study.md`), but it needs a sixth clock, which the
-   requirements do not allow, and has other faults listed in
-   `doc/design_review.rst`. The same roots on the core clock leave about
-   110,000 packed cells, and on the memory clock they would change what a
-   memory reset alone does.
+   take 3,053 cells each against their 1,000 estimate and the scheduler 8,249
+   against 3,200, together 57,000 of the 91,000 cells that the netlist
+   counts. A walker lane still costs about 530 cells with its multiplier,
+   and a fit near 90 % would need about 200, while the other units come to
+   some 39,000 packed cells. Closing that gap needs a decision beyond the walker's
+   implementation. A study of pipelined square roots on a walker clock at
+   twice the core clock (`runs/walker-root-study.md`) needs a sixth clock,
+   which the requirements do not allow, and has other faults listed in
+   `doc/design_review.rst`. The same roots on the core clock save little,
+   and on the memory clock they would change what a memory reset alone does.
 2. **Not placed or routed.** Because of item 1 no clock has a routed figure for
    the whole design, no seed has been run at full size, the clock crossings
    have no routed skew bounds and hold has not been analysed. The units meet

@@ -71,3 +71,43 @@ Info: 	          MULT18X18D:     138/    156    88%
 Info: 	          TRELLIS_FF:   59193/  83640    70%
 Info: 	        TRELLIS_COMB:  136915/  83640   163%
 ```
+
+## After the area cuts
+
+`make pack-check` on commit 2e06d08, in a clean clone, after the cuts in the
+walker, the delay generator, the scheduler, the lanes and the gather.
+Synthesis took 8 minutes 8 seconds and 2.2 GB.
+
+| Resource | Exact-root walker (e87f283) | After the cuts (2e06d08) | Device | Share |
+|---|---:|---:|---:|---:|
+| TRELLIS_COMB | 136,915 | 104,019 | 83,640 | 124 % |
+| TRELLIS_FF | 59,193 | 67,842 | 83,640 | 81 % |
+| DP16KD | 146 | 146 | 208 | 70 % |
+| MULT18X18D | 138 | 138 | 156 | 88 % |
+
+| Unit | Count | Cells, e87f283 | Cells, 2e06d08 | Per unit | Estimate per unit |
+|---|---:|---:|---:|---:|---:|
+| `delay_gen` | 16 | 71,391 | 48,844 | 3,053 | 1,000 |
+| `pixel_lane` | 4 | 13,902 | 9,742 | 2,436 | 2,900 |
+| `gather` | 16 | 12,157 | 9,748 | 609 | 500 |
+| `chan_sram` read paths | 16 | 3,930 | 3,930 | 246 | 250 |
+| `plane_sched` | 1 | 11,465 | 8,249 | 8,249 | 3,200 |
+| `emission_ctrl` | 1 | 2,862 | 2,776 | 2,776 | |
+| `plane_acc` | 1 | 1,886 | 1,903 | 1,903 | 1,400 |
+| `trace_cap` and `sdram_ctrl` | 1 | 2,349 | 1,807 | 1,807 | 3,800 |
+| the rest | | 3,535 | 3,980 | | |
+| netlist count, all | | 123,477 | 90,979 | | |
+
+The cell counts are weighted as above. Packing now adds 14 % to the netlist
+count, against 11 % before, and the lanes traded 4,160 cells for about 7,900
+flip-flops. The design is still 20,400 logic cells over the device, and the
+delay generators alone take 48,844 of the 90,979, so the gap is not closed by
+further cuts of this kind (`runs/walker-root-study.md`, `doc/design_review.rst`).
+The design was not placed or routed.
+
+```
+Info: 	              DP16KD:     146/    208    70%
+Info: 	          MULT18X18D:     138/    156    88%
+Info: 	          TRELLIS_FF:   67842/  83640    81%
+Info: 	        TRELLIS_COMB:  104019/  83640   124%
+```
