@@ -502,12 +502,17 @@ Resets at the ports
      - Carried out as usual. ``STATUS`` bit 2 and ``LINK_STATUS`` bit 1 read 0
        until training ends, and ``LINK_LOSSES`` already counts the loss.
    * - core
-     - The slice takes no command word (``usb_rd_n`` high). A frame packet in
-       flight is padded to its length.
-     - The first command word taken after the core leaves reset sees every
-       register at its reset value. A preset write is accepted, because the
-       shadow set is unlocked. Status bits that mirror other domains (link
-       trained, memory ready) show their current state.
+     - The slice takes no command word (``usb_rd_n`` high) from the fifth
+       ``usb_clk`` edge of the reset on. The host side sees the reset through
+       a two-flop synchronizer, so words can still be taken at the first four
+       edges (five if the first flop goes metastable). They wait in the
+       bridge. A frame packet in flight is padded to its length.
+     - Words waiting at the bridge are taken again from the sixth ``usb_clk``
+       edge after the reset ends (seventh with a metastable first flop) if
+       no packet is being sent. The first command word taken after the core
+       leaves reset sees every register at its reset value. A preset write is
+       accepted, because the shadow set is unlocked. Status bits that mirror
+       other domains (link trained, memory ready) show their current state.
    * - memory
      - ``sdram_cs_n`` high, ``sdram_cke`` high, ``sdram_dq`` released. A trace
        packet in flight is padded to its length.

@@ -5,6 +5,7 @@ module host_bridge #(
 ) (
   input  logic        clk,                         // clk_host, from the bridge
   input  logic        rst_n,
+  input  logic        core_rst_n,                  // core domain reset, not synchronized to clk
 
   // USB FIFO BRIDGE PINS
   input  logic [31:0] usb_data_in,
@@ -93,6 +94,18 @@ module host_bridge #(
     data_in_q  <= usb_data_in;
     whole_in_q <= usb_be_in == 4'hF;
   end
+
+  // CORE RESET
+  // No word is read from the bridge while the core is in reset. Words that
+  // are already in the buffer stay there and are carried out after the reset.
+  logic core_running;
+
+  cdc_sync core_running_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (core_rst_n),
+    .q     (core_running)
+  );
 
   // RECEIVE BUFFER
   logic [32:0]                 rx_words [RX_DEPTH];   // bit 32: all byte enables set
@@ -416,6 +429,7 @@ module host_bridge #(
   logic [1:0] dead_cycles;
   logic [6:0] burst;
   logic       rx_space;
+  logic       rx_allowed;
   logic       rx_wanted;
   logic       tx_waiting;
 
@@ -424,7 +438,8 @@ module host_bridge #(
   assign offer_waiting = (write_history & EARLY_OFFERS) != '0;
   // up to 3 + PIN_DELAY words can be on their way when RD_N is decided
   assign rx_space      = 32'(rx_count) + 3 + PIN_DELAY <= RX_DEPTH;
-  assign rx_wanted     = rx_space && !rxf_n_q;
+  assign rx_allowed    = rx_space && core_running;
+  assign rx_wanted     = rx_allowed && !rxf_n_q;
   assign tx_waiting    = tx_count != 2'd0;
 
   always_ff @(posedge clk or negedge rst_n)
@@ -475,11 +490,11 @@ module host_bridge #(
 
         // OE_N leads RD_N by one clock so that the bridge can turn the bus
         BUS_OPEN: begin
-          usb_rd_n  <= !rx_space;
+          usb_rd_n  <= !rx_allowed;
           bus_state <= BUS_READ;
         end
         BUS_READ:
-          if (rx_space && !(usb_rd_n == 1'b0 && rxf_n_q) &&
+          if (rx_allowed && !(usb_rd_n == 1'b0 && rxf_n_q) &&
               !(tx_waiting && burst >= 7'(RX_BURST))) begin
             usb_rd_n <= 1'b0;
             if (!usb_rd_n && burst != 7'h7F) burst <= burst + 1'b1;

@@ -512,6 +512,7 @@ module slice_top
   ) host (
     .clk             (clk_host),
     .rst_n           (rst_host_n),
+    .core_rst_n      (rst_core_n),
     .usb_data_in     (usb_data_in),
     .usb_be_in       (usb_be_in),
     .usb_data_out    (usb_data_out),

@@ -13,6 +13,8 @@ bugs=(
   "s/if (rx_whole \&\& rx_word\[31:24\] == COMMAND_MARK \&\& rx_word\[23:16\] == OP_READ)/if (rx_word[31:24] == COMMAND_MARK \&\& rx_word[23:16] == OP_READ)/@a read with an enable clear is carried out"
   "s/if (rx_ready \&\& rx_whole) begin/if (rx_ready) begin/@a data word with an enable clear is written"
   "s/end else if (rx_ready \&\& request_errors != 8'hFF)/end else if (1'b0)/@a dropped data word is not counted"
+  "s/assign rx_allowed    = rx_space \&\& core_running;/assign rx_allowed    = rx_space;/@words read while the core is in reset"
+  "s/if (rx_allowed \&\& !(usb_rd_n/if (rx_space \&\& !(usb_rd_n/@a read burst runs on into a core reset"
 )
 
 others="sim/models/usb_bridge.sv rtl/slice/reg_ctrl.sv rtl/slice/reset_sync.sv rtl/slice/cdc_sync.sv

@@ -6,10 +6,11 @@ module tb_host;
   localparam int DEPTHS = 6;
   localparam int PIXELS = 2 * LINES * DEPTHS;
 
-  parameter int HOST_RESETS   = 12;
-  parameter int CORE_RESETS   = 8;
-  parameter int MEMORY_RESETS = 8;
-  parameter int PIN_STAGES    = 0;                 // bridge pin registers each way, 1 on the FPGA
+  parameter int HOST_RESETS      = 12;
+  parameter int CORE_RESETS      = 8;
+  parameter int MEMORY_RESETS    = 8;
+  parameter int CORE_RESET_WAITS = 8;              // core resets with commands waiting
+  parameter int PIN_STAGES       = 0;              // bridge pin registers each way, 1 on the FPGA
 
   localparam int BRIDGE_LAST_WORD = 12;            // host_bridge packet_state LAST_WORD
 
@@ -647,6 +648,31 @@ module tb_host;
                         frame_read || trace_read || taken_valid))
       fail("host side active during its reset");
 
+  // No command word is taken while the core is in reset. The bridge sees the
+  // reset three clocks late at most (synchronizer with jitter), then needs
+  // its strobe register and the pin stages. One more clock covers a reset
+  // edge that meets a bridge clock edge.
+  localparam int CORE_RESET_SEEN = 5 + PIN_STAGES;
+
+  // From the release of the core reset to the edge that takes a waiting word:
+  // the synchronizer, OE_N, RD_N, the pin stages and the edge itself, and
+  // again one clock each for the jitter and for a reset edge on a clock edge.
+  localparam int RESUME_LIMIT = 7 + PIN_STAGES;
+
+  int resume_fastest = 1_000_000;
+  int resume_slowest = 0;
+
+  int core_reset_clocks = 0;
+  int core_reset_strobes_checked = 0;
+
+  always @(posedge usb_clk) begin
+    core_reset_clocks = core_rst_n ? 0 : core_reset_clocks + 1;
+    if (host_rst_n && core_reset_clocks > CORE_RESET_SEEN) begin
+      core_reset_strobes_checked++;
+      if (!usb_rd_n) fail("usb_rd_n low while the core is in reset");
+    end
+  end
+
   // a register access is answered within BUS_LATENCY + 1 core clocks
   int access_clocks = -1;
   int longest_access = 0;
@@ -691,8 +717,13 @@ module tb_host;
   endtask
 
   task automatic read_register(logic [15:0] address, output logic [31:0] value);
-    int waited = 0;
     usb.send_read(address);
+    take_answer(address, value);
+  endtask
+
+  // the next register packet, which must answer a read of address
+  task automatic take_answer(logic [15:0] address, output logic [31:0] value);
+    int waited = 0;
     while (register_answers.size() < 2) begin
       @(posedge usb_clk);
       if (++waited > 200_000) begin
@@ -709,6 +740,31 @@ module tb_host;
     logic [31:0] value;
     read_register(address, value);
     if (value !== expected) fail($sformatf("register %h reads %h, expected %h", address, value, expected));
+  endtask
+
+  task automatic expect_answer(logic [15:0] address, logic [31:0] expected);
+    logic [31:0] value;
+    take_answer(address, value);
+    if (value !== expected) fail($sformatf("register %h reads %h, expected %h", address, value, expected));
+  endtask
+
+  // Commands that wait through a core reset, and their answers after it
+  localparam int WAITING_WORDS = 8;
+
+  task automatic send_waiting(int round);
+    usb.send_write(16'h030, 32'h0000_7000 + 32'(round));
+    usb.send_read(16'h030);
+    usb.send_read(16'h00D);
+    usb.send_write(16'h026, 32'h0000_0080 + 32'(round));
+    usb.send_read(16'h026);
+    usb.send_read(16'h030);
+  endtask
+
+  task automatic expect_waiting(int round);
+    expect_answer(16'h030, 32'h0000_7000 + 32'(round));
+    expect_answer(16'h00D, 32'h0);
+    expect_answer(16'h026, 32'h0000_0080 + 32'(round));
+    expect_answer(16'h030, 32'h0000_7000 + 32'(round));
   endtask
 
   // events: 0 refused, 1 CRC error, 2 link loss, 3 dropped, 4 closed
@@ -1036,6 +1092,62 @@ module tb_host;
     frames_on = 1'b0;
     repeat (5000) @(posedge usb_clk);
 
+    // COMMANDS WAITING THROUGH A CORE RESET
+    // Every round starts with a read that the bridge has taken when the reset
+    // begins, so the commands behind it run only after the reset. In even
+    // rounds four more commands are sent once the bridge has seen the reset,
+    // and all of their words must still be at the USB bridge when it ends. In
+    // odd rounds they are sent just before the reset, so that a read burst
+    // meets it. Every command runs in order, on the reset values.
+    $display("%0t ps: commands waiting through a core reset", $time);
+    while (source_busy) @(posedge core_clk);
+    for (int round = 0; round < CORE_RESET_WAITS; round++) begin
+      automatic bit burst = round % 2 == 1;
+      automatic int words_before;
+      automatic int clocks = 0;
+      write_register(16'h026, 32'h0000_0040 + 32'(round));
+      expect_register(16'h026, 32'h0000_0040 + 32'(round));
+
+      words_before = usb.words_read;
+      usb.send_read(16'h026);
+      do begin
+        @(posedge usb_clk);
+        #1_000;
+      end while (usb.words_read == words_before);
+      if (burst) begin
+        send_waiting(round);
+        repeat (round / 2 % 4) @(posedge usb_clk);
+      end
+      #($urandom_range(7_000));
+      core_reset_n = 1'b0;
+      if (!burst) begin
+        repeat (CORE_RESET_SEEN) @(posedge usb_clk);
+        send_waiting(round);
+      end
+      #($urandom_range(3_000_000, 1_000_000));
+      if (!burst && usb.to_slice.size() != WAITING_WORDS)
+        fail($sformatf("%0d of %0d command words left at the bridge after the core reset",
+                       usb.to_slice.size(), WAITING_WORDS));
+
+      words_before = usb.words_read;
+      core_reset_n = 1'b1;
+      wait (core_rst_n);
+      if (!burst) begin
+        while (usb.words_read == words_before && clocks <= RESUME_LIMIT) begin
+          @(posedge usb_clk);
+          #1_000;
+          clocks++;
+        end
+        if (clocks > RESUME_LIMIT)
+          fail($sformatf("no command word taken within %0d clocks of the core reset", RESUME_LIMIT));
+        if (clocks < resume_fastest) resume_fastest = clocks;
+        if (clocks > resume_slowest) resume_slowest = clocks;
+      end
+
+      expect_answer(16'h026, 32'd1024);
+      expect_waiting(round);
+    end
+
     // RESET REGISTER, LINK STATUS AND LINK COUNTS
     $display("%0t ps: reset register and link status", $time);
     expect_register(16'h004, 32'h0);
@@ -1087,11 +1199,14 @@ module tb_host;
     $display("host: first pushes refused after core reset %0d, after memory reset %0d",
              first_core_push_refused, first_trace_push_refused);
     $display("host: longest register access %0d core clocks", longest_access);
+    $display("host: %0d strobes checked in core resets; commands waiting taken %0d to %0d clocks after the release",
+             core_reset_strobes_checked, resume_fastest, resume_slowest);
     $display("host: trace strobes %0d command, %0d read address, %0d status read",
              command_strobes, address_strobes, status_strobes);
     if (frames_restarted != HOST_RESETS || frames_aborted != CORE_RESETS ||
         traces_aborted != MEMORY_RESETS)
       fail("a reset case did not cut a packet");
+    if (core_reset_strobes_checked == 0) fail("no core reset lasted past the synchronizer delay");
     if (usb.errors != 0) fail($sformatf("%0d bridge protocol errors", usb.errors));
     if (errors != 0) $fatal(1, "FAIL tb_host: %0d errors", errors);
     $display("PASS tb_host");
