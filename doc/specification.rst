@@ -731,7 +731,8 @@ than 12.8 µs after its arrival, and between 12 and 12.8 µs either outcome is
 allowed. A release and a waiting header in the same clock admit the header,
 and the SRAM never has two owners. A waiting header is judged by the admission
 rules as they stand when the SRAM returns, so it is refused if the accept bit
-was cleared while it waited.
+was cleared while it waited. A loss refuses a header that is still waiting, and
+the refusal is taken before the loss, so it is counted and flagged in its frame.
 
 Frame boundaries
 ----------------
@@ -1093,6 +1094,9 @@ Crossings
    * - core, host
      - frame packets
      - gray-pointer FIFO, core side leads
+   * - core, host
+     - core reset, which stops command reads
+     - two-flop synchronizer
    * - memory, host
      - trace readback
      - gray-pointer FIFO, host side leads

@@ -155,6 +155,7 @@ module speed_bridge
   logic        length_match;
   logic        admissible;
   logic        admit, refuse;
+  logic        loss_delayed;                        // loss behind a refused waiting header
   logic        finish;
   logic [12:0] sample;
   logic [$clog2(WAIT_CLOCKS)-1:0] wait_count;
@@ -200,6 +201,10 @@ module speed_bridge
         default: ;
       endcase
     if (admit || refuse) entry_read = 1'b1;
+
+    // A loss refuses the waiting header but leaves it in the FIFO for the flush. The read
+    // register holds it while the port is closed, so its fields stay valid in this clock.
+    if (lose && state == WAIT_OWNER) refuse = 1'b1;
   end
 
   always_ff @(posedge clk or negedge rst_n)
@@ -291,11 +296,16 @@ module speed_bridge
       record_crc_ok         <= 1'b0;
       loss                  <= 1'b0;
       loss_landing          <= 1'b0;
+      loss_delayed          <= 1'b0;
       refused_count         <= '0;
     end else begin
       header_seen <= admit || refuse;
       record_done <= finish;
-      loss        <= lose;
+
+      // The controller takes one event per clock, so a loss that refuses a waiting header
+      // is reported a clock after the refusal.
+      loss         <= lose && !refuse || loss_delayed;
+      loss_delayed <= lose && refuse;
       if (admit || refuse) begin
         header_admitted       <= admit;
         header_sequence_start <= entry_sequence_start;

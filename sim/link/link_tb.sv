@@ -267,8 +267,11 @@ module link_tb;
 
   event_t events [$];
 
+  // The emission controller takes one bridge event per clock
   always @(posedge clk_core)
     if (core_rst_n) begin
+      if (int'(header_seen) + int'(record_done) + int'(loss) > 1)
+        check(1'b0, "two bridge events in one clock");
       if (header_seen) begin
         events.push_back('{HEADER, header_counter, header_index, header_sequence_start,
                            header_admitted, 1'b0, 1'b0, $realtime});
@@ -487,6 +490,7 @@ module link_tb;
     expect_done(1'b1, 1'b1);
     #2000.0;
     tx.slip(5);
+    expect_header(counter - 1, 1'b0, 20000.0);      // still waiting, refused by the loss
     expect_loss(1'b0, 20000.0, loss_at);
     check(!sram_owned, "the loss returned the SRAM early");
     tx.drain();
@@ -706,6 +710,34 @@ module link_tb;
     resume_after_loss();
   endtask
 
+  // A loss refuses the header that waits for the SRAM, a clock ahead of the loss
+  task automatic loss_while_header_waits(bit stop);
+    int  refused_before = refused_count;
+    real saved = beamform_ns;
+    $display("%s while a header waits for the SRAM", stop ? "clock stop" : "link reset");
+    beamform_ns = 10000.0;
+    send(1'b0, 4'd1);
+    send(1'b0, 4'd2);
+    expect_header(counter - 2, 1'b1);
+    expect_done(1'b1, 1'b1);
+    while (!header_waiting) @(posedge clk_core);
+    if (stop) tx.stop_clock(1500.0);
+    else begin
+      link_reset_n = 1'b0;
+      #100.0;
+      link_reset_n = 1'b1;
+    end
+    expect_header(counter - 1, 1'b0, 5000.0);
+    expect_loss(1'b0, 5000.0, loss_at);
+    check(refused_count == refused_before + 1,
+          $sformatf("%0d refusals counted for the waiting header", refused_count - refused_before));
+    check(!sram_owned, "the loss returned the SRAM early");
+    tx.drain();
+    while (!sram_owned) @(posedge clk_core);
+    beamform_ns = saved;
+    resume_after_loss();
+  endtask
+
   task automatic core_reset_alone();
     $display("core reset alone in a record");
     send(1'b0, 4'd1);
@@ -794,13 +826,15 @@ module link_tb;
     clock_stop(2000.0, 0, 1'b1);
     link_reset_alone();
     gearing_restart();
+    loss_while_header_waits(1'b0);
+    loss_while_header_waits(1'b1);
     core_reset_alone();
     drift(300.0, 200.0);
     drift(-300.0, 200.0);
 
     expect_quiet(1000.0);
     check(slip_pulses > 0, "training never slipped the word clock");
-    check(clock_stops == 1, $sformatf("%0d clock stops counted, one expected", clock_stops));
+    check(clock_stops == 2, $sformatf("%0d clock stops counted, two expected", clock_stops));
     $display("link_tb: %0d word clock slips, at most %0d FIFO entries, retrain within %0.0f ns",
              slip_pulses, most_entries, longest_retrain);
     $display("link_tb: %0d illegal periods, %0d clock stops", illegal_periods, clock_stops);

@@ -16,6 +16,8 @@ bugs=(
   "$bridge|s/if (owner_free \&\& admissible)  *admit = 1'b1;/if (owner_free \&\& length_match) admit = 1'b1;/|a waiting header ignores the accept bit"
   "$receiver|s/illegal_run != 2'd0) lose = 1'b1;/illegal_run == 2'd3) lose = 1'b1;/|ignores illegal periods"
   "$receiver|s/32'h04C1_1DB7/32'h04C1_1DB5/|wrong CRC polynomial"
+  "$bridge|s/if (lose \&\& state == WAIT_OWNER) refuse = 1'b1;/if (1'b0) refuse = 1'b1;/|a loss flushes a waiting header without a refusal"
+  "$bridge|s/loss         <= lose \&\& !refuse .. loss_delayed;/loss         <= lose;/|a loss in the clock of the refusal it causes"
 )
 
 sources="rtl/slice/slice_pkg.sv rtl/slice/cdc_sync.sv rtl/slice/reset_sync.sv rtl/slice/cdc_fifo.sv
