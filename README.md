@@ -86,14 +86,15 @@ skipped.
    a typical part, marked as assumed. The ECP5 cell models in `sim/ecp5/` were
    written from the cells' described behaviour and have not been compared with
    the vendor's own models.
-4. **Two top-level cases fail.** `test-top-cases` runs each domain reset
+4. **One top-level case fails.** `test-top-cases` runs each domain reset
    alone in mid-traffic, the slip sweep, clock stops and the hand-off cases
    (`doc/test_plan.rst`), and `make test` lists it as a known miss. In
-   `core_reset` the host bridge takes command words while the core is in
-   reset, because it has no view of the core reset. In `waiting_header`
-   (hand-off case F2) a header that waits for the SRAM when the link is lost
-   is flushed without being refused or counted. Still without a top-level
-   case: H6, F3, a 12-bit slip inside a record and the variant of H5 in
+   `waiting_header` (hand-off case F2) the emission controller keeps a frame
+   open for flags until its records in flight retire, so a loss declared
+   after the refusal of the frame's last record flags that frame, where the
+   specification takes the status words at the close request and gives the
+   loss to the next frame. Still without a top-level case: H6, F3, a 12-bit
+   slip inside a record and the variant of H5 in
    `tests/cases/handoff_cases.md`.
 5. **Release checks not yet run.** Line coverage of the RTL, the smoke test on
    the synthesized netlist and an Icarus four-state run of the whole design
