@@ -78,3 +78,12 @@ the scheduler misses 50 MHz on none. Yosys counts the window-2 walker alone
 at 907 CCU2C and 2,008 LUT4, about 3,800 logic cells or 950 per lane, and the
 window-4 walker at 1,277 CCU2C and 2,194 LUT4. The customer's estimate of
 1,000 LUTs per delay generator assumed about 250 per walker lane.
+
+## After the area cuts
+
+`make delay-sweep`, `make beamformer-full`, `make model-full` and `make
+rate-full` were run again on commit fbae5bd, after the walker, delay
+generator, scheduler, lane and gather had been cut for area. The sweep passed
+the same 272 + 20 + 36 runs on the same quads and pair steps, the beamformer
+run gave the same clocks for every emission (worst 12,933 clocks, source 5),
+and the model figures are unchanged.
