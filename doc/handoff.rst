@@ -217,6 +217,8 @@ one configuration
 Status flags equal the link events of the       assertion at every delivery
 frame and of the frames dropped before it
 Frame numbers and drop count consecutive        assertion at every delivery
+Close requested at the outcome of the frame's   assertion at every record
+last record                                     outcome
 Host never takes pixels of a reused buffer      assertion at every host word
 Host sees a frame twice only after a reset      assertion at every status word
 Push finishes only after the host took the      assertion at every push done

@@ -321,11 +321,20 @@ begin
   endif;
 end;
 
+-- The last record requests the close once it is beamformed, refused or has failed its CRC.
 procedure close_if_complete();
 begin
-  if open & last_seen & !(record_state != REC_NONE & !record_closing) then
+  if open & last_seen & record_state != REC_LANDING then
     request_close();
   endif;
+end;
+
+-- Checked at every outcome of a record only, because a loss that abandons the last record
+-- closes the frame by its own rule.
+procedure check_last_outcome();
+begin
+  assert !(open & last_seen & record_state != REC_LANDING)
+    "close not requested at the outcome of the last record";
 end;
 
 
@@ -393,6 +402,7 @@ begin
     last_seen := true;
   endif;
   close_if_complete();
+  check_last_outcome();
 end;
 
 procedure take_landed(crc_ok : boolean);
@@ -424,8 +434,9 @@ begin
     undefine record_index;
     undefine record_window;
     undefine record_closing;
-    close_if_complete();
   endif;
+  close_if_complete();
+  check_last_outcome();
 end;
 
 procedure take_loss();
@@ -471,7 +482,6 @@ begin
   undefine record_index;
   undefine record_window;
   undefine record_closing;
-  close_if_complete();
 end;
 
 procedure take_push_done();

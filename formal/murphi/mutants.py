@@ -49,6 +49,21 @@ MUTANTS = [
     closing        := true;""",
     ),
     dict(
+        name="close_requested_at_retire",
+        model="handoff.m",
+        expect="close not requested at the outcome of the last record",
+        old="""  if open & last_seen & record_state != REC_LANDING then""",
+        new="""  if open & last_seen & !(record_state != REC_NONE & !record_closing) then""",
+        extra=[("""  undefine record_closing;
+end;
+
+procedure take_push_done();""", """  undefine record_closing;
+  close_if_complete();
+end;
+
+procedure take_push_done();""")],
+    ),
+    dict(
         name="host_reset_fakes_push_done",
         model="handoff.m",
         expect="before the host took its last word",

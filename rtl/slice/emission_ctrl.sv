@@ -176,8 +176,10 @@ module emission_ctrl (
     return close_effect(c, status);
   endfunction
 
+  // The last record requests the close as soon as it is beamformed, refused or has failed its
+  // CRC, so a flag raised while it is still beamformed goes to the next frame.
   function automatic control_t close_if_complete(control_t c);
-    if (c.open && c.last_seen && !(c.record != RECORD_NONE && !c.record_closing))
+    if (c.open && c.last_seen && c.record != RECORD_LANDING)
       return request_close(c);
     return c;
   endfunction
@@ -250,10 +252,10 @@ module emission_ctrl (
       c.sram_beamformer = 1'b1;
       c.record          = RECORD_BEAMFORMING;
       c.mask            = c.mask | (16'd1 << c.record_index);
-      return c;
+    end else begin
+      c.flags.crc = 1'b1;
+      c.record    = RECORD_NONE;
     end
-    c.flags.crc = 1'b1;
-    c.record    = RECORD_NONE;
     return close_if_complete(c);
   endfunction
 
@@ -283,7 +285,7 @@ module emission_ctrl (
       c.closing = 1'b0;
       c = close_effect(c, c.closing_status);
     end
-    return close_if_complete(c);
+    return c;
   endfunction
 
   function automatic control_t take_push_done(control_t c);

@@ -134,8 +134,8 @@
     add_record(12, 0);
     add_record(13, 1);
     wait_quiet();
-    expect_push(0, 16'h0001, REFUSED | LOSS, 0, 0);
-    expect_push(1, 16'h0003, GAP, 0, 5);
+    expect_push(0, 16'h0001, REFUSED, 0, 0);
+    expect_push(1, 16'h0003, LOSS | GAP, 0, 5);
     expect_push(2, 16'h0001, LOSS | GAP, 0, 10);
     expect_push(3, 16'h0003, GAP, 0, 12);
     expect_no_push();
@@ -361,6 +361,37 @@
     expect_no_push();
   endtask
 
+  // CLOSE REQUEST
+  task automatic case_loss_after_last();
+    begin_case("loss in the clock after the last record lands");
+    add_record(0, 0);
+    add_record(1, 1, .beamform(200));
+    add_item(ITEM_LOSS);
+    add_item(ITEM_WAIT_IDLE);
+    add_record(2, 0);
+    add_record(3, 1);
+    wait_quiet();
+    expect_push(0, 16'h0003, NO_FLAG, 0, 0);
+    expect_push(1, 16'h0003, LOSS, 0, 2);
+    expect_no_push();
+  endtask
+
+  task automatic case_drop_behind_waiting();
+    begin_case("frame closed while the frame ahead waits");
+    add_record(0, 0);
+    add_record(1, 1, .beamform(600));
+    add_item(ITEM_LOSS, 20);
+    add_record(2, 0, .limit(20));
+    add_record(3, 1, .refuse(1'b1));
+    add_item(ITEM_WAIT_IDLE);
+    add_record(4, 0);
+    add_record(5, 1);
+    wait_quiet();
+    expect_push(0, 16'h0003, NO_FLAG, 0, 0);
+    expect_push(2, 16'h0003, LOSS | REFUSED | DROPPED, 0, 4, 1);
+    expect_no_push();
+  endtask
+
   // REGISTER COMMIT
   task automatic case_commit_timing();
     begin_case("commit in the clock of a sequence start");
@@ -492,6 +523,8 @@
     case_counter_wrap();
     case_sixteen();
     case_index_beyond();
+    case_loss_after_last();
+    case_drop_behind_waiting();
     case_commit_timing();
     case_commit_sizes();
     case_commit_sources_from_one();

@@ -9,7 +9,6 @@ package emission_tb_pkg;
     logic [7:0]       configuration;
     logic [5:0]       lines;
     logic [8:0]       depths;
-    bit               last_seen;
     int               records[$];                 // serials of its beamformed records
     logic [3:0][31:0] status;
   endclass
@@ -129,18 +128,20 @@ module emission_tb;
     COVER_PUSH_DONE_AT_CLOSE, COVER_ACTIVATE_BEAMFORMING, COVER_ACTIVATE_IDLE, COVER_RESET,
     COVER_FIRST_CLOCK_EVENT, COVER_EMPTY_PUSH, COVER_COUNTER_RESTART, COVER_COUNTER_WRAP,
     COVER_SPURIOUS, COVER_MISSING_START, COVER_COUNTER_GAP, COVER_CARRIED_FLAGS,
-    COVER_INDEX_BEYOND, COVER_LAST_REFUSED, COVER_HEADERS, COVER_PUSHES, COVER_COUNT
+    COVER_INDEX_BEYOND, COVER_LAST_REFUSED, COVER_LOSS_AFTER_REQUEST, COVER_HEADERS,
+    COVER_PUSHES, COVER_COUNT
   } cover_e;
 
   int reached [COVER_COUNT];
 
   // REFERENCE MODEL
-  // The frame rules of FrameSequencer and the status packing of frame_status, ported and
-  // changed where the specification differs from the model: every sequence start opens a
-  // frame, a loss requests the close of the open frame, the close after the last record is
-  // requested when that record has retired, and a frame takes its status words at the close
-  // request. The header that takes a commit is judged with the committed sources per frame,
-  // and a frame carries the sizes of the configuration it names.
+  // The frame rules of FrameSequencer and the status packing of frame_status, ported, with
+  // the timing that the record-order model leaves out. The record with counter - F0 =
+  // N_src - 1 requests the close when it starts to be beamformed, is refused or fails its
+  // CRC, and the frame takes its status words there, so a later flag goes to the next frame.
+  // The close takes effect when the frame's admitted records have retired. The header that
+  // takes a commit is judged with the committed sources per frame, and a frame carries the
+  // sizes of the configuration it names.
   typedef enum int {RECORD_NONE, RECORD_LANDING, RECORD_BEAMFORMING} record_e;
 
   typedef struct {
@@ -188,6 +189,7 @@ module emission_tb;
   Frame        model_record_frame;
   logic [3:0]  model_record_index;
   int          model_record_serial;
+  bit          model_record_last;                 // counter - F0 = N_src - 1
   Frame        model_open;
   Frame        model_closing;
   bit          model_next_loss;
@@ -214,6 +216,7 @@ module emission_tb;
     model_record_frame    = null;
     model_record_index    = '0;
     model_record_serial   = 0;
+    model_record_last     = 1'b0;
     model_open            = null;
     model_closing         = null;
     model_next_loss       = 1'b0;
@@ -300,12 +303,6 @@ module emission_tb;
     end
   endfunction
 
-  function automatic void model_close_if_complete();
-    if (model_open == null || !model_open.last_seen) return;
-    if (model_record != RECORD_NONE && model_record_frame == model_open) return;
-    model_request_close();
-  endfunction
-
   function automatic void model_retire();
     if (model_record != RECORD_BEAMFORMING) return;
     model_sram_beamformer = 1'b0;
@@ -319,13 +316,13 @@ module emission_tb;
       model_close_effect(model_closing);
       model_closing = null;
     end
-    model_close_if_complete();
   endfunction
 
   function automatic void model_header(events_t e);
     bit          takes_commit = e.start && e.commit_pending;
     int          sources = takes_commit ? e.committed_sources : e.sources;
     logic [23:0] distance;
+    bit          last;
 
     if (takes_commit) begin
       model_config = model_config + 8'd1;
@@ -354,7 +351,6 @@ module emission_tb;
       frame.configuration = model_config;
       frame.lines         = 6'(takes_commit ? e.committed_lines : e.lines);
       frame.depths        = 9'(takes_commit ? e.committed_depths : e.depths);
-      frame.last_seen     = 1'b0;
       model_open          = frame;
       if (int'(e.index) >= sources) reached[COVER_INDEX_BEYOND]++;
     end
@@ -364,24 +360,25 @@ module emission_tb;
     model_previous       = e.counter;
     model_previous_valid = 1'b1;
 
+    last = (e.counter - model_open.first == 24'(sources - 1));
     if (e.admitted) begin
       model_record        = RECORD_LANDING;
       model_record_frame  = model_open;
       model_record_index  = e.index;
       model_record_serial = e.serial;
+      model_record_last   = last;
     end else begin
       model_open.flags |= REFUSED;
+      if (last) begin
+        reached[COVER_LAST_REFUSED]++;
+        model_request_close();
+      end
     end
-
-    if (e.counter - model_open.first == 24'(sources - 1)) begin
-      model_open.last_seen = 1'b1;
-      if (!e.admitted) reached[COVER_LAST_REFUSED]++;
-    end
-    model_close_if_complete();
   endfunction
 
   function automatic void model_landed(bit crc_ok);
     if (model_record != RECORD_LANDING) return;
+    if (model_record_frame != model_open) error("testbench: a landing record belongs to no open frame");
     if (crc_ok) begin
       expected.beamform_start  = 1'b1;
       expected.beamform_first  = model_first_pending;
@@ -395,8 +392,8 @@ module emission_tb;
     end else begin
       model_record_frame.flags |= CRC;
       model_record = RECORD_NONE;
-      model_close_if_complete();
     end
+    if (model_record_last && model_open != null) model_request_close();
   endfunction
 
   function automatic void model_loss();
@@ -407,6 +404,7 @@ module emission_tb;
     end
     if (model_open == null) begin
       reached[COVER_LOSS_NO_FRAME]++;
+      if (model_closing != null) reached[COVER_LOSS_AFTER_REQUEST]++;
       model_next_loss = 1'b1;
     end else begin
       model_open.flags |= LOSS;

@@ -26,6 +26,7 @@ bugs=(
   "s/    if (crc_ok) begin/    if (1'b1) begin/@a record that failed its CRC is beamformed"
   "s/if (start \\&\\& commit) begin/if (commit) begin/@any header takes a pending commit"
   "s/    c.frame_dropped = 1'b1;/    c.frame_dropped = c.dropped != '1;/@no drop pulse once the drop count saturates"
+  "s/c.last_seen \\&\\& c.record != RECORD_LANDING/c.last_seen \\&\\& c.record == RECORD_NONE/@the last record requests the close only when nothing is in flight"
 )
 
 build() {

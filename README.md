@@ -54,7 +54,7 @@ device and has not been placed or routed.
 | Worst emission, beamformer RTL at full size | 13,405 clocks | 12,933 clocks, full frame bit-exact | `make beamformer-full`, `runs/walker-exact.md` |
 | Full-size frame through the FPGA top level | every word equal to the model | 36,869 of 36,869 words, `WORST_CYCLES` 12,934 | `make top-full`, `runs/walker-exact.md` |
 | RTL walkers against the model, full sweep | every root and slot equal | 9.2 million quads, all equal | `make delay-sweep`, `runs/walker-exact.md` |
-| Hand-off protocol and built crossings | no property fails | all pass, 28 planted protocol bugs caught | `make model`, `runs/murphi.md`, `runs/murphi-crossings.md` |
+| Hand-off protocol and built crossings | no property fails | all pass, 29 planted protocol bugs caught | `make model`, `runs/murphi.md`, `runs/murphi-crossings.md` |
 | Units out of context at 67 MHz (core) | about a third above 50 MHz | every unit on every seed run, the scheduler at 74.5 MHz and the delay generator at 75.9 MHz at worst; link word clock 132 MHz against 120 | `runs/ooc-units.md` |
 | Device logic cells | at most 83,640 | 104,019 (124 %) | `make pack-check`, `runs/full-synth.md` |
 
@@ -86,16 +86,11 @@ skipped.
    a typical part, marked as assumed. The ECP5 cell models in `sim/ecp5/` were
    written from the cells' described behaviour and have not been compared with
    the vendor's own models.
-4. **One top-level case fails.** `test-top-cases` runs each domain reset
-   alone in mid-traffic, the slip sweep, clock stops and the hand-off cases
-   (`doc/test_plan.rst`), and `make test` lists it as a known miss. In
-   `waiting_header` (hand-off case F2) the emission controller keeps a frame
-   open for flags until its records in flight retire, so a loss declared
-   after the refusal of the frame's last record flags that frame, where the
-   specification takes the status words at the close request and gives the
-   loss to the next frame. Still without a top-level case: H6, F3, a 12-bit
-   slip inside a record and the variant of H5 in
-   `tests/cases/handoff_cases.md`.
+4. **Top-level cases not yet written.** `test-top-cases` runs each domain
+   reset alone in mid-traffic, the slip sweep, clock stops and most hand-off
+   cases (`doc/test_plan.rst`). H6, F3, a 12-bit slip inside a record and the
+   variant of H5 in `tests/cases/handoff_cases.md` have no top-level case
+   yet.
 5. **Release checks not yet run.** Line coverage of the RTL, the smoke test on
    the synthesized netlist and an Icarus four-state run of the whole design
    have not been run.

@@ -58,3 +58,23 @@ The first handshake let the far side learn of a core reset only through its requ
 - The RTL of `emission_ctrl` is not compared with the models by any run. It passed a throwaway Icarus smoke run of H1, R1 and H2-like sequences, which is not committed. Its testbench is written separately from the specification.
 - No liveness run covers the two halves of the first-written boundary rule.
 - The limits of each model are listed in `doc/handoff.rst`.
+
+## Frame close at the request
+
+The emission controller now takes a frame's number and status words when the
+close of the frame is requested, as the specification says, instead of when
+its records in flight have retired. The hand-off model follows, with a new
+assertion at every record outcome that the close was requested, and the mutant
+`close_requested_at_retire` puts the old rule back. `make model` on commit
+fbae5bd with these files added, 8 minutes 48 seconds wall:
+
+| Run | States | Rules fired | Wall | Result |
+|---|---|---|---|---|
+| `handoff.m`, `PROGRESS=false` | 6,738,126 | 50,308,066 | 15 s | no error |
+| `handoff.m`, `COMMITS=false` (liveness) | 1,283,223 | 8,245,442 | 32 s | no error |
+
+All 29 mutants failed their named property, the new one on its own assertion:
+
+```
+close_requested_at_retire: 114 states, 323 rules fired, 0 s wall, exit 1, caught: Assertion failed: ...: close not requested at the outcome of the last record
+```
