@@ -169,8 +169,8 @@ module pixel_lane
 
   logic [4:0]                     scale;
   logic                           sign;
-  logic signed [SHIFTED_BITS-1:0] shifted[6];     // [k] after the shift by 2^k
-  logic [5:0]                     beyond;         // a dropped bit differs from the sign
+  logic signed [SHIFTED_BITS-1:0] shifted[6] /* verilator split_var */;  // [k] after the shift by 2^k
+  logic [5:0]                     beyond /* verilator split_var */;  // a dropped bit differs from the sign
   logic signed [LANE_BITS-1:0]    rounded;
   logic                           wrapped;        // the increment passed the maximum
 
