@@ -93,9 +93,12 @@ skipped.
    cases (`doc/test_plan.rst`). H6, F3, a 12-bit slip inside a record and the
    variant of H5 in `tests/cases/handoff_cases.md` have no top-level case
    yet.
-5. **Release checks not yet run.** Line coverage of the RTL, the smoke test on
-   the synthesized netlist and an Icarus four-state run of the whole design
-   have not been run.
+5. **Netlist smoke test fails.** `make netlist-smoke` runs the smoke script
+   on the synthesized netlist, but Yosys's ECP5 library holds the DP16KD
+   block RAM as a black box without a body, so the target stops until the
+   project has its own model of it (`runs/netlist-smoke.md`). Line coverage
+   (`make coverage`, `runs/coverage.md`) and the four-state run (`make
+   fourstate`, in CI, `runs/fourstate.md`) pass.
 6. **Estimates exceeded elsewhere.** Out of context a gather channel takes
    1,008 logic cells against 750, the accumulator 2,347 against 1,400 and a
    lane 2,905 against 2,900 (`runs/ooc-units.md`). The walker takes one
