@@ -122,6 +122,13 @@ testbench yet.
   a release placed on a given clock.
 - Top level: a slip of 12 bits inside a record, whose false header is made of
   sample data.
-- Line coverage of the RTL by the testbenches (goal 90 %) and the smoke test on
-  the synthesized netlist.
-- An Icarus four-state run of the whole design after reset.
+- The smoke test on the synthesized netlist (``make netlist-smoke``) runs but
+  fails until the project has a simulation model of the DP16KD block RAM.
+
+Release checks
+--------------
+
+``make coverage`` measures the line coverage of the RTL by the CI testbenches
+against the 90 % goal, and ``make fourstate`` runs the FPGA top level in
+Icarus through reset, idle and a register access, failing on any unknown
+control output. The four-state run is also in CI.
