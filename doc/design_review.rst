@@ -213,8 +213,8 @@ of the specification. The fixes are those the specification now states.
        worst emission 12,548 clocks (``make test-model``, ``make
        model-full``, ``make rate-full``). RTL walkers against the model on
        9.2 million quads (``make delay-sweep``). Whole-design pack at
-       136,915 logic cells, 164 % of the device (``make pack-check``), so the
-       finding stays open.
+       136,915 logic cells, 164 % of the device, and 104,019 (124 %) after
+       the area cuts (``make pack-check``), so the finding stays open.
 
 The cycle model gives 16,355 clocks for the gather-rate case under its own
 reading of the earlier rules, against the 16,284 quoted in the failing case.
