@@ -35,6 +35,7 @@ The protocol models need Debian's rumur.
 | `make test` | the CI tests, side by side, ending with one `N passed, N failed` line; `.ci/run` calls it |
 | `make full` | the full-size runs outside CI (model sweeps, rate, unit sweeps, out-of-context timing, full frame) |
 | `make model` | the Murphi hand-off models (outside CI) |
+| `make coverage`, `make fourstate`, `make netlist-smoke` | the release checks: line coverage, the four-state run (also in CI) and the smoke test on the synthesized netlist |
 | `make synth`, `make pnr-full`, `make bit` | the FPGA flow with the committed seed |
 
 `build/` holds every output and is never committed.
@@ -108,8 +109,9 @@ skipped.
    its first line-group pair before the first transmit quad, which the cycle
    model leaves out; the worst emission still meets the goal with 472 clocks
    to spare.
-8. **CI time.** Whole-design synthesis in `pack-check` takes about 12 of CI's
-   minutes because of the oversized design. It will shrink with the design.
+8. **CI time.** A run of `.ci/run` on a clean clone of commit 7d7435a took
+   11 minutes, 10 of them in `pack-check`, whose whole-design synthesis
+   carries the oversized design. It will shrink with the design.
 9. **Mixed reset styles.** The delay generators and the scheduler reset their
    datapath synchronously and the other core units asynchronously, from the
    same synchronized reset; the lint waiver names it.
