@@ -68,8 +68,9 @@ coverage-checks:
 	for file in $$(awk '{ print $$2 }' $(COVERAGE_DIR)/data/runs.txt); do \
 	  grep -v 'pixel_lane\.sv' $$file > $(COVERAGE_BAD)/no_unit/$$(basename $$file); \
 	done; true
-	sed 's| $(COVERAGE_DIR)/data/| $(COVERAGE_BAD)/no_unit/|' $(COVERAGE_DIR)/data/runs.txt \
-	  > $(COVERAGE_BAD)/no_unit.txt
+	data=$$(realpath $(COVERAGE_DIR)/data) && \
+	  sed "s| $$data/| $(COVERAGE_BAD)/no_unit/|" $(COVERAGE_DIR)/data/runs.txt > $(COVERAGE_BAD)/no_unit.txt
+	! cmp -s $(COVERAGE_DIR)/data/runs.txt $(COVERAGE_BAD)/no_unit.txt
 	$(call coverage_expect,no_unit,no coverage point in rtl/slice/pixel_lane.sv)
 	file=$$(awk '$$3 == "top/obj/top_tb" { print $$2; exit }' $(COVERAGE_DIR)/data/runs.txt) && \
 	  sed '100s/ \([0-9]*\)$$/ x\1/' $$file > $(COVERAGE_BAD)/corrupt.dat && \

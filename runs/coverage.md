@@ -5,51 +5,49 @@
 every run with `verilator_coverage` and counts the lines of `rtl/slice`,
 `rtl/wrappers` and `fpga`. `scripts/coverage_verilator.sh` stands in for
 `verilator` on `PATH` during the tests, and `scripts/coverage_report.py`
-makes the report. The run below is on a clean export of commit 6727116 with
-the release files added (12 CI tests, 20 testbenches, 159 runs), and took
-12 minutes with one test at a time.
+makes the report. The run below is on a clean clone of commit fe01242 with the fix of the
+`coverage-checks` path below (12 CI tests, 20 testbenches, 170 runs), and
+took 6 minutes with three tests at a time.
 
 ```
-159 runs, 154 coverage files merged
-Total                                2878   2970   96.9%
-PASS, total 96.9% against the goal of 90%
+170 runs, 165 coverage files merged
+Total                                2878   2987   96.4%
+PASS, total 96.4% against the goal of 90%
 ```
 
-The goal is 90 % of the lines, and the total is 96.9 %. No line is excluded.
-An earlier run on e87f283 with the uncommitted edits then in the checkout gave
-97.0 % (2,931 of 3,023).
+The goal is 90 % of the lines, and the total is 96.4 %. No line is excluded.
+Earlier runs, before the area cuts and the bridge fixes, gave 97.0 % and
+96.9 %.
 
 ## Files below the goal
 
 | File | Lines hit | Share | Reason |
 |---|---|---|---|
-| `rtl/slice/sched_engine.sv` | 212 of 259 | 81.9 % | The 47 lines never hit are the `return` lines of the two microcode functions. |
-| `rtl/slice/emission_ctrl.sv` | 130 of 150 | 86.7 % | The 20 lines are in branches of the controller functions that end with `return`. |
+| `rtl/slice/line_setup.sv` | 101 of 129 | 78.3 % | The 28 lines never hit are the `return` lines of its microcode function. |
+| `rtl/slice/sched_engine.sv` | 250 of 297 | 84.2 % | The 47 lines never hit are the `return` lines of its two microcode functions. |
 
 Verilator 5.046 does not count a line that returns from a function. A small
-test module showed its `return` lines at zero while they ran, and in
-`emission_ctrl.sv` the lines ahead of such a `return` in the same branch read
-zero as well. The microcode lines run in
-every line setup, which `test-sched` checks against the model, and the
-`crc_ok` branch of `take_landed` starts every emission. Whether the rarer
-branches of `request_close` run cannot be read from this report.
+test module showed its `return` lines at zero while they ran. The microcode
+runs in every line setup, which `test-sched` checks against the model.
 
 ## Other lines never hit
 
-- Default branches of state machines whose every state is listed: `cdc_fifo.sv`
-  99 to 102, `host_bridge.sv` 184, 392 and 484, `plane_acc.sv` 258 and 259,
-  `sched_preset.sv` 101, `sdram_ctrl.sv` 631 and `speed_bridge.sv` 250. They
-  cannot run from reset, but they stay counted.
+- `return` lines of the emission controller's functions (`emission_ctrl.sv`
+  146, 170 to 175, 184, 246, 269, 270 and 278), read as zero for the same
+  reason. Whether the rarer branches behind them run cannot be read from the
+  report.
+- Default branches of state machines whose every state is listed:
+  `cdc_fifo.sv` 100 to 103, `host_bridge.sv` 206, 414 and 508,
+  `plane_acc.sv` 259 and 260, `sched_preset.sv` 102, `sdram_ctrl.sv` 632 and
+  `speed_bridge.sv` 257. They cannot run from reset, but they stay counted.
 - The host bridge ends a frame packet when the frame FIFO is flushed during
-  its status words or header (`host_bridge.sv` 335, 336, 343 and 344), and
-  issues a request from the command state (159, 160). No CI test flushes the
+  its status words or header (`host_bridge.sv` 357, 358, 365 and 366), and
+  issues a request from the command state (179, 180). No CI test flushes the
   frame FIFO in those states.
-- The link receiver leaves `CONFIRM` on a bad period (`link_rx.sv` 136 to 138),
-  the speed bridge discards a record word seen while idle and refuses a record
-  of the wrong length after the wait (`speed_bridge.sv` 189 and 194).
-- A ring capture wraps the SDRAM (`trace_cap.sv` 250) only in `trace-full`.
-- A domain reset request from the host (`clk_rst.sv` 141) is not made in the
-  top-level CI test at this commit.
+- The link receiver leaves `CONFIRM` on a bad period (`link_rx.sv` 137 to
+  139), and the speed bridge discards a record word seen while idle
+  (`speed_bridge.sv` 191).
+- A ring capture wraps the SDRAM (`trace_cap.sv` 251) only in `trace-full`.
 
 ## Files without any coverage point
 
@@ -74,3 +72,13 @@ either, so the figure covers procedural lines only.
 Runs that are meant to fail (the corrupted vectors of `test-delay-checks`)
 exit through `$fatal` without writing coverage, and the report lists them.
 A test that fails stops the target before the report.
+
+The second check failed to fail at first: the run list names the coverage
+files by their full path, which the check's edit did not match, so the
+report read the original files and passed. The check now edits the resolved
+path and requires the edited list to differ.
+
+An earlier run of the target stopped with `Cannot fork`: `test-top` and
+`test-top-cases` share one testbench build, and the second build call wrapped
+the run script again, so it called itself. The wrapper now leaves an
+existing run script alone.
