@@ -47,21 +47,23 @@ tested against the bit-exact model, and the beamforming datapath matches the
 model on a full frame at full size. The whole design is 24 % larger than the
 device and has not been placed or routed.
 
-| Figure | Target | Result | Run |
-|---|---|---|---|
-| Delay against double precision | 1/8 sample | 0.0196 (committed geometry), 0.0200 (lines through and beside the front sources) | `make model-full`, `runs/walker-exact.md` |
-| Point-target image against double precision, down to -40 dB | 1 dB | 0.61 dB | `make model-full`, `runs/walker-exact.md` |
-| Worst emission of the committed sequence, cycle model | 13,405 clocks (2.75 px/clk) | 12,548 clocks | `make rate-full`, `runs/walker-exact.md` |
-| Worst emission, beamformer RTL at full size | 13,405 clocks | 12,933 clocks, full frame bit-exact | `make beamformer-full`, `runs/walker-exact.md` |
-| Full-size frame through the FPGA top level | every word equal to the model | 36,869 of 36,869 words, `WORST_CYCLES` 12,934 | `make top-full`, `runs/top-cases.md` |
-| RTL walkers against the model, full sweep | every root and slot equal | 9.2 million quads, all equal | `make delay-sweep`, `runs/walker-exact.md` |
-| Host reading full-size frames at 20 MB/s | 125 frames/s, nothing dropped | a frame every 8.0 ms, none dropped; a 20 ms stall drops 2, flagged | `make top-host-rate`, `runs/top-cases.md` |
-| Top-level cases: domain resets, slips, clock stops, hand-off cases | every case passes | 11 of 11 | `make test-top-cases`, `runs/top-cases.md` |
-| Hand-off protocol and built crossings | no property fails | all pass, 29 planted protocol bugs caught | `make model`, `runs/murphi.md`, `runs/murphi-crossings.md` |
-| Units out of context at 67 MHz (core) | about a third above 50 MHz | every unit on every seed run, the scheduler at 74.5 MHz and the delay generator at 75.9 MHz at worst; link word clock 132 MHz against 120 | `runs/ooc-units.md` |
-| Device logic cells | at most 83,640 | 104,019 (124 %) | `make pack-check`, `runs/full-synth.md` |
+| Figure | Target | Result | Run | Commit |
+|---|---|---|---|---|
+| Delay against double precision | 1/8 sample | 0.0196 (committed geometry), 0.0200 (lines through and beside the front sources) | `make model-full`, `runs/walker-exact.md` | fbae5bd |
+| Point-target image against double precision, down to -40 dB | 1 dB | 0.61 dB | `make model-full`, `runs/walker-exact.md` | fbae5bd |
+| Worst emission of the committed sequence, cycle model | 13,405 clocks (2.75 px/clk) | 12,548 clocks | `make rate-full`, `runs/walker-exact.md` | fbae5bd |
+| Worst emission, beamformer RTL at full size | 13,405 clocks | 12,933 clocks, full frame bit-exact | `make beamformer-full`, `runs/walker-exact.md` | fbae5bd |
+| Full-size frame through the FPGA top level | every word equal to the model | 36,869 of 36,869 words, `WORST_CYCLES` 12,934 | `make top-full`, `runs/top-cases.md` | 2aef9e8 |
+| RTL walkers against the model, full sweep | every root and slot equal | 9.2 million quads, all equal | `make delay-sweep`, `runs/walker-exact.md` | fbae5bd |
+| Host reading full-size frames at 20 MB/s | 125 frames/s, nothing dropped | a frame every 8.0 ms, none dropped; a 20 ms stall drops 2, flagged | `make top-host-rate`, `runs/top-cases.md` | 2aef9e8 |
+| Top-level cases: domain resets, slips, clock stops, hand-off cases | every case passes | 11 of 11 | `make test-top-cases`, `runs/top-cases.md` | 2aef9e8 |
+| Hand-off protocol and built crossings | no property fails | all pass, 29 planted protocol bugs caught | `make model`, `runs/murphi.md`, `runs/murphi-crossings.md` | 2aef9e8 |
+| Units out of context at 67 MHz (core) | about a third above 50 MHz | every unit on every seed run, the scheduler at 74.5 MHz and the delay generator at 75.9 MHz at worst; link word clock 132 MHz against 120 (commit 6a1525d) | `runs/ooc-units.md` | bb4d394 |
+| Device logic cells | at most 83,640 | 104,019 (124 %) | `make pack-check`, `runs/full-synth.md` | 2e06d08 |
+| Line coverage of the RTL by the CI testbenches | 90 % | 96.4 % | `make coverage`, `runs/coverage.md` | fe01242 |
 
-Each run record names the commit it was made on.
+Each run record names the commit it was made on, and says where files were
+added to it.
 
 ## Known issues
 
