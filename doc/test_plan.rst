@@ -96,11 +96,21 @@ Scenario            Cases
 ``slips_low``,      slips of 1 to 8, 9 to 15 and 16 to 23 bits while a record
 ``slips_middle``,   lands, two illegal periods each, and a slip of 12 bits
 ``slips_high``      between records, read as a false header
+``slip_in_record``  slips of 12 bits while a record lands, placed after 0, 13,
+                    18 and 23 bits of a period, on samples that read 12 bits
+                    late as a sequence start of the right length, two illegal
+                    periods each
 ``clock_stop``      0.5 µs stop keeping the framing, 0.5 µs stop coming back
                     5 bits late, 1.5 µs stops while a record lands and while
                     the beamformer owns the SRAM
 ``waiting_header``  a header waiting for the SRAM when the link restarts or
                     the clock stops (F2)
+``fifo_depth``      a header that waits 11 to 12 µs for the SRAM, with the
+                    link-to-core FIFO filled behind it, and is admitted (F3)
+``taken_report``    core reset while the last two words of frame 0 wait in
+                    the slice with the bridge full, then a new frame 0 written
+                    whole into the core-to-host FIFO before the bridge takes
+                    words again (H6, steps 1 to 3)
 ``handoff``         H1, R1, R2, P1 and P4 with a held host, H4
 ``long_emission``   H2, H3, P3 and P5 on 48 lines by 48 depths, where an
                     emission (96 µs) outlasts the landing of a record
@@ -112,16 +122,35 @@ cannot be placed closer from the ports. ``top-cases-planted`` flips one
 expected pixel word in the last packet of each scenario and requires the
 testbench to report that word.
 
+In every scenario the testbench checks that a push ends only after the bridge
+has taken the last word of a frame packet begun after the push started. In
+``taken_report`` the old frame 0 and the new one carry the same number, so a
+taken report of the old packet that reached the core would end the new push
+early. A copy of the host bridge that reports a packet across a core reset
+failed this check in a single run outside CI.
+
+The wait in ``fifo_depth`` is set by the start of the second record, from the
+emission time of the short sizes (17.5 µs). The testbench checks on every run
+that the header is still waiting 11 µs after it reached the FIFO head and that
+the SRAM is released within 12 µs, so a change of emission time fails the
+case instead of moving it into the band from 12 to 12.8 µs, where either
+outcome is allowed.
+
+The scenario ``slip_in_record_early`` places the same slip after 6 bits of a
+period. That period reads as 24 ones and the next as a header where a sample
+is due, so the loss must follow the second of them with two illegal periods.
+The receiver does not count a header pattern in its run of illegal periods and
+declares the loss one period later by the rule of two failed records, with
+three illegal periods. The scenario fails on the RTL and stays out of CI.
+
 Planned
 -------
 
 These cases follow from the design review and the hand-off models and have no
 testbench yet.
 
-- Top level: the hand-off cases H5 (variant), H6 and F3, which need a reset or
-  a release placed on a given clock.
-- Top level: a slip of 12 bits inside a record, whose false header is made of
-  sample data.
+- Top level: the variant of H5 and the host-domain reset of H6 (step 4),
+  which need a reset placed on a given clock.
 - The smoke test on the synthesized netlist (``make netlist-smoke``) runs but
   fails until the project has a simulation model of the DP16KD block RAM.
 

@@ -8,10 +8,11 @@
 COVERAGE_DIR   := $(BUILD)/coverage
 COVERAGE_JOBS  ?= 2
 
-# Every CI test but those that build no Verilator testbench, taken when the
-# recipe runs, so that tests added later are included.
+# Every CI test but those that build no Verilator testbench and the listed
+# known misses, taken when the recipe runs, so that tests added later are
+# included.
 COVERAGE_OTHER := test-check-timing test-model test-planted test-rate test-runner-selftest test-link-x
-COVERAGE_TESTS  = $(filter-out $(COVERAGE_OTHER),$(filter test-%,$(CI_TESTS)))
+COVERAGE_TESTS  = $(filter-out $(COVERAGE_OTHER) $(KNOWN_MISSES),$(filter test-%,$(CI_TESTS)))
 
 # Every Verilator testbench that those tests build, by its path under the
 # build folder. A testbench that is not listed stops the report.

@@ -50,19 +50,20 @@ OPS = {
     "leds": 0x0D,         # value, mask
     "led_toggles": 0x0E,  # count of led[3] changes
     "reset_wait": 0x0F,   # domain, released, timeout us, traffic required
-    "slip": 0x10,         # bits
+    "slip": 0x10,         # bits, bits of the period sent before it, 1 to place it
     "clock_stop": 0x11,   # ns, bits slipped after it
     "drain_rate": 0x12,   # host drain, bytes per ms
     "host_hold": 0x13,    # 1 holds the host, 0 lets it drain
     "count": 0x14,        # which, value, 0, compare (0 equal, 1 at most)
     "send_as": 0x15,      # first period, count, emission counter
     "until": 0x16,        # signal, level, timeout us
+    "hold_before": 0x17,  # words, timeout us: the host holds with that many of a frame packet left
 }
 COMPARE_EQUAL, COMPARE_AT_MOST, COMPARE_PRINT = 0, 1, 2
 
 # Domains of reset_wait, probes of until and counts of count
 LINK, CORE, MEMORY, HOST = 0, 1, 2, 3
-BEAMFORMING, PUSH, CAPTURE, LANDING, WAITING, BRIDGE_FULL = 0, 1, 2, 3, 4, 5
+BEAMFORMING, PUSH, CAPTURE, LANDING, WAITING, BRIDGE_FULL, COMMANDS = 0, 1, 2, 3, 4, 5, 6
 PADDED, CUT, TRACE, TRACE_WORDS, ABORTS = 0, 1, 2, 3, 4
 
 # TRACE REGISTERS
@@ -187,8 +188,8 @@ class Scenario:
     def poll(self, address, value, mask=ALL, timeout_us=100):
         self.op("poll", address, value, mask, timeout_us)
 
-    def until(self, signal, level=1, timeout_us=200, note=None):
-        self.op("until", signal, level, timeout_us, note=note)
+    def until(self, signal, level=1, timeout_us=200, note=None, show=False):
+        self.op("until", signal, level, timeout_us, int(show), note=note)
 
     def reset_wait(self, domain, released, timeout_us=20, traffic=False):
         self.op("reset_wait", domain, int(released), timeout_us, int(traffic))
@@ -227,7 +228,7 @@ class Scenario:
         return [records.pixel_target(geom, p, min(j, geom.lines - 1), max(0, min(i, geom.depths - 1)))
                 for p, j, i in picks]
 
-    def record(self, index, sequence_start=True, fault=None, idle=None):
+    def record(self, index, sequence_start=True, fault=None, idle=None, samples=None):
         """One emission on the link, with the outcome that fault gives it.
 
         'crc' corrupts a sample after the CRC, 'length' announces one sample
@@ -238,7 +239,8 @@ class Scenario:
         """
         length = int(self.active.reg["record_length"])
         sent = length + 1 if fault == "length" else length
-        samples = self.record_samples(self.active, index, sent)
+        if samples is None:
+            samples = self.record_samples(self.active, index, sent)
         periods = records.encode_record(samples, index, self.counter, sequence_start)
         if fault == "crc":
             frame, pairs = periods[1 + length // 2]
@@ -826,6 +828,112 @@ def slip_scenario(args, sizes, twelve=False):
     return s
 
 
+def false_header_record(s):
+    """Samples whose every pair of periods, read 12 bits late, is a sequence
+    start of the next counter with the record length of the register."""
+    length = int(s.active.reg["record_length"])
+    following = (s.counter + 1) % slice_model.COUNTER_MODULUS
+    slots = np.zeros(16, dtype=np.int64)
+    slots[0] = length - 1
+    slots[1] = -2048                            # sequence start, index 0
+    slots[2] = following >> 12
+    slots[3] = following & 0xFFF
+    return np.repeat(slots[:, None], length, axis=1)
+
+
+def slip_in_record_scenario(args, phases):
+    s = case_start(args)
+
+    # A slip of 12 bits while a record lands makes every later window a
+    # header pattern. The record's samples make that false header a legal
+    # sequence start, which must still count as illegal, because a sample
+    # period is due. Inserted after the first 1 to 12 bits of a period, the
+    # slip turns that period into 24 ones, so the loss follows the next one.
+    for phase in phases:
+        s.record(0)
+        s.until(BEAMFORMING, 1, s.frame_us, note="first record beamformed")
+        s.record(1, False, fault="abandon", samples=false_header_record(s))
+        s.until(LANDING, 1, s.frame_us, note="second record lands")
+        s.op("wait", 0, 2000)
+        s.op("slip", 0, 12, phase, 1, note=f"slip after {phase} bits of a period")
+        s.loss()
+        s.counts["illegal"] += 2
+        s.poll(LINK_LOSSES, s.counts["losses"], ALL, 20)
+        resume(s)
+    s.counters()
+    return s
+
+
+# Start of the second header after the first emission takes the SRAM, so that
+# the header waits between 11 and 12 us. It is set from the emission time of
+# the short sizes and checked by the testbench on every run.
+FIFO_DEPTH_DELAY_NS = 5650
+
+
+def fifo_depth_scenario(args):
+    """F3: a header that waits just under 12 us is admitted, with the
+    link-to-core FIFO filled to some 470 of its 512 entries behind it."""
+    s = case_start(args)
+    s.record(0, idle=1)
+    s.until(BEAMFORMING, 1, s.frame_us, show=True)
+    s.op("wait", 0, FIFO_DEPTH_DELAY_NS)
+    s.record(1, False)
+    s.until(WAITING, 1, 5, note="second header waits for the SRAM", show=True)
+    s.op("wait", 0, 11_000)
+    s.until(WAITING, 1, 0, note="still waiting after 11 us", show=True)
+    s.until(BEAMFORMING, 0, 1, note="SRAM released within 12 us", show=True)
+    s.settle(s.frame_us)
+
+    # a frame at the usual spacing
+    s.frame()
+    s.settle(s.frame_us)
+    s.counters()
+    return s
+
+
+def core_restart(s):
+    s.write(RESET, 2)
+    s.reset_wait(CORE, False, 20)
+    s.reset_wait(CORE, True, 20)
+    s.core_reset()
+
+
+def taken_report_scenario(args):
+    """H6: the bridge takes the last words of a frame packet from before a
+    core reset only after the next frame 0 has been written behind them."""
+    s = case_start(args)
+    core_restart(s)
+    start(s, s.geom, (-100_000, 50_000, 37_000))
+
+    # frame 0 pushed, its last two words left in the slice
+    s.counter = 0x20
+    s.frame()
+    s.op("hold_before", 0, 2, s.frame_us, note="host holds before the last two words")
+    s.stalled = True
+
+    # Core reset under the held push. Only writes go to the slice until the
+    # host drains, because a read would wait behind the held packet.
+    core_restart(s)
+    s.may_be_cut()
+    for address, value in preset_registers(s.geom.reg):
+        s.write(address, value)
+    s.write(COMMIT, 1)
+    s.write(CONTROL, 1)
+    s.until(COMMANDS, 0, 500, note="every command taken")
+    s.op("wait", 0, 1000)
+    s.sequencer.config = 1
+    s.counter = 0
+    s.frame()
+    s.op("drain")
+    s.op("wait", 0, 60_000, note="new frame 0 written into the core-to-host FIFO")
+    s.until(PUSH, 1, 1, note="its push waits behind the old packet")
+    s.release()
+    s.frames(s.frame_us)
+    s.count(PADDED, 1, COMPARE_AT_MOST)
+    s.counters()
+    return s
+
+
 def clock_stop_scenario(args):
     s = case_start(args)
 
@@ -1033,6 +1141,10 @@ SCENARIOS = {
     "slips_middle": lambda args: slip_scenario(args, [9, 10, 11, 13, 14, 15], twelve=True),
     "host_rate": host_rate_scenario,
     "clock_stop": clock_stop_scenario,
+    "fifo_depth": fifo_depth_scenario,
+    "taken_report": taken_report_scenario,
+    "slip_in_record": lambda args: slip_in_record_scenario(args, [0, 13, 18, 23]),
+    "slip_in_record_early": lambda args: slip_in_record_scenario(args, [6]),
     "waiting_header": waiting_header_scenario,
     "handoff": handoff_scenario,
     "long_emission": long_emission_scenario,

@@ -40,6 +40,7 @@ module top_tb;
   localparam logic [7:0] OP_COUNT       = 8'h14;
   localparam logic [7:0] OP_SEND_AS     = 8'h15;
   localparam logic [7:0] OP_UNTIL       = 8'h16;
+  localparam logic [7:0] OP_HOLD_BEFORE = 8'h17;
 
   // Domains of OP_RESET_WAIT and signals of OP_UNTIL
   localparam int DOMAIN_LINK = 0;
@@ -53,6 +54,7 @@ module top_tb;
   localparam int SIGNAL_LANDING     = 3;
   localparam int SIGNAL_WAITING     = 4;
   localparam int SIGNAL_BRIDGE_FULL = 5;
+  localparam int SIGNAL_COMMANDS    = 6;
 
   // Counts of OP_COUNT
   localparam int COUNT_PADDED      = 0;
@@ -92,8 +94,10 @@ module top_tb;
 
   // The bridge buffers fewer words than a short frame packet, so that a host
   // stall holds the push of a short frame as it would a full one.
+  localparam int BRIDGE_WORDS = 256;
+
   usb_bridge #(
-    .TX_CAPACITY (256)
+    .TX_CAPACITY (BRIDGE_WORDS)
   ) bridge (
     .clk   (usb_clk),
     .data  (usb_data),
@@ -205,17 +209,29 @@ module top_tb;
   endtask
 
   // FILES
+  localparam string FILE_NAMES [3] = '{"script.hex", "link.hex", "expected.hex"};
+
   logic [119:0] script [SCRIPT_STEPS];
   logic [215:0] periods [LINK_PERIODS];
   logic [31:0]  expected [PACKET_WORDS];
   int           expected_next = 0;
 
   function automatic void load_files();
+    int handle;
+
+    // A missing file would leave an empty script, which ends at once and passes.
+    foreach (FILE_NAMES[i]) begin
+      handle = $fopen({folder, "/", FILE_NAMES[i]}, "r");
+      if (handle == 0) $fatal(1, "cannot open %s/%s", folder, FILE_NAMES[i]);
+      $fclose(handle);
+    end
+
     for (int i = 0; i < SCRIPT_STEPS; i++) script[i] = '0;
     for (int i = 0; i < PACKET_WORDS; i++) expected[i] = '0;
     $readmemh({folder, "/script.hex"}, script);
     $readmemh({folder, "/link.hex"}, periods);
     $readmemh({folder, "/expected.hex"}, expected);
+    if (script[0][119:112] == 8'h00) $fatal(1, "%s/script.hex has no steps", folder);
   endfunction
 
   // REGISTER NAMES
@@ -273,6 +289,7 @@ module top_tb;
 
   logic [31:0] last_frame_number;
   bit          any_frame = 1'b0;
+  int          core_epoch = 0;
   int          host_epoch = 0;
   bit          held_valid = 1'b0;
   logic [31:0] held_word;
@@ -331,6 +348,7 @@ module top_tb;
     bit          cut;
     logic [31:0] word, model_header;
     logic [31:0] status [4];
+    int          epoch = core_epoch;
 
     if (expected[first][31:24] != 8'hA5 && expected[first][31:24] != 8'hA6) begin
       check(1'b0, $sformatf("frame packet %0d arrived, the model expects no more", frames_checked));
@@ -381,11 +399,15 @@ module top_tb;
       $display("%0.3f us: frame %0d, mask %04h, flags %06b, dropped %0d, config %0d, counter %04h",
                $realtime / 1000.0, status[0], status[1][15:0], status[1][21:16],
                status[2][15:0], status[2][23:16], status[3][31:16]);
-      if (any_frame)
-        check(status[0] > last_frame_number && (status[0] == last_frame_number + 1 || status[1][19]),
-              $sformatf("frame number %0d follows %0d", status[0], last_frame_number));
-      last_frame_number = status[0];
-      any_frame = 1'b1;
+      // Numbers start again from 0 after a core reset, so a packet that a
+      // core reset overtook is left out of the sequence.
+      if (core_epoch == epoch) begin
+        if (any_frame)
+          check(status[0] > last_frame_number && (status[0] == last_frame_number + 1 || status[1][19]),
+                $sformatf("frame number %0d follows %0d", status[0], last_frame_number));
+        last_frame_number = status[0];
+        any_frame = 1'b1;
+      end
     end
     frames_checked++;
   endtask
@@ -461,7 +483,44 @@ module top_tb;
     end
 
   always @(negedge dut.rst_core_n)
-    if (board_up) any_frame = 1'b0;
+    if (board_up) begin
+      any_frame = 1'b0;
+      core_epoch++;
+    end
+
+  // TAKEN REPORTS
+  // A push must end only once the bridge has taken the last word of a frame
+  // packet begun after the push started, and not on the report of a packet
+  // from before a core reset.
+  int packet_left = 0;                          // words of the packet not yet taken
+  bit frame_packet = 1'b0;
+  int frame_headers = 0;
+  int frames_taken = 0;                         // header count of the last whole frame packet
+  int push_first = 0;
+  bit push_seen = 1'b0;
+
+  always @(posedge usb_clk)
+    if (!usb_wr_n && !usb_txe_n) begin
+      if (packet_left > 0) begin
+        packet_left--;
+        if (packet_left == 0 && frame_packet) frames_taken = frame_headers;
+      end else if (usb_data[31:24] == 8'hA5) begin
+        packet_left  = int'(usb_data[15:0]);
+        frame_packet = usb_data[23:16] == 8'h02;
+        if (frame_packet) frame_headers++;
+      end
+    end
+
+  always @(negedge dut.rst_host_n) packet_left = 0;
+
+  always @(posedge dut.clk_core) begin
+    if (dut.rst_core_n && !push_seen && dut.slice.push_busy) push_first = frame_headers + 1;
+    if (dut.rst_core_n && push_seen && !dut.slice.push_busy)
+      check(frames_taken >= push_first,
+            $sformatf("push ended before the bridge took its frame packet (%0d words left)",
+                      packet_left));
+    push_seen = dut.rst_core_n && dut.slice.push_busy;
+  end
 
   // LINK PERIODS
   function automatic logic [15:0][11:0] period_slots(logic [215:0] period);
@@ -549,6 +608,7 @@ module top_tb;
       SIGNAL_CAPTURE:     return dut.slice.capture_busy;
       SIGNAL_LANDING:     return dut.slice.sram_write != '0;
       SIGNAL_WAITING:     return dut.slice.link_header_waiting;
+      SIGNAL_COMMANDS:    return bridge.to_slice.size() != 0;
       default:            return usb_txe_n;
     endcase
   endfunction
@@ -668,6 +728,9 @@ module top_tb;
         end
 
         OP_SLIP: begin
+          // Records are queued whole periods at a time, so the queue length
+          // gives the bits of the period on the wire already sent.
+          if (c[0]) wait (link.stream.size() % 24 == (24 - int'(b)) % 24);
           $display("%0.3f us: link slips by %0d bits", $realtime / 1000.0, a);
           link.slip(int'(a));
         end
@@ -699,6 +762,24 @@ module top_tb;
           while (probe(int'(address)) != a[0] && $realtime < limit) #10.0;
           if (probe(int'(address)) != a[0])
             give_up($sformatf("step %0d: signal %0d not %0d within %0d us", step, address, a[0], b));
+          if (c[0]) $display("%0.3f us: signal %0d is %0d", $realtime / 1000.0, address, a[0]);
+        end
+
+        // The host stops once exactly a words of the next frame packet can
+        // no longer enter the bridge, so they wait in the slice.
+        OP_HOLD_BEFORE: begin
+          limit = $realtime + real'(b) * 1000.0;
+          while (!(frame_packet && packet_left > 0 &&
+                   packet_left + bridge.from_slice.size() - BRIDGE_WORDS <= int'(a))
+                 && $realtime < limit)
+            @(negedge usb_clk);
+          bridge.host_stalled = 1'b1;
+          while (bridge.from_slice.size() < BRIDGE_WORDS && $realtime < limit) @(negedge usb_clk);
+          if (packet_left != int'(a) || !usb_txe_n)
+            give_up($sformatf("step %0d: host held with %0d words of the frame packet in the slice, TXE_N %0b",
+                              step, packet_left, usb_txe_n));
+          $display("%0.3f us: host holds, %0d words of the frame packet wait in the slice",
+                   $realtime / 1000.0, packet_left);
         end
 
         default: $fatal(1, "script step %0d: unknown operation %02h", step, op);

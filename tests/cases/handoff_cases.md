@@ -83,7 +83,7 @@ Expected:
 
 ## H6. Taken report across a core reset
 
-Top-level scenario: none yet.
+Top-level scenario: `taken_report`, steps 1 to 3; the variant has none yet.
 
 Initial state: frame packets that fit in the core-to-host FIFO (the defaults above).
 
@@ -120,7 +120,7 @@ Expected: the core pops no word written before the link reset, the waiting heade
 
 ## F3. Link-to-core FIFO at its depth
 
-Top-level scenario: none yet.
+Top-level scenario: `fifo_depth`, with a wait of 11 to 12 µs, because the specification allows either outcome between 12 and 12.8 µs.
 
 A header waits 12.7 µs (511 periods) for the SRAM and is then admitted. Expected: the record lands whole with a good CRC, and the FIFO never overwrites an unread entry.
 
