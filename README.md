@@ -56,7 +56,7 @@ device and has not been placed or routed.
 | Full-size frame through the FPGA top level | every word equal to the model | 36,869 of 36,869 words, `WORST_CYCLES` 12,934 | `make top-full`, `runs/top-cases.md` | 2aef9e8 |
 | RTL walkers against the model, full sweep | every root and slot equal | 9.2 million quads, all equal | `make delay-sweep`, `runs/walker-exact.md` | fbae5bd |
 | Host reading full-size frames at 20 MB/s | 125 frames/s, nothing dropped | a frame every 8.0 ms, none dropped; a 20 ms stall drops 2, flagged | `make top-host-rate`, `runs/top-cases.md` | 2aef9e8 |
-| Top-level cases: domain resets, slips, clock stops, hand-off cases | every case passes | 11 of 11 | `make test-top-cases`, `runs/top-cases.md` | 2aef9e8 |
+| Top-level cases: domain resets, slips, clock stops, hand-off cases | every case passes | 14 of 14, and one listed miss | `make test-top-cases`, `runs/top-cases.md` | 620b4ce |
 | Hand-off protocol and built crossings | no property fails | all pass, 29 planted protocol bugs caught | `make model`, `runs/murphi.md`, `runs/murphi-crossings.md` | 2aef9e8 |
 | Units out of context at 67 MHz (core) | about a third above 50 MHz | every unit on every seed run, the scheduler at 74.5 MHz and the delay generator at 75.9 MHz at worst; link word clock 132 MHz against 120 (commit 6a1525d) | `runs/ooc-units.md` | bb4d394 |
 | Device logic cells | at most 83,640 | 104,019 (124 %) | `make pack-check`, `runs/full-synth.md` | 2e06d08 |
@@ -91,11 +91,17 @@ skipped.
    a typical part, marked as assumed. The ECP5 cell models in `sim/ecp5/` were
    written from the cells' described behaviour and have not been compared with
    the vendor's own models.
-4. **Top-level cases not yet written.** `test-top-cases` runs each domain
-   reset alone in mid-traffic, the slip sweep, clock stops and most hand-off
-   cases (`doc/test_plan.rst`). H6, F3, a 12-bit slip inside a record and the
-   variant of H5 in `tests/cases/handoff_cases.md` have no top-level case
-   yet.
+4. **A slip early in a period is lost a period late.** The top-level case
+   `slip_in_record_early` slips the link by 12 bits six bits into a period
+   of a record whose samples read late as a sequence-start header. The
+   specification's legal-period rules make that two illegal periods in a
+   row and a loss at once, but the link receiver takes the header pattern at
+   a sample position as legal, so the loss comes a period later through the
+   CRC rule (`ILLEGAL_PERIODS` reads 3 where 2 are expected; the frames
+   still match the model). It runs in CI as `test-top-cases-open`, listed in
+   `KNOWN_MISSES`. The variant of H5 and step 4 of H6 in
+   `tests/cases/handoff_cases.md` have no top-level case yet, because they
+   need a host reset placed on a given clock.
 5. **Netlist smoke test fails.** `make netlist-smoke` runs the smoke script
    on the synthesized netlist, but Yosys's ECP5 library holds the DP16KD
    block RAM as a black box without a body, so the target stops until the

@@ -1,6 +1,7 @@
 # Top-level cases and host rate
 
-All runs below were made on commit 2aef9e8 in clean clones.
+The runs below were made on commit 2aef9e8 in clean clones, and those of the
+last section on commit 620b4ce.
 
 ## Cases
 
@@ -49,3 +50,32 @@ dropped flag and count with the flags of the frames dropped before it.
 
 `make top-full` passed again on the same commit: 36,869 of 36,869 words
 equal to the model, 17,303 checks, `WORST_CYCLES` 12,934.
+
+## Three more cases and one that fails
+
+Commit 620b4ce adds `slip_in_record` (12-bit slips at four points of a record
+whose samples read late as a valid sequence-start header), `fifo_depth` (F3:
+a header held 11.7 us for the SRAM with the link-to-core FIFO nearly full,
+then admitted) and `taken_report` (H6, steps 1 to 3: a core reset while the
+last two words of a frame wait at the USB bridge). `make test` in a clean
+clone ran all fourteen cases of `test-top-cases` to a pass, and
+`top-cases-planted` caught the flipped word in each.
+
+The same slip six bits into a period (`slip_in_record_early`) fails:
+
+```
+slip_in_record_early: FAILED
+  ERROR 563.270 us: step 1035: ILLEGAL_PERIODS reads 00000003, expected 00000002 under mask ffffffff
+```
+
+A period of 24 ones followed by a header pattern where a sample is due is
+two illegal periods in a row by the specification's rules, so the loss should
+follow at once. The link receiver counts only patterns that are neither the
+normal nor the header pattern in its run of illegal periods
+(`rtl/slice/link_rx.sv` near lines 253 and 273), so the loss comes a period
+later through the rule of two failed records. The frame packets still match
+the model. The case runs in CI as `test-top-cases-open`, a listed known miss.
+
+F3 in `tests/cases/handoff_cases.md` names a wait of 12.7 us; the
+specification allows either outcome between 12 and 12.8 us, so the case
+holds the header for 11 to 12 us, where it must be admitted.
