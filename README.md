@@ -117,8 +117,8 @@ skipped.
    its first line-group pair before the first transmit quad, which the cycle
    model leaves out; the worst emission still meets the goal with 472 clocks
    to spare.
-8. **CI time.** A run of `.ci/run` on a clean clone of commit 7d7435a took
-   11 minutes, 10 of them in `pack-check`, whose whole-design synthesis
+8. **CI time.** A run of `.ci/run` on a clean clone of commit 080bc77 took
+   10 minutes, most of them in `pack-check`, whose whole-design synthesis
    carries the oversized design. It will shrink with the design.
 9. **Mixed reset styles.** The delay generators and the scheduler reset their
    datapath synchronously and the other core units asynchronously, from the
