@@ -76,7 +76,6 @@ module emission_ctrl (
     // SRAM and the record in flight
     logic          sram_beamformer;
     record_e       record;
-    logic          record_closing;               // record belongs to the closing frame
     logic [3:0]    record_index;
 
     // open frame
@@ -170,7 +169,6 @@ module emission_ctrl (
     if (c.record == RECORD_BEAMFORMING) begin
       c.closing        = 1'b1;
       c.closing_status = status;
-      c.record_closing = 1'b1;
       return c;
     end
     return close_effect(c, status);
@@ -229,7 +227,6 @@ module emission_ctrl (
 
     if (admitted) begin
       c.record         = RECORD_LANDING;
-      c.record_closing = 1'b0;
       c.record_index   = index;
     end else begin
       c.flags.refused = 1'b1;
@@ -281,7 +278,9 @@ module emission_ctrl (
       c.switch_sets    = 1'b1;
       c.switch_pending = 1'b0;
     end
-    if (c.record_closing) begin
+    // A closing frame always waits for the record in flight, because no record is admitted
+    // while the beamformer holds the SRAM.
+    if (c.closing) begin
       c.closing = 1'b0;
       c = close_effect(c, c.closing_status);
     end
