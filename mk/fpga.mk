@@ -9,7 +9,7 @@ PIN_TABLE    := tests/cases/pin_table.csv
 YOSYS_CELLS   = $(shell yosys-config --datdir)/ecp5
 
 NEXTPNR_FLAGS := --85k --package CABGA554 --speed 8 --lpf fpga/pins.lpf \
-                 --pre-pack scripts/flow/clocks.py
+                 --pre-pack scripts/flow/clocks.py --pre-pack scripts/flow/carry.py
 
 TIMING_CLOCKS := --clock clk_link_word=120 --clock clk_core=50 --clock clk_mem=100 \
                  --clock usb_clk=100 --clock osc_clk=25 \
@@ -71,7 +71,7 @@ $(FPGA_NETLIST): $(FPGA_INPUTS)
 # PLACE AND ROUTE
 pnr: $(FPGA_CONFIG)
 
-$(FPGA_CONFIG): $(FPGA_NETLIST) fpga/pins.lpf scripts/flow/clocks.py scripts/flow/seed
+$(FPGA_CONFIG): $(FPGA_NETLIST) fpga/pins.lpf scripts/flow/clocks.py scripts/flow/carry.py scripts/flow/seed
 	nextpnr-ecp5 $(NEXTPNR_FLAGS) --json $< --placer static --seed $(FPGA_SEED) \
 	  --report $(FPGA_DIR)/report.json --textcfg $@ -l $(FPGA_DIR)/pnr.log --quiet
 
@@ -79,7 +79,7 @@ $(FPGA_CONFIG): $(FPGA_NETLIST) fpga/pins.lpf scripts/flow/clocks.py scripts/flo
 # PNR_OPTIONS takes an extra nextpnr option for one recorded run only.
 PNR_OPTIONS ?=
 
-pnr-full: $(FPGA_NETLIST) fpga/pins.lpf scripts/flow/clocks.py scripts/flow/seed
+pnr-full: $(FPGA_NETLIST) fpga/pins.lpf scripts/flow/clocks.py scripts/flow/carry.py scripts/flow/seed
 	rm -f $(FPGA_DIR)/report.json $(FPGA_DIR)/routed.json
 	nextpnr-ecp5 $(NEXTPNR_FLAGS) --json $(FPGA_NETLIST) --placer static --seed $(FPGA_SEED) \
 	  $(PNR_OPTIONS) --report $(FPGA_DIR)/report.json --textcfg $(FPGA_CONFIG) \
@@ -95,7 +95,7 @@ pnr-full: $(FPGA_NETLIST) fpga/pins.lpf scripts/flow/clocks.py scripts/flow/seed
 # The committed seed and three others, side by side, one nextpnr process each.
 PNR_SEEDS ?= $(FPGA_SEED) 2 3 4
 
-pnr-seeds: $(FPGA_NETLIST) fpga/pins.lpf scripts/flow/clocks.py
+pnr-seeds: $(FPGA_NETLIST) fpga/pins.lpf scripts/flow/clocks.py scripts/flow/carry.py
 	@for seed in $(PNR_SEEDS); do \
 	  dir=$(FPGA_DIR)/seed_$$seed; rm -rf $$dir; mkdir -p $$dir; \
 	  ( nextpnr-ecp5 $(NEXTPNR_FLAGS) --json $(FPGA_NETLIST) --placer static --seed $$seed \

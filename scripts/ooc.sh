@@ -22,6 +22,7 @@ yosys -q -l "$out/yosys.log" -p "read_slang $*; hierarchy -check -top $top; \
 pids=()
 for seed in $seeds; do
   nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static \
+    --pre-pack "$(dirname "$0")/flow/carry.py" \
     --freq "$freq" --seed "$seed" --json "$out/$top.json" \
     --report "$out/report_$seed.json" -l "$out/pnr_$seed.log" -q \
     >"$out/pnr_$seed.stdout" 2>&1 &

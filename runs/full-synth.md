@@ -111,3 +111,31 @@ Info: 	          MULT18X18D:     138/    156    88%
 Info: 	          TRELLIS_FF:   67842/  83640    81%
 Info: 	        TRELLIS_COMB:  104019/  83640   124%
 ```
+
+## Unread carry outputs
+
+Reading the packed netlist of the 2e06d08 run showed 4,390 carry cells that
+nextpnr itself had added: 2,195 feed-ins in front of chains whose carry input
+is a constant, and 2,195 feed-outs behind the last cell of a chain. Only about
+190 of the feed-outs drive anything. Synthesis leaves the last carry output of
+a chain on a net without a load, and the packer then spends a whole carry cell
+to bring it to the fabric. `scripts/flow/carry.py` now disconnects such outputs
+before packing, in every nextpnr run of the flow and in `scripts/ooc.sh`. The
+feed-ins for a constant carry input stay, because the hardware carry into the
+first cell of a chain comes from the neighbouring slice and must be gated.
+
+`make pack-check` on commit d7d390b in a clean clone, synthesis 9 minutes
+54 seconds, then the same netlist packed without the new step:
+
+| Resource | Without `carry.py` | With `carry.py` | Device |
+|---|---:|---:|---:|
+| TRELLIS_COMB | 103,628 | 99,456 | 83,640 |
+| TRELLIS_FF | 67,844 | 67,844 | 83,640 |
+
+```
+carry outputs without a load: 2086
+Info: 	        TRELLIS_COMB:   99456/  83640   118%
+```
+
+The step removes 4,172 logic cells, 5 % of the device, and changes no logic.
+The design is still 15,800 cells over the device and was not placed.
