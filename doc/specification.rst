@@ -633,7 +633,9 @@ Once the link is trained, the receiver checks the frame word of every period.
 - The normal pattern is legal.
 - The header pattern is legal between records. It is illegal where a sample
   or trailer period is due, that is within the length announced by the last
-  header, admitted or refused.
+  header, admitted or refused. Such a header pattern still ends the record in
+  flight, which fails, and starts a record of the length it announces, unless
+  it is the second illegal period in a row and the link is lost.
 - Any other pattern is illegal.
 
 Loss

@@ -139,9 +139,8 @@ outcome is allowed.
 The scenario ``slip_in_record_early`` places the same slip after 6 bits of a
 period. That period reads as 24 ones and the next as a header where a sample
 is due, so the loss must follow the second of them with two illegal periods.
-The receiver does not count a header pattern in its run of illegal periods and
-declares the loss one period later by the rule of two failed records, with
-three illegal periods. The scenario fails on the RTL and stays out of CI.
+The link testbench has the same slip as ``slip_early_in_record``, with 64-sample
+records.
 
 Planned
 -------

@@ -15,8 +15,7 @@ TOP_RUN        = $(1) +folder=$(2) $(TOP_SEED)$(3) +limit_us=$(4) > $(5) 2>&1; \
                  status=$$?; grep -E '^(ERROR|top_tb)|%Error' $(5) | tail -n 20; [ $$status -eq 0 ] \
                  && grep -q '^top_tb PASSED' $(5)
 
-.PHONY: test-top top-full top-smoke top-planted test-top-cases test-top-cases-open top-cases-planted \
-        top-host-rate
+.PHONY: test-top top-full top-smoke top-planted test-top-cases top-cases-planted top-host-rate
 
 # STIMULUS
 $(TOP_DIR)/%/script.hex: $(TOP_STIMULUS)
@@ -79,8 +78,8 @@ top-planted: $(TOP_DIR)/obj/top_tb $(TOP_STIMULUS)
 # Resets of one domain, slips, clock stops and hand-off cases, one scenario
 # each, run side by side on one random initial state.
 TOP_CASES := link_reset core_reset memory_reset host_reset slips_low slips_middle slips_high \
-             slip_in_record clock_stop waiting_header fifo_depth taken_report handoff \
-             long_emission
+             slip_in_record slip_in_record_early clock_stop waiting_header fifo_depth \
+             taken_report handoff long_emission
 
 define top_cases_run
 	@for case in $(1); do \
@@ -96,13 +95,6 @@ endef
 
 test-top-cases: $(TOP_DIR)/obj/top_tb $(foreach case,$(TOP_CASES),$(TOP_DIR)/$(case)/script.hex)
 	$(call top_cases_run,$(TOP_CASES))
-
-# Cases that fail on the RTL, run in CI as listed misses of the README's
-# known issues.
-TOP_CASES_OPEN := slip_in_record_early
-
-test-top-cases-open: $(TOP_DIR)/obj/top_tb $(foreach case,$(TOP_CASES_OPEN),$(TOP_DIR)/$(case)/script.hex)
-	$(call top_cases_run,$(TOP_CASES_OPEN))
 
 # Every case must fail on one wrong expected word of its last packet. The
 # run must show that word itself, because a case that fails on the RTL
@@ -126,5 +118,5 @@ top-cases-planted: $(TOP_DIR)/obj/top_tb $(TOP_STIMULUS)
 	done; \
 	[ $$failed -eq 0 ]
 
-CI_TESTS += test-top test-top-cases test-top-cases-open
+CI_TESTS += test-top test-top-cases
 FULL_TARGETS += top-full top-host-rate top-cases-planted

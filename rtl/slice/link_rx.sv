@@ -218,13 +218,18 @@ module link_rx #(
   logic [1:0]    illegal_run, fail_run;
   logic          take_header, take_samples, take_trailer, truncate;
   logic          check_trailer;
+  logic          period_illegal;
 
   assign header_length = {1'b0, slot[1]} + 13'd1;
   assign crc_field     = {slot[0], slot[1], slot[2][11:4]};
   assign crc_match     = crc_field == crc;
 
-  // A header period where a sample or trailer period is due ends the record
-  // as failed and starts the next one.
+  // LEGAL PERIODS
+  // The header pattern is legal only between records. Where a sample or
+  // trailer period is due it is illegal, and it still ends the record as
+  // failed and starts the next one.
+  assign period_illegal = period_valid && (period_header ? record_state != IDLE : !period_normal);
+
   always_comb begin
     take_header  = 1'b0;
     take_samples = 1'b0;
@@ -250,7 +255,7 @@ module link_rx #(
 
   always_comb begin
     lose = overflow;
-    if (period_valid && !period_normal && !period_header && illegal_run != 2'd0) lose = 1'b1;
+    if (period_illegal && illegal_run != 2'd0) lose = 1'b1;
     if (record_failed && fail_run != 2'd0) lose = 1'b1;
   end
 
@@ -270,7 +275,7 @@ module link_rx #(
     end else begin
       check_trailer <= take_trailer;
       if (period_valid)
-        illegal_run <= !period_normal && !period_header ? 2'd1 : 2'd0;
+        illegal_run <= period_illegal ? 2'd1 : 2'd0;
       if (record_failed)      fail_run <= 2'd1;
       else if (record_passed) fail_run <= 2'd0;
 
@@ -284,14 +289,12 @@ module link_rx #(
     end
 
   // ILLEGAL PERIOD COUNT
-  // A header where a sample or trailer period is due counts as illegal, as in
-  // the loss rules. The count is kept in gray code alone, so an enable cut by
-  // an asynchronous link reset leaves either the old or the new count.
+  // The count is kept in gray code alone, so an enable cut by an asynchronous
+  // link reset leaves either the old or the new count.
   logic       illegal_period;
   logic [2:0] illegal_binary, illegal_next;
 
-  assign illegal_period = period_valid && align_state == TRAINED && run &&
-                          (!period_normal && !period_header || period_header && record_state != IDLE);
+  assign illegal_period = period_illegal && align_state == TRAINED && run;
 
   assign illegal_binary = {illegal_gray[2], ^illegal_gray[2:1], ^illegal_gray};
   assign illegal_next   = (illegal_binary + 1'b1) ^ ((illegal_binary + 1'b1) >> 1);

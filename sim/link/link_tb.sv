@@ -654,6 +654,39 @@ module link_tb;
     resume_after_loss();
   endtask
 
+  // Six bits into a sample period, a slip of 12 bits makes that period 24
+  // ones and the next a header pattern where a sample is due. The loss must
+  // come at the second of them, before any record end or header is seen.
+  task automatic slip_early_in_record();
+    int illegal_before = illegal_periods;
+    int first = tx.stream.size();
+    int slip_at;
+    int early = 0;
+    event_t found;
+    $display("slip of 12 bits six bits into a sample period");
+    send(1'b0, 4'd1);
+
+    // The slip goes into the queued stream to place it on a known bit. Its
+    // bits repeat the last frame bit with zero data, as tx.slip sends them.
+    slip_at = first + 24 * (1 + length / 3) + 6;
+    for (int b = 0; b < 12; b++) tx.stream.insert(slip_at, 9'h100);
+
+    expect_header(counter - 1, 1'b1);
+    forever begin
+      next_event(found, record_ns(length) + 20000.0);
+      if (found.kind == LOSS || $isunknown(found.counter)) break;
+      early++;
+    end
+    check(found.kind == LOSS && found.landing && early == 0,
+          $sformatf("%0d record ends or headers before the loss", early));
+    #200.0;
+    check(illegal_periods == illegal_before + 2,
+          $sformatf("%0d illegal periods counted for a slip six bits into a period",
+                    illegal_periods - illegal_before));
+    tx.drain();
+    resume_after_loss();
+  endtask
+
   task automatic clock_stop(real stop_ns, int bits_after, bit lost);
     int stops_before = clock_stops;
     $display("clock stopped for %0.1f us, %0d bits slipped", stop_ns / 1000.0, bits_after);
@@ -821,6 +854,7 @@ module link_tb;
     two_framing_errors();
     if (every_slip) for (int bits = 1; bits < 24; bits++) slip_in_record(bits);
     else foreach (slips[i]) slip_in_record(slips[i]);
+    slip_early_in_record();
     clock_stop(500.0, 0, 1'b0);
     clock_stop(500.0, 7, 1'b1);
     clock_stop(2000.0, 0, 1'b1);

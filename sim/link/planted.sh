@@ -18,6 +18,7 @@ bugs=(
   "$receiver|s/32'h04C1_1DB7/32'h04C1_1DB5/|wrong CRC polynomial"
   "$bridge|s/if (lose \&\& state == WAIT_OWNER) refuse = 1'b1;/if (1'b0) refuse = 1'b1;/|a loss flushes a waiting header without a refusal"
   "$bridge|s/loss         <= lose \&\& !refuse .. loss_delayed;/loss         <= lose;/|a loss in the clock of the refusal it causes"
+  "$receiver|s/(period_header ? record_state != IDLE : !period_normal)/(period_header ? 1'b0 : !period_normal)/|a header pattern where a sample is due counts as legal"
 )
 
 sources="rtl/slice/slice_pkg.sv rtl/slice/cdc_sync.sv rtl/slice/reset_sync.sv rtl/slice/cdc_fifo.sv
@@ -53,14 +54,17 @@ run_bug() {
   echo "bug $index ($label): caught, first error: $(grep -m1 -E '^ERROR|time-out' "$dir/test.log")"
 }
 
-status=0
-pids=()
+# Each Verilator build takes every core it can, so only a few run at once.
+jobs=${PLANTED_JOBS:-2}
 for index in "${!bugs[@]}"; do
-  run_bug "$index" > "$out/result_$index.txt" 2>&1 &
-  pids+=($!)
+  while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do wait -n; done
+  ( run_bug "$index"; echo $? > "$out/status_$index" ) > "$out/result_$index.txt" 2>&1 &
 done
+wait
+
+status=0
 for index in "${!bugs[@]}"; do
-  wait "${pids[$index]}" || status=1
   cat "$out/result_$index.txt"
+  [ "$(cat "$out/status_$index" 2>/dev/null)" = 0 ] || status=1
 done
 exit $status

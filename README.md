@@ -91,17 +91,9 @@ skipped.
    a typical part, marked as assumed. The ECP5 cell models in `sim/ecp5/` were
    written from the cells' described behaviour and have not been compared with
    the vendor's own models.
-4. **A slip early in a period is lost a period late.** The top-level case
-   `slip_in_record_early` slips the link by 12 bits six bits into a period
-   of a record whose samples read late as a sequence-start header. The
-   specification's legal-period rules make that two illegal periods in a
-   row and a loss at once, but the link receiver takes the header pattern at
-   a sample position as legal, so the loss comes a period later through the
-   CRC rule (`ILLEGAL_PERIODS` reads 3 where 2 are expected; the frames
-   still match the model). It runs in CI as `test-top-cases-open`, listed in
-   `KNOWN_MISSES`. The variant of H5 and step 4 of H6 in
-   `tests/cases/handoff_cases.md` have no top-level case yet, because they
-   need a host reset placed on a given clock.
+4. **Two hand-off cases have no top-level case.** The variant of H5 and
+   step 4 of H6 in `tests/cases/handoff_cases.md` have no top-level case yet,
+   because they need a host reset placed on a given clock.
 5. **Netlist smoke test fails.** `make netlist-smoke` runs the smoke script
    on the synthesized netlist, but Yosys's ECP5 library holds the DP16KD
    block RAM as a black box without a body, so the target stops until the

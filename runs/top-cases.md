@@ -79,3 +79,30 @@ the model. The case runs in CI as `test-top-cases-open`, a listed known miss.
 F3 in `tests/cases/handoff_cases.md` names a wait of 12.7 us; the
 specification allows either outcome between 12 and 12.8 us, so the case
 holds the header for 11 to 12 us, where it must be admitted.
+
+## Late loss after an early slip, fixed
+
+The link receiver judged a period illegal for its run of illegal periods only
+when it showed neither the normal nor the header pattern, while its
+`ILLEGAL_PERIODS` count already counted a header pattern where a sample is
+due. Both now take one judgement per period (`period_illegal` in
+`rtl/slice/link_rx.sv`): a header pattern is illegal unless the receiver is
+between records. The specification's legal-period rule now also says that
+such a header still ends the record in flight unless it is the second illegal
+period in a row.
+
+The link testbench got the same slip as `slip_early_in_record` (12 bits, six
+bits into sample period 21 of a 64-sample record) before the fix, and a
+planted fault that restores the old judgement.
+
+| Run | Before the fix | After |
+|---|---|---|
+| `test-link` | 2 errors: a record end before the loss, 3 illegal periods | pass, 331 checks |
+| `slip_in_record_early` | `ILLEGAL_PERIODS` reads 3, expected 2 | pass, now in `test-top-cases` |
+| `test-top-cases` | 14 of 14, one listed miss | 15 of 15 |
+| `link-planted`, `top-cases-planted` | | 10 of 10 and 15 of 15 caught |
+| `link-full` (every slip of 1 to 23 bits) | | pass, 471 checks |
+
+`test-top-cases-open` and the Makefile's listed miss are gone. At seed 1 out of
+context the receiver takes 4 more LUTs, and its clocks reach 143.1 MHz (word)
+and 102.5 MHz (core).
