@@ -56,7 +56,7 @@ device and has not been placed or routed.
 | Full-size frame through the FPGA top level | every word equal to the model | 36,869 of 36,869 words, `WORST_CYCLES` 12,934 | `make top-full`, `runs/top-cases.md` | 2aef9e8 |
 | RTL walkers against the model, full sweep | every root and slot equal | 9.2 million quads, all equal | `make delay-sweep`, `runs/walker-exact.md` | fbae5bd |
 | Host reading full-size frames at 20 MB/s | 125 frames/s, nothing dropped | a frame every 8.0 ms, none dropped; a 20 ms stall drops 2, flagged | `make top-host-rate`, `runs/top-cases.md` | 2aef9e8 |
-| Top-level cases: domain resets, slips, clock stops, hand-off cases | every case passes | 14 of 14, and one listed miss | `make test-top-cases`, `runs/top-cases.md` | 620b4ce |
+| Top-level cases: domain resets, slips, clock stops, hand-off cases | every case passes | 15 of 15 | `make test-top-cases`, `runs/top-cases.md` | 5a42783 |
 | Hand-off protocol and built crossings | no property fails | all pass, 29 planted protocol bugs caught | `make model`, `runs/murphi.md`, `runs/murphi-crossings.md` | 2aef9e8 |
 | Units out of context at 67 MHz (core) | about a third above 50 MHz | every unit on every seed run, the scheduler at 74.5 MHz and the delay generator at 75.9 MHz at worst; link word clock 132 MHz against 120 (commit 6a1525d) | `runs/ooc-units.md` | bb4d394 |
 | Device logic cells | at most 83,640 | 104,019 (124 %) | `make pack-check`, `runs/full-synth.md` | 2e06d08 |
