@@ -515,7 +515,8 @@ Resets at the ports
        other domains (link trained, memory ready) show their current state.
    * - memory
      - ``sdram_cs_n`` high, ``sdram_cke`` high, ``sdram_dq`` released. A trace
-       packet in flight is padded to its length.
+       packet in flight is padded to its length. Frame packets go on
+       unchanged.
      - Registers keep their values. ``TRACE_STATUS`` shows bit 5 set and bit
        1 clear, and bit 6 reads 0 until the SDRAM restart ends. An arm or
        readback before then is refused and sets bit 8.

@@ -114,7 +114,8 @@ beamforming share the 500 µs, because they never overlap in the channel SRAM.
      - 2 planes × 12 line groups × 384 depths, one quad per clock
    * - Allowance in the goal
      - 4,189 clocks
-     - 13,405 - 9,216, for extra walker slots, gather stalls and pipeline fill
+     - 13,405 - 9,216, for pair starts (2 clocks for each of 12 pairs),
+       gather stalls and pipeline fill
    * - Late-release limit
      - 15,355 clocks
      - window + 12 µs (600 clocks) for which the link-to-core FIFO holds a
@@ -167,10 +168,10 @@ User I/O            259     132       51 %
   the plane scheduler and the trace unit, and 2 for the host bridge.
 - Multipliers: 16 for the walker line setup (one per delay generator), 64 in
   the lanes (one per channel and lane) and 8 in the plane scheduler. The
-  walker of the design moves the line setup into the scheduler and needs one
-  multiplier per walker lane instead, 64 in the delay generators and 4 for
-  the transmit walker, and the receive setup engine 3 more. That is 143 of
-  the 156 (92 %) against the 88 estimated.
+  design moves the line setup into the scheduler, where the receive setup
+  engine takes 3 in place of the 16. No walker holds one, because the receive
+  walkers and the transmit walker take their roots from rings of pipelined
+  square roots. The whole design uses 70 of the 156.
 - I/O: 20 link pins, 56 SDRAM pins, 46 bridge pins, the oscillator, the reset
   button and 8 LEDs.
 
@@ -257,11 +258,14 @@ outputs, for every depth ``i``, the exact root
     D(i) = isqrt(Qt(i)),   Qt(i) = floor(Q(i) / 16)
 
 in units of 2^-6 λs (U12.6), with ``D = 0`` where ``Qt <= 0``. ``Q(i)`` is
-the squared distance in 2^-16 λs² and ``Qt`` the same in 2^-12 λs². Every
-delay generator holds one walker of four lanes, each lane interleaving two
-line groups, so eight receive walkers per unit. The plane scheduler holds one
-more for the transmit distance. The receive walker uses a window ``W = 2``
-and the transmit walker ``W = 4``.
+the squared distance in 2^-16 λs² and ``Qt`` the same in 2^-12 λs².
+
+Every delay generator walks eight receive distances, one per lane and line
+group of a line-group pair, and the plane scheduler walks the eight transmit
+distances of the same pair. Both use the same root walker (``root_walker``),
+which keeps its distances in two rings of ``Q`` and ``dQ`` that feed
+pipelined square roots on the memory clock. Inside the range given below it
+gives exactly the root defined above, with no prediction and no retry.
 
 Line setup
 ~~~~~~~~~~
@@ -297,97 +301,161 @@ products are the only geometry error of a walker beyond the quantized ``u``.
 Near a source the two roundings can leave ``Q`` a few units of 2^-16 below
 zero, where the walker gives ``D = 0``.
 
-A shared square-root unit in the scheduler, one root per clock, gives
-``D(0) = isqrt(floor(Q0 / 16))`` and ``D(1) = isqrt(floor((Q0 + dQ0) / 16))``
-for receive and transmit setups alike. A delay generator receives, per
-line-group pair, its eight apodization segment words and then eight walker
-words ``{D1, D0, dQ0, Q0}`` (108 bits) in walker order ``{context, lane}``,
-and keeps the walker words in an eight-entry store.
+A delay generator receives, per line-group pair, its eight apodization segment
+words and then eight walker words in walker order ``{context, lane}``. A
+receive walker word is ``{26'b0, dQ0, Q0}`` on the 108-bit setup bus, with
+``Q0`` and ``dQ0`` as 41-bit signed values in 2^-16 λs². The transmit line
+setup in the scheduler writes its ``Q0`` and ``dQ0`` in the same form straight
+into the transmit walker's store. No walker receives a root from its setup.
 
-State
-~~~~~
+Root walker
+~~~~~~~~~~~
 
-============  ===================  ==========================================
-Register      Units                Meaning
-============  ===================  ==========================================
-``D``         2^-6 λs, U12.6       root at the last depth
-``e``         2^-6 λs, signed      ``D(i) - D(i-1)``
-``f``         2^-6 λs, signed      ``e(i) - e(i-1)``, 0 at depth 1
-``Q``         2^-16 λs², mod 2^36  ``Q`` at the next depth
-``dQ``        2^-16 λs², mod 2^36  next increment of ``Q``
-============  ===================  ==========================================
+The root walkers run on ``clk_mem``, which enters the beamformer as the
+walker clock ``clk_walker``. There is one in every delay generator and one in
+the plane scheduler. A root walker holds two rings, ``h`` = 0 and 1, of four
+positions each. Position ``p = {context, lane[0]}`` of ring ``h``
+walks lane ``{h, p[0]}`` of line group A (context 0) or B (context 1).
 
-Depth 0 and depth 1 come from the setup word, with ``e = D(1) - D(0)`` and
-``f = 0``.
+==============  ===================  ========================================
+Register        Units                Meaning
+==============  ===================  ========================================
+``Q``           2^-16 λs², S41       ``Q`` at the depth being walked, one per
+                                     position
+``dQ``          2^-16 λs², S41       next increment of ``Q``, one per
+                                     position
+position        0 to 3               ring position at the adders, shared by
+                                     both rings and both roots
+``depths``,     as the emission      copies taken with each pair
+``ddQ``         constants
+==============  ===================  ========================================
 
-Depth step
-~~~~~~~~~~
+Each ring has one pair of 41-bit adders and turns once per depth. A revolution
+is four enabled clocks, one per position.
 
-From depth ``i`` to ``i + 1`` (``i >= 1``):
+- Load revolution, depth 0. Each position takes ``Q0`` and ``dQ0`` from the
+  store and sends ``Q0`` to its root.
+- Walk revolution, depths 1 to ``depths - 1``. Each position forms
+  ``Q <- Q + dQ`` and ``dQ <- dQ + ddQ`` and sends the new ``Q`` to its root.
 
-1. Prediction: ``D_p = clamp(D + e + f, W, 2^18 - 1)``. The lower bound
-   keeps every candidate ``D_p + t`` non-negative.
-2. Window: with ``X = Qt(i+1) - D_p²`` from the lane's multiplier, test
-   ``pass(t) = (D_p + t <= 0) or (X >= t (2 D_p + t))`` for
-   ``t = -W .. W + 1``, and let ``c`` be the number of passing ``t``.
-3. If ``1 <= c <= 2W + 1``, the step ends with ``D(i+1) = D_p + c - W - 1``.
-4. If ``c = 0``, the step takes another slot with
-   ``D_p = max(D_p - (2W + 1), W)`` and repeats from 2. If ``c = 2W + 2``, it
-   takes another slot with ``D_p = D_p + 2W + 1``.
-5. ``e`` and ``f`` follow from the accepted ``D(i+1)``.
+A pair therefore takes exactly ``depths`` revolutions. The revolution after
+depth ``depths - 1`` loads the next pair if one is waiting. Otherwise the
+rings turn without sending roots until a pair arrives.
 
-``pass(t)`` means ``(D_p + t)² <= Qt``, so passing is monotone in ``t`` and
-the accepted value is the largest candidate whose square does not exceed
-``Qt``, the exact root. The window never needs more than one compare per
-``t``, and a retry moves the window by its own width.
+Each ring feeds its own square root. The root input is ``floor(Q / 16)``
+(``Q[39:4]``, 36 bits), clamped to 0 when ``Q`` is negative. The root is
+non-restoring, with 18 iterations of one adder each and a register after
+every second iteration. It takes one input per enabled clock and returns
+``floor(sqrt(x))`` of its 36-bit input, with the position carried along as a
+tag. The roots of the even position wait in a register. When the roots of the
+odd position leave the two pipelines, the four roots of the quad, its context
+and a flag on the first quad of a pair are written into the root FIFO as one
+74-bit entry.
+
+The walker side has a single clock enable, the root FIFO's write port not
+full. It gates every register of the rings, the position counter and both
+root pipelines, so a full FIFO freezes the walker with no root lost or
+repeated. The write port also shows full during a flush. No depth needs a
+retry slot.
+
+On the core side the head of the root FIFO is the quad offered (``emit``),
+and ``emit`` without ``hold`` pops it. When the head is the first quad of a
+pair, the core side first pulses ``pair_start`` and withholds ``emit`` for two
+more clocks, because the apodization needs two clocks from ``pair_start`` to
+a valid weight. The scheduler loads the gate forms of the pair on the same
+pulse. Otherwise a quad is offered whenever the FIFO is not empty.
+
+Store and pair handshake
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The delay generator keeps the walker words of the next pair in two halves of
+four entries. Half ``h`` holds lanes ``2h`` and ``2h + 1`` and is read at
+``{context, lane[0]}``, the position of ring ``h``. The core side writes the
+store only while no pair is pending, and the walker side reads it only between
+a pair request and its acknowledge, so a read never meets a write. The pair is
+handed over by two toggles, each through a two-flop synchronizer:
+
+1. The core side toggles ``request`` when ``pair_ready`` rises. In a delay
+   generator that is when the eighth walker word of a pair is stored
+   (``pending`` rises).
+2. The walker side has a pair waiting while the synchronized request differs
+   from its ``acknowledge``. In its load revolution it reads both halves,
+   copies ``depths`` and ``ddQ`` into walker-side registers and then toggles
+   ``acknowledge``.
+3. The core side pulses ``pair_taken`` when the synchronized acknowledge
+   changes. ``pending`` clears and the setup stream may write the next pair.
+
+``depths`` and ``ddQ`` must stay unchanged from the start of an emission until
+the walker side has acknowledged its last pair. Every copy is then taken
+from stable registers.
+
+The transmit store in the scheduler has the same two halves. The transmit
+line setup writes it one line at a time in the order ``{context, lane}``, and
+starts the lines of pair ``k`` only once the walker has taken pair ``k - 1``,
+so it never writes a pair that the walker clock may still read.
+``pair_ready`` is set when the store holds the whole pair and the gate forms
+of the pair are complete, and it is held until ``pair_taken``, because the
+gate forms are taken at the pair start and their pending flag can fall first.
+
+Rate and root FIFO depth
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each ring gives one root per enabled walker clock, and the two rings fill a
+quad every two walker clocks. With ``clk_walker`` at least twice ``clk_core``
+(100 MHz against 50 MHz) a root walker can offer one quad per core clock.
+A slower walker clock lowers that rate and breaks nothing.
+
+The root FIFO is a gray-pointer FIFO of eight quads, written on the walker
+side and led by the core side. At 2:1 a quad stays in the pointer loop for
+about six core clocks: two to three for the write pointer to reach the core
+side, one to fetch the quad, and two to three walker clocks for the read
+pointer to come back. Eight entries cover that loop, so the FIFO stops the
+walker only in clocks in which the core side takes no quad.
+
+Transmit walker
+~~~~~~~~~~~~~~~
+
+The transmit walker is the root walker of the plane scheduler. It walks
+``|p_i - v|`` on the eight lines of a line-group pair and emits ``D_tx`` for
+four lanes per quad in the order ``A_0, B_0, A_1, B_1, ...``. Each quad
+becomes one transmit quad: the lane's ``t_tx`` (see Delay to sample index),
+with ``σ`` from the lane's crossing index, and its opening-angle gate. The
+scheduler writes it into the transmit FIFOs of all 16 delay generators at
+once and holds the walker (``hold``) while any of their 16 full flags is set.
 
 Range
 ~~~~~
 
-The walker is exact under two conditions on the geometry, which the model
-asserts for every walker:
+The root walker is exact under two conditions on the geometry, which the
+model asserts for every walker:
 
-- every distance is below 4,096 λs (``D < 2^18 - 2W - 2``)
+- every distance is below 4,096 λs
 - ``dr`` is at most 8 λs (``ddQ <= 2^23``)
 
-A retry upward is taken only when ``D_p + W + 1 <= D``, so ``D_p`` stays below
-``D + W`` and the largest candidate ``D_p + W + 1`` below ``2^18 - 1``. The
-first condition therefore keeps every candidate in 18 bits.
-
-Along a line the distance is convex in ``i`` and changes by at most ``dr`` per
-depth. With ``dr <= 8`` λs, ``|e| <= 513`` and ``-2 <= f <= 1,026`` in units
-of 2^-6, where the 1 and the 2 come from the floor of the root. The prediction
-error ``D(i+1) - D_p = f(i+1) - f(i)``, plus at most ``W`` from the clamp,
-stays below 2,048. With ``D`` and ``D_p`` below 2^18 this bounds ``|X|`` below
-2^31, so ``X`` fits 32 bits signed. Only ``Qt`` modulo 2^32 is then needed,
-which is why ``Q`` and ``dQ`` are kept modulo 2^36 although ``Q`` reaches
-2^40 at 4,096 λs.
-
-A retry costs one slot per ``2W + 1`` of prediction error. The prediction
-misses most where the distance turns fastest, near the aperture for the
-receive walkers and at a front source for the transmit walker. A line
-straight through a source is the worst case, because the distance turns at
-the source by up to ``2 dr``. At ``dr = 8`` λs that costs up to 129 slots in
-one step with ``W = 2`` and 72 with ``W = 4``. On the committed geometry the receive walkers take 226 to 329
-extra slots per delay generator and emission, and the transmit walker 0 (the
-sources behind and at 25 mm) to 42 (the sources at 40 mm).
+The rings keep ``Q`` and ``dQ`` whole as 41-bit signed values. ``Q`` reaches
+2^40 at 4,096 λs, and under the first condition ``floor(Q / 16)`` fits the
+36-bit root input. The sign bit marks the few negative values that the setup
+roundings can leave near a walked point or a source, which the clamp turns
+into ``D = 0``. ``|dQ|`` is at most about ``2 · 4,096 · 8`` λs², below 2^33 in
+units of 2^-16.
 
 C-slow and slots
 ~~~~~~~~~~~~~~~~
 
-A walker lane interleaves two line groups (contexts A and B) over a two-stage
-loop, so each context gets every other clock. The lane's one 18 × 18 unsigned
-multiplier forms ``D_p²`` and is shared by the two contexts.
+Both walkers advance the two contexts of a line-group pair together in pair
+steps. A pair step emits the quads of A and then B for one depth, and the
+quad order out of every delay generator and out of the scheduler is fixed:
+``A_0, B_0, A_1, B_1, ...``.
 
-The two contexts of a walker advance together in pair steps. A pair step
-emits the quads of A and then B for one depth and takes twice the largest slot
-count of the eight walkers of the unit, emitting A in its second-to-last clock
-and B in its last. Depth 0 takes four slots, because the eight walkers load
-one per clock from the setup store. Depth 1 takes one slot, and every later
-depth one slot plus its retries. A held clock advances nothing. A receive
-walker that needs extra slots holds its own unit only, while extra slots of
-the transmit walker hold the transmit stream and so every unit. The quad
-order out of every delay generator is fixed: ``A_0, B_0, A_1, B_1, ...``.
+A pair step takes two core clocks, one per quad, and every pair takes two
+more clocks for its pair start. Depth 0 needs no load slots, because the
+load revolution walks it like any other depth, and no depth needs an extra
+slot. The rule is the same for the receive and the transmit walkers. At the
+2:1 clock ratio a walker can offer one quad per core clock, and a line-group
+pair takes ``2 · depths + 2`` clocks when nothing holds it. A held clock
+advances nothing on the core side, while the walker side runs on until the
+root FIFO is full. A full transmit FIFO holds the transmit stream and so
+every delay generator.
 
 Line groups and quads
 ---------------------
@@ -464,10 +532,11 @@ generator into sample pairs for the four lanes.
 The plan had a request queue of two quads, whose idle ports serve the younger
 quad. Out of context that gather took about 3,000 LUTs per channel, four times
 its estimate, so sixteen of them would not fit the device beside the other
-units. With one quad at a time the worst emission of the committed sequence
-takes 12,548 clocks in the cycle model, against 10,880 with two quads and the
-13,405-clock goal, and the gather loses its cross-quad compares, merging and
-one set of capture registers.
+units. With one quad at a time and the walkers of that time, which took retry
+slots, the worst emission of the committed sequence took 12,548 clocks in the
+cycle model, against 10,880 with two quads and the 13,405-clock goal, and the
+gather loses its cross-quad compares, merging and one set of capture
+registers. With root walkers for receive and transmit it takes 11,741 clocks.
 
 A lane sums a pixel in the clock in which all 16 channels have delivered it.
 The cycle model (``model/rate.py``) follows these rules and is judged against
@@ -900,8 +969,9 @@ Bits     Field
          gather takes in this clock, ``{k, f[5:2]}`` as sent to the gather (S14
          index, upper 4 bits of the 6-bit fraction)
 18       delay valid, the selected gather takes a quad in this clock
-19       extra slot, the selected delay generator is in a slot beyond the
-         first of its pair step (``g_max`` above 0)
+19       walker empty, the selected delay generator has a pair in progress
+         (from its ``pair_taken`` to the emission of its last quad) and its
+         root FIFO is empty in this clock
 20       stall, the selected gather holds its oldest quad (bank conflict or
          full lane FIFO)
 21       conflict, the selected arbiter leaves a request ungranted because both
@@ -1059,7 +1129,8 @@ Clocks
    * - ``clk_mem``
      - 100 MHz
      - same PLL
-     - SDRAM controller
+     - SDRAM controller, root walkers of the delay generators and the plane
+       scheduler (as ``clk_walker``)
    * - ``clk_host``
      - 100 MHz
      - clock output of the USB FIFO bridge, on a PCLK pin
@@ -1073,6 +1144,9 @@ Clocks
 - The edge and word clocks meet only inside the gearing cells. Every other pair
   of clocks is asynchronous, core and memory included, because the ASIC will
   not relate them.
+- The root walkers rely on no phase relation between ``clk_walker`` and
+  ``clk_core``. They need ``clk_walker`` at least twice ``clk_core`` only for
+  the full quad rate.
 - The slice receives ``clk_link_word`` as a port at the link receiver's
   boundary. The divider belongs to the FPGA top level (or to the ASIC clock
   generator), and the slice divides no clock itself.
@@ -1120,6 +1194,19 @@ Crossings
    * - core, memory
      - arm, stop, readback request, memory ready, readback done
      - request and acknowledge handshake, two-flop synchronizers
+   * - memory, core
+     - roots, one quad of 74 bits per entry
+     - gray-pointer FIFO of 8 quads in each root walker, core side leads
+   * - core, memory
+     - pair request and acknowledge of each root walker
+     - two-phase toggles, two-flop synchronizers
+   * - core, memory
+     - walker store words, ``depths`` and ``ddQ``
+     - held stable from the pair request to its acknowledge, read by the
+       walker side only in between
+   * - core, memory
+     - core reset to the walker side of every root walker
+     - reset synchronizer on ``clk_mem`` (``rst_walker_n``)
    * - oscillator, all
      - board reset
      - asserted asynchronously, released by each domain's reset synchronizer
@@ -1189,8 +1276,10 @@ arrives, because the clock block samples them on the 25 MHz oscillator clock.
      - ``RESET`` bit 1
      - Every register returns to its reset value (presets, counters,
        configuration number and trace registers). Capture ends, the SRAM
-       returns to the bridge, no frame is open, and the three FIFOs with a core
-       side are flushed. The bridge then admits from the next sequence start.
+       returns to the bridge, no frame is open, and every FIFO with a core
+       side is flushed, the root FIFOs of the walkers included. The walker
+       side of every root walker is reset with the core. The
+       bridge then admits from the next sequence start.
      - The link stays trained, loses the records that arrive during the flush
        and waits for the next header. The SDRAM and any readback run on. A
        frame packet in flight is padded to its length, and no command word is
@@ -1209,6 +1298,15 @@ arrives, because the clock block samples them on the 25 MHz oscillator clock.
        domain is back, keeping its frame number. A readback in flight is
        abandoned and the readback-cut bit set. A command whose last word was
        taken before the reset may or may not have run. The link sees nothing.
+
+The walker side of every root walker runs on ``clk_mem`` but is reset with
+the core. Its reset ``rst_walker_n`` is the core reset passed through one
+reset synchronizer on ``clk_mem`` in ``slice_top``, asserted asynchronously
+and released on ``clk_mem``. A memory reset alone therefore does not touch
+the walkers, and an emission being beamformed runs on through it.
+After a core reset the walker side is released two to three memory clocks
+after the core side, well before the first pair request, which needs the 16
+setup words of its pair.
 
 A loss of PLL lock is a board reset. No port accepts a transfer while the logic
 behind it is in reset:

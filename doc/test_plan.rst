@@ -4,10 +4,11 @@ Test plan
 Every expected value comes from the bit-exact model (``model/``). Unit
 testbenches check one block against the model or against hand-derived cases,
 the beamformer testbench checks the whole datapath, and the top-level
-testbench drives the FPGA design at its board ports. The hand-off protocol and
-the built clock crossings are also model-checked in Murphi. Each check has been
-seen to fail on a planted fault, and CI runs a drawn table of planted faults
-(``tests/cases/mutations.csv``) against the checks that must catch them.
+testbench drives the FPGA design at its board ports. The hand-off protocol,
+the crossing FIFO and the crossing handshake are also model-checked in
+Murphi. Each check has been seen to fail on a planted fault, and CI runs a
+drawn table of planted faults (``tests/cases/mutations.csv``) against the
+checks that must catch them.
 
 Checks in CI
 ------------
@@ -19,7 +20,7 @@ Target                   What it checks
                          Yosys ``read_slang``
 ``lint-fpga``            the FPGA top level with the ECP5 cell models
 ``test-model``           model units, reduced delay and image checks, and
-                         14 planted model faults
+                         13 planted model faults
 ``test-rate``            cycle model against hand-derived clock counts
 ``test-link``,           link receiver and speed bridge: landing, CRC,
 ``test-link-x``          refusal, loss, slips, clock stops, drift; no
@@ -32,9 +33,12 @@ Target                   What it checks
 ``test-lane``,           lanes bit-exact at every rounding edge;
 ``test-acc``             accumulator push, drops, host resets, repeat
                          assertion
-``test-delay``           delay generator against the model, slot rule,
-                         random quadratics
-``test-sched``           scheduler transmit stream and commit rules
+``test-delay``           delay generator against the model with the walker
+                         clock at several ratios to the core clock, stalls
+                         and core resets
+``test-sched``           scheduler with its transmit walker at twice the
+                         core clock: transmit setups and quads, slot rule,
+                         commit rules
 ``test-emission``        emission controller against the frame rules and the
                          hand-off cases
 ``test-beamformer``      the datapath bit-exact on short frames, with stalls,
@@ -65,6 +69,37 @@ stall (``top-host-rate``), the planted words of the top-level cases
 (``top-cases-planted``), the trace capture of the whole SDRAM, the
 out-of-context timing of the units and the Murphi models. Their figures are
 recorded in ``runs/``.
+
+Walkers
+-------
+
+The root walkers are tested inside their delay generator and inside the
+plane scheduler, because the rings, the root pipelines, the store handshake
+and the root FIFO only work together. The expected quads come from the model,
+which takes ``isqrt(floor(Q / 16))`` at every depth for receive and transmit
+alike. The same vectors serve every clock ratio.
+
+- ``test-delay`` runs the delay generator with ``clk_walker`` at 2, 2.37 and
+  1.6 times ``clk_core``, with core resets in the middle of a pair. Every
+  quad is compared with the model, and the quad order and pair starts with
+  the receive slot rule.
+- ``delay-sweep`` (outside CI) runs the same testbench on every channel,
+  source, plane and line of the committed geometry and on the lines through
+  and beside every front source.
+- ``delay-planted`` plants faults in the ring and in the root pipeline, and
+  ``test-delay`` must catch each.
+- ``test-sched`` runs the scheduler with ``clk_walker`` at twice ``clk_core``
+  and ``rst_walker_n`` released two walker clocks after the core reset. It
+  compares the ``Q0`` and ``dQ0`` of every transmit line setup and every
+  transmit quad with the model. Its rate run lets nothing stall and checks
+  the clocks between consecutive transmit quads against the slot rule (three
+  clocks from a pair's last quad to the next pair's first, one otherwise).
+- ``sched-planted`` plants, among others, a transmit store written at the
+  wrong position, which ``test-sched`` must catch.
+
+The root FIFO is an instance of the crossing FIFO whose Murphi model covers
+the read side leading. The pair request and acknowledge toggles have no
+Murphi model.
 
 Top-level cases
 ---------------
@@ -130,7 +165,7 @@ early. A copy of the host bridge that reports a packet across a core reset
 failed this check in a single run outside CI.
 
 The wait in ``fifo_depth`` is set by the start of the second record, from the
-emission time of the short sizes (17.5 µs). The testbench checks on every run
+emission time of the short sizes (16.2 µs). The testbench checks on every run
 that the header is still waiting 11 µs after it reached the FIFO head and that
 the SRAM is released within 12 µs, so a change of emission time fails the
 case instead of moving it into the band from 12 to 12.8 µs, where either
@@ -152,6 +187,10 @@ testbench yet.
   which need a reset placed on a given clock.
 - The smoke test on the synthesized netlist (``make netlist-smoke``) runs but
   fails until the project has a simulation model of the DP16KD block RAM.
+- Top level: a memory reset alone while an emission is beamformed, which the
+  receive walkers on the memory clock must ride through. The
+  ``memory_reset`` case resets the memory domain while a record lands, before
+  its emission is beamformed.
 
 Release checks
 --------------

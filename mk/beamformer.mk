@@ -1,7 +1,8 @@
 BEAM_DIR := $(BUILD)/beamformer
 BEAM_RTL := rtl/slice/slice_pkg.sv rtl/wrappers/slice_sram_dp.sv rtl/slice/sched_preset.sv \
             rtl/slice/sched_engine.sv rtl/slice/line_setup.sv rtl/slice/walker_setup.sv \
-            rtl/slice/root_unit.sv rtl/slice/delay_walker.sv \
+            rtl/slice/root_unit.sv rtl/slice/root_walker.sv rtl/slice/reset_sync.sv \
+            rtl/slice/cdc_sync.sv rtl/slice/cdc_fifo.sv rtl/wrappers/slice_sram_1r1w_2c.sv \
             rtl/slice/plane_sched.sv rtl/slice/apod_gen.sv rtl/slice/delay_gen.sv \
             rtl/slice/chan_sram.sv rtl/slice/gather.sv rtl/slice/pixel_lane.sv \
             rtl/slice/plane_acc.sv rtl/slice/beamformer.sv

@@ -15,8 +15,8 @@ define expect_fail
 	fi
 endef
 
-UNIT_FAULTS := lane-floor crc-init pair-order walker-digit walker-order-one unit-norm geometry-stale \
-               hex-width index-split status-sizes no-saturation
+UNIT_FAULTS := lane-floor crc-init pair-order walker-digit unit-norm geometry-stale \
+               index-split status-sizes no-saturation
 DELAY_FAULTS := unit-norm sigma-late walker-digit
 IMAGE_FAULTS := fraction-four-bits
 

@@ -17,7 +17,6 @@ COVERAGE_TESTS  = $(filter-out $(COVERAGE_OTHER) $(KNOWN_MISSES),$(filter test-%
 # Every Verilator testbench that those tests build, by its path under the
 # build folder. A testbench that is not listed stops the report.
 COVERAGE_BENCHES := beamformer/obj/beamformer_tb delay/obj/Vtb_delay_gen \
-                    delay/objw2/Vtb_delay_walker delay/objw4/Vtb_delay_walker \
                     emission/obj/emission_tb gather/obj/gather_tb \
                     infra/fifo_read_leads/tb infra/fifo_write_leads/tb infra/handshake/tb \
                     infra/sync/tb infra/sram/tb host/tb/tb host/pins/tb \

@@ -1,7 +1,9 @@
 SCHED_DIR     := $(BUILD)/sched
 SCHED_RTL     := rtl/slice/slice_pkg.sv rtl/slice/plane_sched.sv rtl/slice/sched_preset.sv \
                  rtl/slice/sched_engine.sv rtl/slice/line_setup.sv rtl/slice/walker_setup.sv \
-                 rtl/slice/root_unit.sv rtl/slice/delay_walker.sv rtl/wrappers/slice_sram_dp.sv
+                 rtl/slice/root_unit.sv rtl/slice/root_walker.sv rtl/slice/reset_sync.sv \
+                 rtl/slice/cdc_sync.sv rtl/slice/cdc_fifo.sv rtl/wrappers/slice_sram_1r1w_2c.sv \
+                 rtl/wrappers/slice_sram_dp.sv
 SCHED_VECTORS := $(SCHED_DIR)/vectors
 SCHED_TB      := $(SCHED_DIR)/obj/sched_tb
 
@@ -63,7 +65,8 @@ test-sched-crossing:
 	@grep -q ' 1 errors$$' $(SCHED_DIR)/crossing_bad.log
 
 sched-planted: $(SCHED_VECTORS)/done
-	sim/sched/planted.sh $(SCHED_DIR)/planted $(SCHED_VECTORS)
+	SCHED_SOURCES="$(SCHED_RTL) sim/sched/sched_tb.sv" \
+	  sim/sched/planted.sh $(SCHED_DIR)/planted $(SCHED_VECTORS)
 
 # OUT-OF-CONTEXT TIMING
 # The second run replaces the walker by registers to time the rest apart
@@ -71,7 +74,7 @@ sched-planted: $(SCHED_VECTORS)/done
 ooc-sched:
 	scripts/ooc.sh plane_sched $(BUILD)/ooc-sched 67 "1 2 3" $(SCHED_RTL)
 	scripts/ooc.sh plane_sched $(BUILD)/ooc-sched-own 67 "1 2 3" \
-	  $(filter-out rtl/slice/delay_walker.sv,$(SCHED_RTL)) sim/sched/walker_timing_stub.sv
+	  $(filter-out rtl/slice/root_walker.sv,$(SCHED_RTL)) sim/sched/walker_timing_stub.sv
 
 CI_TESTS += lint-sched test-sched sched-planted
 FULL_TARGETS += ooc-sched

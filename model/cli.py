@@ -2,7 +2,7 @@ import argparse
 import os
 import sys
 
-from model import delays, geometry, records, slice as slice_model
+from model import geometry, records, slice as slice_model
 
 
 def write_words(path, words, comment):
@@ -20,19 +20,6 @@ def sized_geometry(args):
 
 def command_geometry(args):
     print(geometry.write_geometry(args.out))
-
-
-def command_walkers(args):
-    geom = sized_geometry(args)
-    selection = {}
-    if args.plane is not None:
-        selection["planes"] = [args.plane]
-    if args.line is not None:
-        selection["lines"] = [args.line]
-    if args.channel is not None and args.source is None:
-        selection["channels"] = [args.channel]
-    count = delays.write_walker_vectors(args.out, geom, args.source, **selection)
-    print(f"{args.out}: {count} walkers")
 
 
 def command_frame(args):
@@ -69,14 +56,6 @@ def main(argv=None):
     sub = commands.add_parser("geometry", help="write the committed geometry file")
     sub.add_argument("--out")
     sub.set_defaults(run=command_geometry)
-
-    sub = commands.add_parser("walkers", help="walker vectors for $readmemh")
-    sub.add_argument("--out", required=True)
-    sub.add_argument("--source", type=int, help="transmit walkers of this source")
-    sub.add_argument("--plane", type=int)
-    sub.add_argument("--line", type=int)
-    sub.add_argument("--channel", type=int)
-    sub.set_defaults(run=command_walkers)
 
     sub = commands.add_parser("frame", help="link periods and host packet of one frame")
     sub.add_argument("--out", required=True, help="folder")

@@ -1,8 +1,7 @@
 import numpy as np
 
-from model.fixed import shift_round, to_hex
-from model.walker import (RECEIVE_WINDOW, TRANSMIT_WINDOW, exact_q, line_setup, setup_roots,
-                          walk)
+from model.fixed import shift_round
+from model.walker import exact_q, line_setup, ring_walk
 
 
 # LINE SETUP
@@ -173,7 +172,7 @@ def emission_delays(geom, source, fine_digits=None, fraction_bits=None, normaliz
     rx = receive_setup(geom, normalize)
     planes, lines, channels = rx.shape[1:]
     rx_flat = rx.reshape(3, -1)
-    rx_run = walk(rx_flat[0], rx_flat[1], rx_flat[2], depths, RECEIVE_WINDOW)
+    rx_run = ring_walk(rx_flat[0], rx_flat[1], rx_flat[2], depths)
 
     def receive_order(values):
         return values.T.reshape(planes, lines, channels, depths).transpose(0, 1, 3, 2)
@@ -186,7 +185,7 @@ def emission_delays(geom, source, fine_digits=None, fraction_bits=None, normaliz
     # transmit walkers
     tx = transmit_setup(geom, source)
     tx_flat = tx.reshape(3, -1)
-    tx_run = walk(tx_flat[0], tx_flat[1], tx_flat[2], depths, TRANSMIT_WINDOW)
+    tx_run = ring_walk(tx_flat[0], tx_flat[1], tx_flat[2], depths)
     result.d_tx = tx_run.d.T.reshape(planes, lines, depths)
     result.d_tx_fine = output_digit(result.d_tx, fine_digits)
     result.tx_slots = tx_run.slots.T.reshape(planes, lines, depths)
@@ -227,66 +226,3 @@ def pair_step_clocks(rx_slots):
     grouped = rx_slots.reshape(planes, lines // 8, 8, depths, channels)
     return 2 * grouped.max(axis=2)
 
-
-# TESTBENCH VECTORS
-
-def walker_vectors(geom, source=None, planes=None, lines=None, channels=None):
-    """Inputs, setup, D and slots of a set of walkers as a list of dicts.
-
-    source None gives receive walkers (q is a subaperture centre, window 2),
-    otherwise the transmit walkers of that source (window 4).
-    """
-    u_x, u_y, u_z = geom.line_vectors()
-    planes = range(u_x.shape[0]) if planes is None else planes
-    lines = range(geom.lines) if lines is None else lines
-    if source is None:
-        channels = range(len(geom.reg["centre"])) if channels is None else channels
-        targets = [(c, (geom.reg["centre"][c][0], geom.reg["centre"][c][1], 0)) for c in channels]
-        normalize = NORMALIZE_RECEIVE
-        window = RECEIVE_WINDOW
-    else:
-        targets = [(None, tuple(geom.reg["source"][source]))]
-        normalize = True
-        window = TRANSMIT_WINDOW
-    vectors = []
-    for plane in planes:
-        for line in lines:
-            u = (int(u_x[plane, line]), int(u_y[plane, line]), int(u_z[plane, line]))
-            for channel, q in targets:
-                q0, dq0, ddq = line_setup(u, q, geom.reg["r0"], geom.reg["dr"], normalize)
-                vectors.append({"plane": plane, "line": line, "channel": channel, "u": u,
-                                "q": tuple(int(c) for c in q), "setup": (q0, dq0, ddq)})
-    setup = np.array([v["setup"] for v in vectors], dtype=np.int64).T
-    d0, d1 = setup_roots(setup[0], setup[1])
-    run = walk(setup[0], setup[1], setup[2], geom.depths, window)
-    for n, vector in enumerate(vectors):
-        vector["roots"] = (int(d0[n]), int(d1[n]))
-        vector["d"] = run.d[:, n].tolist()
-        vector["slots"] = run.slots[:, n].tolist()
-    return vectors
-
-
-def write_walker_vectors(path, geom, source=None, **selection):
-    """Write walker vectors for $readmemh.
-
-    Every word is 64 bits, two's complement. Each walker takes 11 + 2 depths
-    words: one line each for u_x, u_y, u_z (S1.16), q_x, q_y, q_z (S13.4), Q0,
-    dQ0, ddQ (2^-16 sample^2, Q0 and dQ0 exact, not reduced modulo 2^36), D0
-    and D1 (2^-6 sample), then one line per depth with two words, the slots of
-    that step and D (2^-6 sample). The first line is a comment with r0, dr,
-    depths, the window and the walker count.
-    """
-    vectors = walker_vectors(geom, source, **selection)
-    window = RECEIVE_WINDOW if source is None else TRANSMIT_WINDOW
-    with open(path, "w") as handle:
-        handle.write(f"// model/delays.py walker vectors: r0 {geom.reg['r0']} dr {geom.reg['dr']} "
-                     f"depths {geom.depths} window {window} walkers {len(vectors)} "
-                     f"words_per_walker {11 + 2 * geom.depths}\n")
-        for vector in vectors:
-            words = list(vector["u"]) + list(vector["q"]) + list(vector["setup"])
-            words += list(vector["roots"])
-            for value in words:
-                handle.write(to_hex(value, 64) + "\n")
-            for slots, d in zip(vector["slots"], vector["d"]):
-                handle.write(f"{to_hex(slots, 64)} {to_hex(d, 64)}\n")
-    return len(vectors)

@@ -3,7 +3,7 @@ from dataclasses import dataclass, field
 
 import numpy as np
 
-from model.walker import LOAD_SLOTS
+from model.walker import PAIR_START_SLOTS
 
 # SIZES
 LANES = 4
@@ -13,6 +13,14 @@ QUEUE_QUADS = 1               # gather, one quad at a time
 LANE_ENTRIES = 16             # per lane FIFO
 READ_PORTS = 2                # per bank
 WRITE_LATENCY = 2             # retire to lane FIFO write, capture between
+
+# PAIR HANDSHAKE
+# A delay generator's store takes the next pair only once the ring has read the current one,
+# so the next pair's start waits for its setup (128 segment words at one clock each, 128
+# walker words at two) and for the request, load revolution, root pipeline and root FIFO of
+# the ring (about 12 clocks, 16 allowed). The start of the current pair stands for the read,
+# which the ring makes earlier.
+PAIR_SETUP_CLOCKS = 128 + 256 + 16
 
 # FIXED ALLOWANCE
 FILL_CLOCKS = 4               # ownership hand-over 2, delay assembly and rounding 2
@@ -28,8 +36,9 @@ class Stream:
     words: list               # [channel][quad] sample indices in lane order, merged
     rx_slots: list            # [channel][pair step]
     tx_slots: list            # [pair step]
-    base_slots: list          # [pair step], load slots at depth 0 else one
+    base_slots: list          # [pair step], pair start at depth 0 else one
     pixels: int
+    depths: int = None        # pair steps per pair
 
 
 @dataclass
@@ -42,6 +51,7 @@ class Result:
     backpressure: list        # per channel, clocks a take waited on a lane full flag
     walker_hold: list         # per channel, clocks held by the elastic full flag
     transmit_wait: list       # per channel, clocks waiting for the transmit stream
+    handshake_wait: list      # per channel, clocks a pair waited for its setup
     transmit_hold: int        # scheduler clocks held by a full flag
     lane_bubbles: int
     peak: dict = field(default_factory=dict)
@@ -82,19 +92,20 @@ def build_stream(delays, lines, depths, fetch_gated=False):
     # slots per pair step
     rx = quad_order(delays.rx_slots, lines, depths).reshape(quads // 2, 2 * LANES, channels)
     tx = quad_order(delays.tx_slots, lines, depths).reshape(quads // 2, 2 * LANES)
-    base = np.where(np.arange(quads // 2) % depths == 0, LOAD_SLOTS, 1)
+    base = np.where(np.arange(quads // 2) % depths == 0, PAIR_START_SLOTS, 1)
     return Stream(words=words, rx_slots=rx.max(axis=1).T.tolist(), tx_slots=tx.max(axis=1).tolist(),
-                  base_slots=base.tolist(), pixels=quads * LANES)
+                  base_slots=base.tolist(), pixels=quads * LANES, depths=depths)
 
 
 # CYCLE SIMULATION
 
 def simulate(stream, ports=READ_PORTS, extra_slots=True, bounded=True, global_stall=False,
-             queue_quads=None):
+             queue_quads=None, pair_setup=None):
     """Clock-by-clock run of one emission. With ports None every request is granted.
 
     queue_quads 2 runs the earlier two-quad request queue, in which a quad with no word retires
-    when it reaches the head of the queue.
+    when it reaches the head of the queue. pair_setup is the least number of clocks from the
+    start of one receive pair to the start of the next, None for no such limit.
     """
     words = stream.words
     channels = len(words)
@@ -106,6 +117,8 @@ def simulate(stream, ports=READ_PORTS, extra_slots=True, bounded=True, global_st
     else:
         rx_slots = [stream.base_slots] * channels
         tx_slots = stream.base_slots
+    if pair_setup is not None and not stream.depths:
+        raise ValueError("a pair setup limit needs the depths of the stream")
     if queue_quads is None:
         queue_quads = QUEUE_QUADS
     if global_stall:
@@ -124,6 +137,7 @@ def simulate(stream, ports=READ_PORTS, extra_slots=True, bounded=True, global_st
     tx_full = False
     rx_step = [0] * channels
     rx_pos = [0] * channels
+    pair_started = [0] * channels
     emitted = [0] * channels
     elastic_full = [False] * channels
     taken = [0] * channels
@@ -140,6 +154,7 @@ def simulate(stream, ports=READ_PORTS, extra_slots=True, bounded=True, global_st
     backpressure = [0] * channels
     walker_hold = [0] * channels
     transmit_wait = [0] * channels
+    handshake_wait = [0] * channels
     transmit_hold = 0
     bubbles = 0
     peak = {"transmit": 0, "elastic": 0, "lane": 0}
@@ -246,6 +261,11 @@ def simulate(stream, ports=READ_PORTS, extra_slots=True, bounded=True, global_st
                 continue
             slots = rx_slots[c][step]
             pos = rx_pos[c]
+            if pair_setup is not None and pos == 0 and step % stream.depths == 0:
+                if step and clock < pair_started[c] + pair_setup:
+                    handshake_wait[c] += 1
+                    continue
+                pair_started[c] = clock
             if pos >= 2 * slots - 2:
                 if tx_written <= emitted[c]:
                     transmit_wait[c] += 1
@@ -279,7 +299,8 @@ def simulate(stream, ports=READ_PORTS, extra_slots=True, bounded=True, global_st
     return Result(cycles=FILL_CLOCKS + last_pop + 1 + DRAIN_CLOCKS, pixels=stream.pixels,
                   last_pop=last_pop, pop_clock=pop_clock, conflict=conflict,
                   backpressure=backpressure, walker_hold=walker_hold,
-                  transmit_wait=transmit_wait, transmit_hold=transmit_hold,
+                  transmit_wait=transmit_wait, handshake_wait=handshake_wait,
+                  transmit_hold=transmit_hold,
                   lane_bubbles=bubbles, peak=peak)
 
 
@@ -357,7 +378,8 @@ def emission_figures(geom, source, label):
 
     delays = emission_delays(geom, source)
     stream = build_stream(delays, geom.lines, geom.depths)
-    runs = {name: simulate(stream, **options) for name, options in BREAKDOWN}
+    runs = {name: simulate(stream, pair_setup=PAIR_SETUP_CLOCKS, **options)
+            for name, options in BREAKDOWN}
     design = runs["design"]
     pairs = len(stream.base_slots) // geom.depths
     pair_end = [design.pop_clock[2 * geom.depths * (n + 1) - 1] for n in range(pairs)]
@@ -380,6 +402,7 @@ def emission_figures(geom, source, label):
         "backpressure_clocks": max(design.backpressure),
         "walker_hold_clocks": max(design.walker_hold),
         "transmit_wait_clocks": max(design.transmit_wait),
+        "handshake_wait_clocks": max(design.handshake_wait),
         "lane_bubbles": design.lane_bubbles,
         "all_gated_quads": int((~gate.any(axis=1)).sum()),
         "peak": design.peak,
@@ -387,7 +410,7 @@ def emission_figures(geom, source, label):
     }
     for name, fetch_gated, options in EARLIER:
         earlier = build_stream(delays, geom.lines, geom.depths, fetch_gated=fetch_gated)
-        figures[name] = simulate(earlier, **options).cycles
+        figures[name] = simulate(earlier, pair_setup=PAIR_SETUP_CLOCKS, **options).cycles
     return figures
 
 
@@ -423,7 +446,7 @@ def _git_commit():
 def format_report(results, full_size, commit):
     lines = [f"commit {commit}", ""]
     header = (f"{'emission':>12} {'kind':>6} {'cycles':>7} {'px/clk':>6} {'base':>6} {'walker':>6} "
-              f"{'conflict':>8} {'backpr':>6} {'rx_slot':>7} {'tx_slot':>7} {'gated_q':>7} "
+              f"{'conflict':>8} {'backpr':>6} {'rx_slot':>7} {'tx_slot':>7} {'setup':>5} {'gated_q':>7} "
               f"{'two_quads':>9} {'gated_fetch':>11} {'global':>7} {'earlier':>7}")
     lines.append(header)
     for r in results:
@@ -431,6 +454,7 @@ def format_report(results, full_size, commit):
             f"{r['label']:>12} {r['kind']:>6} {r['cycles']:7d} {r['pixels_per_clock']:6.3f} "
             f"{r['base']:6d} {r['walker']:6d} {r['conflicts']:8d} {r['backpressure']:6d} "
             f"{r['rx_extra_slot_clocks']:7d} {r['tx_extra_slot_clocks']:7d} "
+            f"{r['handshake_wait_clocks']:5d} "
             f"{r['all_gated_quads']:7d} {r['two_quads']:9d} {r['gated_fetch']:11d} {r['global_stall']:7d} "
             f"{r['earlier_plan']:7d}")
     sequence = [r for r in results if r["label"].isdigit()]

@@ -2,16 +2,11 @@ import numpy as np
 
 from model.fixed import shift_round
 
-RECEIVE_WINDOW = 2
-TRANSMIT_WINDOW = 4
-LOAD_SLOTS = 4                # depth 0, eight walkers loaded one per clock
+PAIR_START_SLOTS = 2          # depth 0, pair start before A and B
 
 # RANGE
-D_BITS = 18                   # U12.6
-X_LIMIT = 1 << 31             # Qt - D_p^2, 32 bits signed
-PREDICTION_LIMIT = 2048       # 32 samples, 2^-6
 DDQ_LIMIT = 2 * 2048 * 2048   # dr at most 8 samples, 2^-16
-Q_BITS = 36                   # Q and dQ are kept modulo 2^36
+RING_BITS = 41                # Q and dQ, signed and exact
 
 
 def line_setup(u, q, r0, dr, normalize=True):
@@ -62,17 +57,6 @@ def isqrt(values):
     return np.where(values > 0, root, 0)
 
 
-def setup_roots(q0, dq0):
-    """D(0) and D(1) (2^-6) from the shared square-root unit."""
-    q0 = np.asarray(q0, dtype=np.int64)
-    return isqrt(q0 >> 4), isqrt((q0 + np.asarray(dq0, dtype=np.int64)) >> 4)
-
-
-def prediction(d, e, f, window):
-    """Order-2 prediction D + e + f, clamped to the window's reach."""
-    return np.clip(d + e + f, window, (1 << D_BITS) - 1)
-
-
 class WalkerRun:
     """Result of a walk: D (2^-6) and slots, each int64 [depth, walker]."""
 
@@ -86,86 +70,47 @@ def _check_range(condition, message):
         raise ValueError(message)
 
 
-def walk(q0, dq0, ddq, depths, window=RECEIVE_WINDOW):
-    """Walk every walker of the vectors q0, dq0, ddq (2^-16) down depths steps.
+# RING
 
-    ddq may be one value for all walkers. Raises ValueError when a walker
-    leaves the range the hardware is built for.
+def ring_walk(q0, dq0, ddq, depths):
+    """Walk on the root ring, receive or transmit: D (2^-6) and slots, each
+    int64 [depth, walker].
+
+    The ring steps Q and dQ exactly and takes every root from floor(Q / 16),
+    so there is no retry. Depth 0 carries the pair start. Raises ValueError
+    when Q or dQ leaves the ring's 41 bits.
     """
     q0 = np.asarray(q0, dtype=np.int64)
     dq0 = np.asarray(dq0, dtype=np.int64)
     ddq = np.broadcast_to(np.asarray(ddq, dtype=np.int64), q0.shape)
-    count = q0.shape[0]
     _check_range((ddq >= 0) & (ddq <= DDQ_LIMIT), f"ddQ = {int(ddq.max())}, dr above 8 samples")
 
+    # dQ moves one way, so its ends bound it.
     q = exact_q(q0, dq0, ddq, depths)
-    qt = q >> 4                                                # 2^-12
+    dq_last = dq0 + max(depths - 1, 0) * ddq
+    limit = 1 << (RING_BITS - 1)
+    _check_range((q >= -limit) & (q < limit), "Q leaves 41 bits, a distance reaches 4,096 samples")
+    _check_range((np.abs(dq0) < limit) & (np.abs(dq_last) < limit), "dQ leaves 41 bits")
 
-    # The hardware keeps Q modulo 2^36 and takes X modulo 2^32, which is exact
-    # while |X| < 2^31.
-    qt_modulo = (q & ((1 << Q_BITS) - 1)) >> 4
-    roots = isqrt(qt)
-    d_limit = (1 << D_BITS) - 2 * window - 2
-    _check_range(roots < d_limit, f"a distance reaches D = {int(roots.max())}, above "
-                                  f"{d_limit - 1} (4,096 samples less the window)")
-    d_out = np.zeros((depths, count), dtype=np.int64)
-    slots = np.ones((depths, count), dtype=np.int64)
-    d_out[0] = roots[0]
-    slots[0] = LOAD_SLOTS
-    if depths < 2:
-        return WalkerRun(d_out, slots)
-    d_out[1] = roots[1]
-
-    # state after depth 1
-    d = d_out[1].copy()
-    e = d_out[1] - d_out[0]
-    f = np.zeros(count, dtype=np.int64)
-    offsets = np.arange(-window, window + 2, dtype=np.int64)[:, None]
-    top = 2 * window + 2
-    retry_limit = PREDICTION_LIMIT // (2 * window + 1) + 2
-
-    for i in range(1, depths - 1):
-        target = qt[i + 1]
-        target_modulo = qt_modulo[i + 1]
-        predicted = prediction(d, e, f, window)
-        _check_range(np.abs(predicted - roots[i + 1]) < PREDICTION_LIMIT,
-                     f"prediction misses by 32 samples or more at depth {i + 1}")
-        accepted = np.zeros(count, dtype=np.int64)
-        pending = np.ones(count, dtype=bool)
-        for _ in range(retry_limit):
-            x = target - predicted * predicted
-            _check_range(np.abs(x[pending]) < X_LIMIT, f"|X| reaches 2^31 at depth {i + 1}")
-            x = ((target_modulo - predicted * predicted + X_LIMIT) & (2 * X_LIMIT - 1)) - X_LIMIT
-
-            # window of exact compares
-            passed = (predicted + offsets <= 0) | (x >= offsets * (2 * predicted + offsets))
-            passing = passed.sum(axis=0)
-            done = pending & (passing >= 1) & (passing < top)
-            accepted[done] = predicted[done] + passing[done] - window - 1
-            pending &= ~done
-            if not pending.any():
-                break
-
-            # retry slot
-            slots[i + 1] += pending
-            lower = np.maximum(predicted - (2 * window + 1), window)
-            predicted = np.where(pending & (passing == 0), lower,
-                                 np.where(pending, predicted + 2 * window + 1, predicted))
-        else:
-            raise AssertionError(f"no root after {retry_limit} slots at depth {i + 1}")
-
-        # The window compares must give the root exactly.
-        if not np.array_equal(accepted, roots[i + 1]):
-            raise AssertionError(f"walker differs from the exact root at depth {i + 1}")
-        step = accepted - d
-        f = step - e
-        e = step
-        d = accepted
-        d_out[i + 1] = accepted
-    return WalkerRun(d_out, slots)
+    slots = np.ones((depths, q0.shape[0]), dtype=np.int64)
+    slots[0] = PAIR_START_SLOTS
+    return WalkerRun(isqrt(q >> 4), slots)
 
 
-def walker_outputs(q0, dq0, ddq, depths, window=RECEIVE_WINDOW):
-    """D (2^-6) and slots of every walker as lists of ints [walker][depth]."""
-    run = walk(q0, dq0, ddq, depths, window)
-    return run.d.T.tolist(), run.slots.T.tolist()
+# SETUP WORDS
+
+def _pack(fields):
+    word = 0
+    for value, bits in fields:
+        word = (word << bits) | (int(value) & ((1 << bits) - 1))
+    return word
+
+
+def receive_word(q0, dq0):
+    """Receive walker word {26'b0, dQ0, Q0}, both 41-bit two's complement, 2^-16."""
+    limit = 1 << (RING_BITS - 1)
+    for name, value in (("Q0", q0), ("dQ0", dq0)):
+        if not -limit <= int(value) < limit:
+            raise ValueError(f"{name} = {int(value)} does not fit {RING_BITS} bits")
+    return _pack([(dq0, RING_BITS), (q0, RING_BITS)])
+

@@ -11,6 +11,47 @@ CONSTRAINED = re.compile(r"constraining clock net '([^']+)' to ([0-9.]+) MHz")
 EDGE = re.compile(r"^(posedge|negedge) (\S+)$")
 TOLERANCE = 1e-3  # relative, nextpnr stores periods in picoseconds
 
+# Every pair of fabric clocks that a routed path joins must be listed here, and
+# every listed pair must be in the report. nextpnr reports only the worst path
+# of each pair, so its bound covers every signal listed for the pair. The ECP5
+# times asynchronous reset pins like data inputs, so reset synchronizers
+# appear as crossings too.
+CROSSINGS = [
+    # LINK
+    ("clk_link_word", "clk_core", "sample FIFO write pointer, data and flush acknowledge"),
+    ("clk_link_word", "clk_core", "trained, loss, clock toggle, illegal period count"),
+    ("clk_core", "clk_link_word", "sample FIFO read pointer and flush request, link restart"),
+
+    # TRACE AND SDRAM
+    ("clk_core", "clk_mem", "trace FIFO write pointer, data and flush request"),
+    ("clk_mem", "clk_core", "trace FIFO read pointer and flush acknowledge"),
+    ("clk_core", "clk_mem", "arm, stop, readback request"),
+    ("clk_mem", "clk_core", "memory ready, readback done"),
+
+    # RECEIVE WALKERS, IN EVERY DELAY GENERATOR
+    ("clk_mem", "clk_core", "root FIFO write pointer, data and flush acknowledge"),
+    ("clk_core", "clk_mem", "root FIFO read pointer and flush request"),
+    ("clk_core", "clk_mem", "pair request toggle"),
+    ("clk_mem", "clk_core", "pair acknowledge toggle"),
+    ("clk_core", "clk_mem", "walker store words, depths and ddq into walker-side registers"),
+    ("clk_core", "clk_mem", "core reset into the walker reset synchronizer"),
+
+    # HOST
+    ("clk_core", "usb_clk", "frame FIFO write pointer, data and flush request"),
+    ("usb_clk", "clk_core", "frame FIFO read pointer and flush acknowledge"),
+    ("usb_clk", "clk_core", "register commands, push finished"),
+    ("clk_core", "usb_clk", "register read data and acknowledges, core reset"),
+    ("clk_mem", "usb_clk", "readback FIFO write pointer, data and flush acknowledge"),
+    ("usb_clk", "clk_mem", "readback FIFO read pointer and flush request"),
+
+    # CLOCKS AND RESETS
+    ("osc_clk", "clk_link_word", "board reset, link reset"),
+    ("osc_clk", "clk_core", "board reset, core reset"),
+    ("osc_clk", "clk_mem", "board reset, memory reset"),
+    ("osc_clk", "usb_clk", "board reset, host reset"),
+    ("clk_core", "osc_clk", "domain reset requests"),
+]
+
 
 def clock_argument(text):
     name, separator, value = text.partition("=")
@@ -107,6 +148,9 @@ def main():
     # Crossings
     # nextpnr cannot cut a path between clocks, so every crossing is bounded
     # instead, to one period of the faster clock.
+    listed = {}
+    for source_clock, sink_clock, signals in CROSSINGS:
+        listed.setdefault((source_clock, sink_clock), []).append(signals)
     crossings = []
     for path in paths:
         try:
@@ -133,11 +177,25 @@ def main():
         if delay > bound:
             failures.append(f"crossing {source_clock} to {sink_clock}: {delay:.3f} ns over {bound:.3f} ns")
 
+        # An I/O clock meets the fabric only in its I/O cells, so its paths are
+        # bounded but not listed.
+        io_pair = source_clock in io_clocks or sink_clock in io_clocks
+        if not io_pair and (source_clock, sink_clock) not in listed:
+            failures.append(f"crossing {source_clock} to {sink_clock} is not listed")
+
+    reported = {(source_clock, sink_clock) for source_clock, sink_clock, _, _ in crossings}
+    for source_clock, sink_clock in sorted(listed):
+        timed = source_clock in expected and sink_clock in expected
+        if timed and (source_clock, sink_clock) not in reported:
+            failures.append(f"listed crossing {source_clock} to {sink_clock} is missing from the report")
+
     if crossings:
         print()
         print(f"{'Crossing':44} {'Delay ns':>9} {'Bound ns':>9}")
         for source_clock, sink_clock, delay, bound in sorted(crossings):
             print(f"{source_clock + ' to ' + sink_clock:44} {delay:9.3f} {bound:9.3f}")
+            for signals in listed.get((source_clock, sink_clock), []):
+                print(f"    {signals}")
 
     # Hold
     holds = HOLD_VIOLATION.findall(log)

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# usage: scripts/ooc.sh TOP OUT_DIR FREQ_MHZ "SEEDS" FILE...
+# usage: scripts/ooc.sh TOP OUT_DIR FREQ_MHZ|CLOCK=MHZ,... "SEEDS" FILE...
 set -euo pipefail
 
 if [ $# -lt 5 ]; then
@@ -14,6 +14,19 @@ shift 4
 
 mkdir -p "$out"
 
+# A list such as clk=67,clk_walker=133 gives each clock its own target
+# through a pre-pack script, and each is then judged on its own.
+clock_args=(--freq "$freq")
+clocks=()
+if [[ $freq == *=* ]]; then
+  IFS=, read -r -a clocks <<<"$freq"
+  : >"$out/clocks.py"
+  for clock in "${clocks[@]}"; do
+    echo "ctx.addClock(\"${clock%%=*}\", ${clock#*=})" >>"$out/clocks.py"
+  done
+  clock_args=(--pre-pack "$out/clocks.py")
+fi
+
 # SYNTHESIS
 yosys -q -l "$out/yosys.log" -p "read_slang $*; hierarchy -check -top $top; \
   synth_ecp5 -nowidelut -top $top -json $out/$top.json; stat"
@@ -23,7 +36,7 @@ pids=()
 for seed in $seeds; do
   nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static \
     --pre-pack "$(dirname "$0")/flow/carry.py" \
-    --freq "$freq" --seed "$seed" --json "$out/$top.json" \
+    "${clock_args[@]}" --seed "$seed" --json "$out/$top.json" \
     --report "$out/report_$seed.json" -l "$out/pnr_$seed.log" -q \
     >"$out/pnr_$seed.stdout" 2>&1 &
   pids+=($!)
@@ -46,6 +59,28 @@ summary=$out/summary.txt
     log=$out/pnr_$seed.log
     util=$(grep -E "Info:\s+(TRELLIS_COMB|TRELLIS_FF|MULT18X18D|TRELLIS_RAMW):" "$log" \
       | sed -E 's/Info:\s+//; s/\s+/ /g' | tr '\n' ';' || true)
+    if [ ${#clocks[@]} -gt 0 ]; then
+      line="seed $seed:"
+      missed=0
+      for clock in "${clocks[@]}"; do
+        name=${clock%%=*}
+        fmax=$(grep -E "Max frequency for clock +'$name'" "$log" | tail -n 1 \
+          | sed -E 's/.*: ([0-9.]+) MHz.*/\1/' || true)
+        if [ -z "$fmax" ]; then
+          line="$line $name no timing report,"
+          missed=1
+        elif awk -v f="$fmax" -v t="${clock#*=}" 'BEGIN { exit !(f < t) }'; then
+          line="$line $name fmax $fmax MHz below ${clock#*=},"
+          missed=1
+        else
+          line="$line $name fmax $fmax MHz,"
+        fi
+      done
+      [ -n "$util" ] || { line="$line no utilization report,"; missed=1; }
+      echo "${line%,}; $util"
+      [ $missed -eq 0 ] || status=1
+      continue
+    fi
     fmax=$(grep -E "Max frequency for clock" "$log" | tail -n 1 \
       | sed -E 's/.*: ([0-9.]+) MHz.*/\1/' || true)
     if [ -z "$fmax" ] || [ -z "$util" ]; then

@@ -4,6 +4,8 @@ module beamformer
 (
   input  logic                                     clk_core,
   input  logic                                     rst_core_n,
+  input  logic                                     clk_walker,               // walkers, clk_mem in the slice
+  input  logic                                     rst_walker_n,             // core reset on clk_walker
 
   // PRESET BUS AND COMMIT
   input  logic                                     bus_write,
@@ -58,7 +60,7 @@ module beamformer
   // TRACE STATUS, every core clock
   output logic        [NUM_CHANNELS-1:0]                quad_take,      // the gather takes a quad
   output lane_delay_t [NUM_CHANNELS-1:0][NUM_LANES-1:0] quad_lane,      // lanes of that quad
-  output logic        [NUM_CHANNELS-1:0]                extra_slot,
+  output logic        [NUM_CHANNELS-1:0]                walker_empty,
   output logic        [NUM_CHANNELS-1:0]                gather_stall,
   output logic        [NUM_CHANNELS-1:0]                bank_conflict,
   output logic        [NUM_LANES-1:0]                   lane_take       // the lane sums a pixel
@@ -82,6 +84,8 @@ module beamformer
   plane_sched scheduler (
     .clk                    (clk_core),
     .rst_n                  (rst_core_n),
+    .clk_walker             (clk_walker),
+    .rst_walker_n           (rst_walker_n),
     .preset_write           (bus_write),
     .preset_read            (bus_read),
     .preset_address         (bus_address),
@@ -145,6 +149,8 @@ module beamformer
     delay_gen delays (
       .clk           (clk_core),
       .rst_n         (rst_core_n),
+      .clk_walker    (clk_walker),
+      .rst_walker_n  (rst_walker_n),
       .ddq           (emission_ddq),
       .record_length (emission_record_length),
       .depths        (emission_depths),
@@ -157,7 +163,7 @@ module beamformer
       .rx_valid      (quad_valid),
       .rx_ready      (quad_ready),
       .rx_quad       (quad),
-      .extra_slot    (extra_slot[channel])
+      .walker_empty  (walker_empty[channel])
     );
 
     chan_sram memory (

@@ -3,7 +3,13 @@ module delay_gen
   import slice_pkg::*;
 (
   input  logic                       clk,
+  // The unit resets its own flops synchronously, and the walker and its
+  // crossings asynchronously, from the same synchronized core reset.
+  /* verilator lint_off SYNCASYNCNET */
   input  logic                       rst_n,
+  /* verilator lint_on SYNCASYNCNET */
+  input  logic                       clk_walker,      // at least twice clk for one quad per clock
+  input  logic                       rst_walker_n,    // rst_n synchronized to clk_walker
 
   // EMISSION CONSTANTS
   input  logic [24:0]                ddq,             // 2 dr^2, 2^-16
@@ -13,7 +19,9 @@ module delay_gen
   // SETUP, 8 SEGMENTS THEN 8 WALKER WORDS PER LINE-GROUP PAIR
   input  logic                       setup_valid,
   output logic                       setup_ready,
-  input  logic [107:0]               setup_data,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [107:0]               setup_data,      // walker words {26'b0, dQ0, Q0}
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // TRANSMIT
   input  logic                       tx_valid,
@@ -25,11 +33,11 @@ module delay_gen
   input  logic                       rx_ready,
   output rx_quad_t                   rx_quad,
 
-  output logic                       extra_slot       // walker in a retry slot
+  output logic                       walker_empty     // a pair is walked but no quad is ready
 );
 
   localparam int D_BITS = 18;                         // U12.6
-  localparam int Q_BITS = 36;                         // 2^-16, modulo 2^36
+  localparam int Q_BITS = 41;                         // signed, 2^-16
   localparam int QUADS  = 8;
 
   // SETUP ROUTING
@@ -56,17 +64,21 @@ module delay_gen
   end
 
   // WALKER WORD STORE
-  // Written only while no pair is pending, and the walker reads it only while
-  // one is, so a read never meets a write.
-  logic [2*D_BITS+2*Q_BITS-1:0]      store [8];
-  logic [2:0]                        load_index;
-  logic [D_BITS-1:0]                 load_d0, load_d1;
-  logic [Q_BITS-1:0]                 load_q0, load_dq0;
+  // Half h holds lanes 2h and 2h + 1 at address {context, lane[0]}. The store
+  // is written only while no pair is pending and read on the walker clock only
+  // while one is, so a read never meets a write.
+  logic [1:0]                        load_index;
+  logic [1:0][Q_BITS-1:0]            load_q0, load_dq0;
 
-  always_ff @(posedge clk)
-    if (setup_take && setup_count[3]) store[setup_count[2:0]] <= setup_data;
+  for (genvar half = 0; half < 2; half++) begin : g_store
+    logic [2*Q_BITS-1:0] entries [4];
 
-  assign {load_d1, load_d0, load_dq0, load_q0} = store[load_index];
+    always_ff @(posedge clk)
+      if (setup_take && setup_count[3] && setup_count[1] == half)
+        entries[{setup_count[2], setup_count[0]}] <= setup_data[2*Q_BITS-1:0];
+
+    assign {load_dq0[half], load_q0[half]} = entries[load_index];
+  end
 
   // APODIZATION
   logic                              pair_start;
@@ -89,11 +101,11 @@ module delay_gen
   // WALKER
   logic [NUM_LANES-1:0][D_BITS-1:0]  emit_d;
 
-  delay_walker #(.WINDOW(2)) u_walker (
+  root_walker u_walker (
     .clk, .rst_n, .hold, .depths, .ddq,
-    .pair_ready(pending), .pair_taken, .load_index,
-    .load_d0, .load_d1, .load_q0, .load_dq0,
-    .pair_start, .emit, .emit_context, .emit_d, .extra_slot
+    .pair_ready(pending), .pair_taken,
+    .pair_start, .emit, .emit_context, .emit_d, .walker_empty,
+    .clk_walker, .rst_walker_n, .load_index, .load_q0, .load_dq0
   );
 
   // TRANSMIT FIFO
@@ -168,8 +180,8 @@ module delay_gen
   end
 
   // EMISSION AND HOLD
-  // The walker stops on the receive buffer's full flag, and at a quad
-  // position without a transmit quad.
+  // The walker's head quad waits on the receive buffer's full flag, and
+  // while no transmit quad is there.
   typedef struct packed {
     logic [1:0]                          gate;        // lanes 1 and 0
     logic [WEIGHT_BITS-1:0]              weight;

@@ -4,6 +4,8 @@ module plane_sched
 (
   input  logic                                  clk,
   input  logic                                  rst_n,
+  input  logic                                  clk_walker,    // transmit walker
+  input  logic                                  rst_walker_n,  // rst_n synchronized to clk_walker
 
   // PRESET BUS, 0x100 TO 0x7FF, ANSWERED TWO CLOCKS AFTER THE STROBE
   output logic                                  preset_ready,
@@ -243,13 +245,9 @@ module plane_sched
     .gate_g0, .gate_g1, .gate_g2, .crossing
   );
 
-  // RECEIVE AND TRANSMIT SETUP
+  // RECEIVE SETUP
   logic [3:0]                    stream_pairs;
-  logic                          transmit_setup_valid;
-  logic signed [40:0]            transmit_q0, transmit_dq0;
   logic [39:0]                   dq_step;
-  logic                          transmit_done;
-  logic [107:0]                  transmit_word;
   logic                          word_valid, word_ready;
   logic [107:0]                  word;
 
@@ -263,8 +261,6 @@ module plane_sched
     .directions_ready(directions_valid ? directions_ready : 4'd0),
     .directions_read(receive_read), .direction_index(receive_index),
     .direction_word(receive_word),
-    .transmit_valid(transmit_setup_valid), .transmit_q0, .transmit_dq0,
-    .transmit_done, .transmit_word,
     .word_valid, .word_ready, .word
   );
 
@@ -371,12 +367,14 @@ module plane_sched
 
   // TRANSMIT LINE SETUP
   // The engine starts the lines of pair k once the walker has taken pair
-  // k - 1 from the store, so the results never overwrite a pair that waits
-  // there.
+  // k - 1 from the store, so the results never overwrite a pair that the
+  // walker clock may still read.
   logic [3:0]                    transmit_taken;      // pairs the walker has taken
   logic [3:0]                    transmit_written;    // pairs complete in the store
-  logic [2:0]                    result_index;
+  logic [2:0]                    result_index;        // {context, lane}
   logic                          own_ready;
+  logic                          transmit_setup_valid;
+  logic signed [40:0]            transmit_q0, transmit_dq0;
   logic                          pair_taken;
 
   assign transmit_free = transmit_written == transmit_taken;
@@ -388,8 +386,8 @@ module plane_sched
       transmit_written <= '0;
       result_index <= '0;
     end else begin
-      if (transmit_done) result_index <= result_index + 3'd1;
-      if (transmit_done && result_index == 3'd7) transmit_written <= transmit_written + 4'd1;
+      if (transmit_setup_valid) result_index <= result_index + 3'd1;
+      if (transmit_setup_valid && result_index == 3'd7) transmit_written <= transmit_written + 4'd1;
       if (pair_taken) transmit_taken <= transmit_taken + 4'd1;
     end
   end
@@ -403,17 +401,35 @@ module plane_sched
   );
 
   // TRANSMIT STORE
-  logic [107:0]                  transmit_store [8];
-  logic [2:0]                    load_index;
-  logic [17:0]                   load_d0, load_d1;
-  logic [35:0]                   load_q0, load_dq0;
+  // Half h holds lanes 2h and 2h + 1 at {context, lane[0]}, the position of
+  // the walker's ring h. The walker clock reads it only between its pair
+  // request and acknowledge.
+  logic [1:0]                    load_index;
+  logic [1:0][40:0]              load_q0, load_dq0;
 
-  always_ff @(posedge clk)
-    if (transmit_done) transmit_store[result_index] <= transmit_word;
+  for (genvar half = 0; half < 2; half++) begin : g_store
+    logic [81:0] entries [4];
 
-  assign {load_d1, load_d0, load_dq0, load_q0} = transmit_store[load_index];
+    always_ff @(posedge clk)
+      if (transmit_setup_valid && result_index[1] == 1'(half))
+        entries[{result_index[2], result_index[0]}] <= {transmit_dq0, transmit_q0};
 
-  // TRANSMIT WALKERS
+    assign {load_dq0[half], load_q0[half]} = entries[load_index];
+  end
+
+  // PAIR REQUEST
+  // The walker requests a pair on a rising pair_ready, and gate_pending can
+  // fall at the pair start before pair_taken comes back. The level is
+  // therefore held from the clock in which the store and the gate forms are
+  // complete until pair_taken.
+  logic                          transmit_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || pair_taken)                                     transmit_ready <= 1'b0;
+    else if (transmit_written != transmit_taken && gate_pending)  transmit_ready <= 1'b1;
+  end
+
+  // TRANSMIT WALKER
   logic                          walker_hold;
   logic                          emit, emit_context;
   logic [NUM_LANES-1:0][17:0]    emit_d;
@@ -422,11 +438,11 @@ module plane_sched
   assign push = emit && &tx_ready;
   assign walker_hold = emit && !(&tx_ready);
 
-  delay_walker #(.WINDOW(4)) u_walker (
+  root_walker u_walker (
     .clk, .rst_n, .hold(walker_hold), .depths(emission_depths), .ddq(emission_ddq),
-    .pair_ready(transmit_written != transmit_taken && gate_pending), .pair_taken, .load_index,
-    .load_d0, .load_d1, .load_q0, .load_dq0,
-    .pair_start, .emit, .emit_context, .emit_d, .extra_slot()
+    .pair_ready(transmit_ready), .pair_taken,
+    .pair_start, .emit, .emit_context, .emit_d, .walker_empty(),
+    .clk_walker, .rst_walker_n, .load_index, .load_q0, .load_dq0
   );
 
   // GATE FORMS

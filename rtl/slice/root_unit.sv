@@ -1,95 +1,93 @@
-// Pipelined integer square root, one root per clock, two result bits per stage.
+// Pipelined non-restoring integer square root, one root per enabled clock, two result bits per stage.
 module root_unit #(
   parameter int TAG_BITS = 1
 ) (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                enable,             // low freezes every register
 
   input  logic                in_valid,
   input  logic [35:0]         in_value,
   input  logic [TAG_BITS-1:0] in_tag,
 
-  output logic                out_valid,          // ten clocks after in_valid
+  output logic                out_valid,          // ten enabled clocks after in_valid
   output logic [17:0]         out_root,           // floor(sqrt(in_value))
   output logic [TAG_BITS-1:0] out_tag
 );
 
-  localparam int STAGES = 9;
+  localparam int ITERATIONS = 18;
+  localparam int STAGES     = ITERATIONS / 2;
+  localparam int REST_BITS  = ITERATIONS + 3;     // signed remainder, widest iteration
 
-  // INPUT REGISTER
+  // PIPELINE REGISTERS
+  // Register 0 is the input. Register s holds the state after iteration 2s - 1.
   logic [STAGES:0]                 valid;
-  logic [STAGES:0][TAG_BITS-1:0]   tag;
-  logic [35:0]                     value;
+  logic [TAG_BITS-1:0]             tag        [STAGES+1];
+  logic [35:0]                     value      [STAGES];
+  logic [REST_BITS-1:0]            remainder  [1:STAGES-1];
+  logic [17:0]                     root       [1:STAGES];
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) valid[0] <= 1'b0;
-    else        valid[0] <= in_valid;
-    tag[0] <= in_tag;
-    value <= in_value;
-  end
+  // ITERATION RESULTS
+  logic [REST_BITS-1:0]            remainder_next [ITERATIONS];
+  logic [17:0]                     root_next      [ITERATIONS];
 
   // ITERATIONS
-  // Iteration j brings down bits 35 - 2j and 34 - 2j and decides root bit
-  // 17 - j. Before it the root has j bits and the remainder at most j + 1,
-  // so every compare is short. A register follows every odd iteration.
-  for (genvar j = 0; j < 18; j++) begin : g_iteration
-    logic [35-2*j:0] rest_in;                // value bits not yet brought down
-    logic [j+2:0]    trial_value;            // remainder and two new bits
-    logic [j+2:0]    trial_root;             // 4 root + 1
-    logic [j:0]      root_next;
-    logic            take;
+  // A non-negative remainder takes 4 root + 1 off, a negative one adds
+  // 4 root + 3, so every iteration is a single adder with no compare and no
+  // restore. The root bit is the sign of the new remainder. The remainder of
+  // iteration j fits j + 3 bits signed and the operand j + 4, so the adder
+  // is j + 4 wide.
+  for (genvar j = 0; j < ITERATIONS; j++) begin : g_iteration
+    localparam int WIDTH = j + 4;
+
+    logic [REST_BITS-1:0] remainder_in;
+    logic [17:0]          root_in;
+    logic [1:0]           bits;
+    logic                 subtract;
+    logic [WIDTH-1:0]     operand, sum;
 
     if (j == 0) begin : g_first
-      assign rest_in = value;
-      assign trial_value = {1'b0, rest_in[35:34]};
-      assign trial_root = 3'b001;
-      assign root_next = take;
-    end else if (j % 2 == 0) begin : g_after_register
-      assign rest_in = g_iteration[j-1].g_register.g_carry.rest_q;
-      assign trial_value = {g_iteration[j-1].g_register.g_carry.remainder_q, rest_in[35-2*j -: 2]};
-      assign trial_root = {1'b0, g_iteration[j-1].g_register.root_q, 2'b01};
-      assign root_next = {g_iteration[j-1].g_register.root_q, take};
-    end else begin : g_direct
-      assign rest_in = g_iteration[j-1].g_carry.rest_next;
-      assign trial_value = {g_iteration[j-1].g_carry.remainder_next, rest_in[35-2*j -: 2]};
-      assign trial_root = {1'b0, g_iteration[j-1].root_next, 2'b01};
-      assign root_next = {g_iteration[j-1].root_next, take};
+      assign remainder_in = '0;
+      assign root_in      = '0;
+    end else if (j % 2 == 0) begin : g_registered
+      assign remainder_in = remainder[j/2];
+      assign root_in      = root[j/2];
+    end else begin : g_chained
+      assign remainder_in = remainder_next[j-1];
+      assign root_in      = root_next[j-1];
     end
 
-    assign take = trial_value >= trial_root;
+    // -(4 root + 1) is {~root, 2'b11} in two's complement
+    assign bits     = value[j/2][35-2*j -: 2];
+    assign subtract = !remainder_in[REST_BITS-1];
+    assign operand  = {(WIDTH-2)'(root_in) ^ {(WIDTH-2){subtract}}, 2'b11};
+    assign sum      = {remainder_in[WIDTH-3:0], bits} + operand;
 
-    if (j < 17) begin : g_carry
-      logic [j+1:0]    remainder_next;
-      logic [33-2*j:0] rest_next;
-
-      assign remainder_next = take ? (j+2)'(trial_value - trial_root) : trial_value[j+1:0];
-      assign rest_next = rest_in[33-2*j:0];
-    end
-
-    if (j % 2 == 1) begin : g_register
-      logic [j:0]      root_q;
-
-      always_ff @(posedge clk) begin
-        if (!rst_n) valid[(j+1)/2] <= 1'b0;
-        else        valid[(j+1)/2] <= valid[(j-1)/2];
-        tag[(j+1)/2] <= tag[(j-1)/2];
-        root_q <= root_next;
-      end
-
-      if (j < 17) begin : g_carry
-        logic [j+1:0]    remainder_q;
-        logic [33-2*j:0] rest_q;
-
-        always_ff @(posedge clk) begin
-          remainder_q <= g_iteration[j].g_carry.remainder_next;
-          rest_q <= g_iteration[j].g_carry.rest_next;
-        end
-      end
-    end
+    assign remainder_next[j] = REST_BITS'($signed(sum));
+    assign root_next[j]      = 18'({root_in, !sum[WIDTH-1]});
   end
 
+  // REGISTERS
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)      valid <= '0;
+    else if (enable) valid <= {valid[STAGES-1:0], in_valid};
+
+  always_ff @(posedge clk)
+    if (enable) begin
+      tag[0]   <= in_tag;
+      value[0] <= in_value;
+      for (int s = 1; s <= STAGES; s++) begin
+        tag[s]  <= tag[s-1];
+        root[s] <= root_next[2*s-1];
+      end
+      for (int s = 1; s < STAGES; s++) begin
+        value[s]     <= value[s-1];
+        remainder[s] <= remainder_next[2*s-1];
+      end
+    end
+
   assign out_valid = valid[STAGES];
-  assign out_root = g_iteration[17].g_register.root_q;
-  assign out_tag = tag[STAGES];
+  assign out_root  = root[STAGES];
+  assign out_tag   = tag[STAGES];
 
 endmodule

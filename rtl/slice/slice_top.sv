@@ -266,7 +266,17 @@ module slice_top
   logic                      taken_valid;
   logic [31:0]               taken_frame;
 
-  logic        [NUM_CHANNELS-1:0]                trace_quad_take, trace_extra_slot;
+  // The receive walkers run on the memory clock but belong to the core
+  // domain, so a memory reset alone leaves them running.
+  logic rst_walker_n;
+
+  reset_sync walker_reset_sync (
+    .clk       (clk_mem),
+    .rst_in_n  (rst_core_n),
+    .rst_out_n (rst_walker_n)
+  );
+
+  logic        [NUM_CHANNELS-1:0]                trace_quad_take, trace_walker_empty;
   logic        [NUM_CHANNELS-1:0]                trace_gather_stall, trace_bank_conflict;
   lane_delay_t [NUM_CHANNELS-1:0][NUM_LANES-1:0] trace_quad_lane;
   logic        [NUM_LANES-1:0]                   trace_lane_take;
@@ -274,6 +284,8 @@ module slice_top
   beamformer datapath (
     .clk_core             (clk_core),
     .rst_core_n           (rst_core_n),
+    .clk_walker           (clk_mem),
+    .rst_walker_n         (rst_walker_n),
     .bus_write            (bus_write),
     .bus_read             (bus_read),
     .bus_address          (bus_address),
@@ -316,7 +328,7 @@ module slice_top
     .taken_frame          (taken_frame),
     .quad_take            (trace_quad_take),
     .quad_lane            (trace_quad_lane),
-    .extra_slot           (trace_extra_slot),
+    .walker_empty         (trace_walker_empty),
     .gather_stall         (trace_gather_stall),
     .bank_conflict        (trace_bank_conflict),
     .lane_take            (trace_lane_take)
@@ -361,7 +373,7 @@ module slice_top
     .rst_n              (rst_core_n),
     .quad_take          (trace_quad_take),
     .quad_lane          (trace_quad_lane),
-    .extra_slot         (trace_extra_slot),
+    .walker_empty       (trace_walker_empty),
     .gather_stall       (trace_gather_stall),
     .bank_conflict      (trace_bank_conflict),
     .lane_valid         (trace_lane_take),

@@ -8,7 +8,7 @@ module trace_cap
   // SLICE STATUS, sampled every core clock
   input  logic        [NUM_CHANNELS-1:0]                quad_take,       // the gather takes a quad
   input  lane_delay_t [NUM_CHANNELS-1:0][NUM_LANES-1:0] quad_lane,       // lanes of that quad
-  input  logic        [NUM_CHANNELS-1:0]                extra_slot,      // delay generator beyond its first slot
+  input  logic        [NUM_CHANNELS-1:0]                walker_empty,    // pair in progress, no quad ready
   input  logic        [NUM_CHANNELS-1:0]                gather_stall,    // gather holds its oldest quad
   input  logic        [NUM_CHANNELS-1:0]                bank_conflict,   // arbiter leaves a request ungranted
   input  logic        [NUM_LANES-1:0]                   lane_valid,      // lane sums a pixel
@@ -151,7 +151,7 @@ module trace_cap
 
   assign word_now[17:0]  = quad_take[channel] ? {selected.index, selected.frac[5:2]} : 18'd0;
   assign word_now[18]    = quad_take[channel];
-  assign word_now[19]    = extra_slot[channel];
+  assign word_now[19]    = walker_empty[channel];
   assign word_now[20]    = gather_stall[channel];
   assign word_now[21]    = bank_conflict[channel];
   assign word_now[22]    = |bank_conflict;

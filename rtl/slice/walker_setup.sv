@@ -1,4 +1,4 @@
-// Receive walker setup on three multipliers and the shared square-root unit for receive and transmit.
+// Receive walker setup on three multipliers.
 module walker_setup (
   input  logic               clk,
   input  logic               rst_n,
@@ -22,23 +22,14 @@ module walker_setup (
   output logic [3:0]         direction_index,   // {pair parity, line}
   input  logic [35:0]        direction_word,    // {u_y, u_x}, S1.16
 
-  // TRANSMIT SETUPS
-  input  logic               transmit_valid,    // at most one per 16 clocks
-  input  logic signed [40:0] transmit_q0,       // 2^-16
-  input  logic signed [40:0] transmit_dq0,
-  output logic               transmit_done,
-  output logic [107:0]       transmit_word,     // {D1, D0, dQ0, Q0}
-
   // RECEIVE WALKER WORDS, LINE BY LINE, CHANNELS IN TURN
   output logic               word_valid,
   input  logic               word_ready,
-  output logic [107:0]       word               // {D1, D0, dQ0, Q0}
+  output logic [107:0]       word               // {26'b0, dQ0, Q0}, 41 bits signed each
 );
 
   localparam int CENTRES = 16;
   localparam int WORDS = 16;                     // output FIFO
-
-  typedef enum logic [1:0] {NONE, RECEIVE, TRANSMIT} kind_t;
 
   // MULTIPLIERS
   // Two clocks from operands to product. A setup takes two clocks: the even
@@ -115,14 +106,12 @@ module walker_setup (
   logic [2:0]                line;
   logic [3:0]                channel;
   logic [4:0]                outstanding;                    // issued and not yet taken
-  logic                      transmit_wait, transmit_claimed;
-  logic                      issue_receive, issue_transmit;
+  logic                      issue_receive;
   logic                      word_take;
   logic                      last_setup;
 
   assign direction_index = {pair[0], line};
-  assign issue_transmit = !slot_phase && transmit_wait && !transmit_claimed;
-  assign issue_receive = !slot_phase && !issue_transmit && running && pair < directions_ready
+  assign issue_receive = !slot_phase && running && pair < directions_ready
                          && outstanding != 5'(WORDS);
   assign last_setup = channel == 4'd15 && line == 3'd7;
 
@@ -157,24 +146,13 @@ module walker_setup (
   end
 
   // SLOT PIPELINE
-  // kind and channel of the setup issued k clocks ago
-  kind_t                     kind [1:8];
-  kind_t                     issue_kind;
+  // issued[k] and slot_channel[k] belong to the setup issued k clocks ago
+  logic [7:1]                issued;
   logic [3:0]                slot_channel [1:5];
 
-  always_comb begin
-    issue_kind = NONE;
-    if (issue_transmit)     issue_kind = TRANSMIT;
-    else if (issue_receive) issue_kind = RECEIVE;
-  end
-
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int k = 1; k <= 8; k++) kind[k] <= NONE;
-    end else begin
-      kind[1] <= issue_kind;
-      for (int k = 2; k <= 8; k++) kind[k] <= kind[k-1];
-    end
+    if (!rst_n) issued <= '0;
+    else        issued <= {issued[6:1], issue_receive};
     slot_channel[1] <= channel;
     for (int k = 2; k <= 5; k++) slot_channel[k] <= slot_channel[k-1];
   end
@@ -230,107 +208,33 @@ module walker_setup (
 
   always_ff @(posedge clk) begin
     if (!slot_phase) b <= 35'(product[0] + product[1]);
-    if (kind[5] != NONE) begin
+    if (issued[5]) begin
       r0_term <= (Q_BITS'(product[0]) <<< 10) + Q_BITS'(product[1] >>> 7) + Q_BITS'(product[1][6]);
       base <= 37'(r0_squared) + 37'(centre_squared[slot_channel[5]]);
       dr_high <= product[2];
     end
-    if (kind[6] != NONE) begin
+    if (issued[6]) begin
       q0 <= Q_BITS'({base, 8'b0}) - r0_term;
       dq0 <= Q_BITS'(dq_step)
              - Q_BITS'(((54'(dr_high) <<< 17) + 54'(product[2]) + 54'sd1024) >>> 11);
     end
   end
 
-  // TRANSMIT HOLD
-  logic signed [Q_BITS-1:0]  transmit_q0_held, transmit_dq0_held;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      transmit_wait <= 1'b0;
-      transmit_claimed <= 1'b0;
-    end else begin
-      if (transmit_valid) transmit_wait <= 1'b1;
-      else if (kind[7] == TRANSMIT) transmit_wait <= 1'b0;
-      if (issue_transmit) transmit_claimed <= 1'b1;
-      else if (kind[7] == TRANSMIT) transmit_claimed <= 1'b0;
-    end
-    if (transmit_valid) begin
-      transmit_q0_held <= transmit_q0;
-      transmit_dq0_held <= transmit_dq0;
-    end
-  end
-
-  // ROOTS
-  // D0 from Q0 in the slot's first clock, D1 from Q0 + dQ0 in its second.
-  // A negative Qt gives 0.
-  function automatic logic [35:0] clamp(input logic signed [Q_BITS-1:0] q);
-    return q[Q_BITS-1] ? '0 : q[39:4];
-  endfunction
-
-  logic signed [Q_BITS-1:0]  setup_q0, setup_dq0;
-  logic signed [Q_BITS-1:0]  q1;
-  logic                      root_in_valid;
-  logic [35:0]               root_in_value;
-  logic                      root_in_second;
-  logic                      root_valid;
-  logic [17:0]               root;
-  logic                      root_second;
-
-  assign setup_q0 = kind[7] == TRANSMIT ? transmit_q0_held : q0;
-  assign setup_dq0 = kind[7] == TRANSMIT ? transmit_dq0_held : dq0;
-
-  always_ff @(posedge clk) q1 <= setup_q0 + setup_dq0;
-
-  assign root_in_valid = kind[7] != NONE || kind[8] != NONE;
-  assign root_in_second = kind[7] == NONE;
-  assign root_in_value = clamp(root_in_second ? q1 : setup_q0);
-
-  // SETUPS IN FLIGHT
-  // The root unit carries Q0 and dQ0 of a setup as the tag of its D1, because
-  // the roots come out a fixed number of clocks later. The tag pipeline is
-  // registers only.
-  logic [72:0]               flight;                         // {transmit, dQ0, Q0}
-  logic                      flight_transmit;
-  logic [35:0]               flight_q0, flight_dq0;
-  logic [17:0]               d0;
-  logic                      complete;
-
-  always_ff @(posedge clk)
-    if (kind[7] != NONE) flight <= {kind[7] == TRANSMIT, setup_dq0[35:0], setup_q0[35:0]};
-
-  root_unit #(.TAG_BITS(74)) u_root (
-    .clk, .rst_n,
-    .in_valid(root_in_valid), .in_value(root_in_value), .in_tag({root_in_second, flight}),
-    .out_valid(root_valid), .out_root(root),
-    .out_tag({root_second, flight_transmit, flight_dq0, flight_q0})
-  );
-
-  assign complete = root_valid && root_second;
-
-  always_ff @(posedge clk)
-    if (root_valid && !root_second) d0 <= root;
-
-  // TRANSMIT RESULT
-  always_ff @(posedge clk) begin
-    if (!rst_n) transmit_done <= 1'b0;
-    else        transmit_done <= complete && flight_transmit;
-    if (complete) transmit_word <= {root, d0, flight_dq0, flight_q0};
-  end
-
   // RECEIVE WORDS
-  logic [107:0]              words [WORDS];
+  // Written straight from the slot pipeline, because the delay generators
+  // form every root from Q themselves.
+  logic [2*Q_BITS-1:0]       words [WORDS];
   logic [3:0]                word_write, word_read;
   logic [4:0]                word_count;
   logic                      word_push;
 
-  assign word_push = complete && !flight_transmit;
+  assign word_push = issued[7];
   assign word_take = word_valid && word_ready;
   assign word_valid = word_count != '0;
-  assign word = words[word_read];
+  assign word = {26'b0, words[word_read]};
 
   always_ff @(posedge clk)
-    if (word_push) words[word_write] <= {root, d0, flight_dq0, flight_q0};
+    if (word_push) words[word_write] <= {dq0, q0};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -357,11 +261,9 @@ module walker_setup (
   assign checks_on = reset_seen && rst_n;
 
   always @(posedge clk) begin
-    if (checks_on && transmit_valid && transmit_wait)
-      $error("walker_setup: transmit setup arrived while the previous one waits");
     if (checks_on && word_push && word_count == 5'(WORDS))
       $error("walker_setup: receive word written into a full FIFO");
-    if (checks_on && centre_write && (outstanding != '0 || kind[7] != NONE || kind[8] != NONE))
+    if (checks_on && centre_write && (outstanding != '0 || issued != '0))
       $error("walker_setup: centres written while setups are in flight");
   end
 `endif

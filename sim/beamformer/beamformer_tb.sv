@@ -12,13 +12,24 @@ module beamformer_tb;
   localparam int TAKEN_DELAY   = 6;                   // host crossing of the finish report
   localparam int TIMEOUT       = 100000;              // clocks per emission or push
 
-  // CLOCK AND RESET
-  logic clk = 1'b0;
-  logic rst_n = 1'b0;
-  longint clock_count = 0;
+  // CLOCKS AND RESETS
+  // The walker clock runs at twice the core clock, as clk_mem does.
+  logic       clk = 1'b0;
+  logic       clk_walker = 1'b0;
+  logic       rst_n = 1'b0;
+  logic [1:0] walker_release;
+  logic       rst_walker_n;
+  longint     clock_count = 0;
 
   always #10 clk = !clk;
+  always #5 clk_walker = !clk_walker;
   always @(posedge clk) clock_count <= clock_count + 1;
+
+  always_ff @(posedge clk_walker or negedge rst_n)
+    if (!rst_n) walker_release <= '0;
+    else        walker_release <= {walker_release[0], 1'b1};
+
+  assign rst_walker_n = walker_release[1];
 
   task automatic step(int clocks = 1);
     repeat (clocks) @(posedge clk);
@@ -69,7 +80,7 @@ module beamformer_tb;
   logic [31:0]                              taken_frame = '0;
 
   beamformer dut (
-    .clk_core(clk), .rst_core_n(rst_n),
+    .clk_core(clk), .rst_core_n(rst_n), .clk_walker, .rst_walker_n,
     .bus_write, .bus_read, .bus_address, .bus_wdata, .bus_rdata, .bus_refused, .preset_ready,
     .commit, .cancel, .commit_refused, .sequence_start, .commit_pending, .shadow_locked,
     .config_number, .active_lines, .active_depths, .active_sources, .active_record_length,
@@ -78,7 +89,7 @@ module beamformer_tb;
     .emission_start, .emission_source, .busy, .frame_close, .frame_deliver, .frame_status,
     .push_busy, .push_write, .push_word, .push_first, .push_full, .push_open,
     .taken_valid, .taken_frame,
-    .quad_take (), .quad_lane (), .extra_slot (), .gather_stall (), .bank_conflict (), .lane_take ()
+    .quad_take (), .quad_lane (), .walker_empty (), .gather_stall (), .bank_conflict (), .lane_take ()
   );
 
   // VECTORS
@@ -256,8 +267,8 @@ module beamformer_tb;
   end
 
   always @(posedge clk)
-    if (rst_n && dut.scheduler.transmit_done && dut.scheduler.transmit_written != dut.scheduler.transmit_taken
-        && !dut.scheduler.pair_taken)
+    if (rst_n && dut.scheduler.transmit_setup_valid
+        && dut.scheduler.transmit_written != dut.scheduler.transmit_taken && !dut.scheduler.pair_taken)
       fail("transmit walker word written over a pair that its walker has not taken");
 
   // GATHER MONITOR

@@ -1,33 +1,33 @@
 #!/usr/bin/env bash
-# usage: sim/delay_gen/planted.sh BUILD_DIR UNIT_VECTORS WALKER_VECTOR_ROOT
+# usage: UNIT_SOURCES="..." sim/delay_gen/planted.sh BUILD_DIR UNIT_VECTOR_ROOT
 set -u
 
 out=$1
 unit_vectors=$2
-walker_vectors=$3
 rm -rf "$out"
 mkdir -p "$out"
 
-# Each bug is planted in a copy of one file, and its testbench must report
-# a mismatch. testbench@file@expression@what the bug does
-bugs=(
-  "unit@rtl/slice/delay_gen.sv@s/rx_full <= rx_count >= 4'(QUADS - 1);/rx_full <= rx_count >= 4'(QUADS);/@receive full flag one entry late"
-  "unit@rtl/slice/delay_gen.sv@s/store\[setup_count\[2:0\]\] <= setup_data/store[{setup_count[0], setup_count[2:1]}] <= setup_data/@walker words stored in lane order"
-  "unit@rtl/slice/delay_gen.sv@s/TAU_BITS'(emit_d\[lane\]);/TAU_BITS'(emit_d[lane]) + TAU_BITS'(1);/@receive distance one step long"
-  "unit@rtl/slice/apod_gen.sv@s/remaining == 9'd1)/remaining == 9'd2)/@apodization segment one depth short"
-  "walker2@rtl/slice/delay_walker.sv@s/assign pair_taken = advance \&\& init_step \&\& position == 3'd7;/assign pair_taken = advance \&\& init_step \&\& position == 3'd6;/@pair taken a clock before the last read"
-  "walker2@rtl/slice/delay_walker.sv@s/assign extra_slot = advance \&\& /assign extra_slot = running \&\& /@retry slot flagged in held clocks"
-  "walker2@rtl/slice/delay_walker.sv@s/shift = step_next ? triple : /shift = step_next ? offset : /@prediction loses part of the accepted step"
-  "walker4@rtl/slice/delay_walker.sv@s/O_BITS'(k - WINDOW - 1)/O_BITS'(k - WINDOW)/@accepted root one step high"
-)
+if [ -z "${UNIT_SOURCES:-}" ]; then
+  echo "UNIT_SOURCES must list the testbench sources"
+  exit 1
+fi
 
-unit_sources="rtl/slice/slice_pkg.sv rtl/slice/apod_gen.sv rtl/slice/delay_walker.sv
-              rtl/slice/delay_gen.sv sim/delay_gen/tb_delay_gen.sv"
-walker_sources="rtl/slice/slice_pkg.sv rtl/slice/delay_walker.sv sim/delay_gen/tb_delay_walker.sv"
+# Each bug is planted in a copy of one file, and its testbench must report
+# a mismatch. file@expression@what the bug does
+bugs=(
+  "rtl/slice/delay_gen.sv@s/rx_full <= rx_count >= 4'(QUADS - 1);/rx_full <= rx_count >= 4'(QUADS);/@receive full flag one entry late"
+  "rtl/slice/delay_gen.sv@s/TAU_BITS'(emit_d\[lane\]);/TAU_BITS'(emit_d[lane]) + TAU_BITS'(1);/@receive distance one step long"
+  "rtl/slice/apod_gen.sv@s/remaining == 9'd1)/remaining == 9'd2)/@apodization segment one depth short"
+  "rtl/slice/root_unit.sv@s/ ^ {(WIDTH-2){subtract}}, 2'b11};/ ^ {(WIDTH-2){subtract}}, 2'b01};/@root operand two low"
+  "rtl/slice/root_walker.sv@s/assign radicand = q_next\[Q_BITS-1\] ? '0/assign radicand = q_next[Q_BITS-2] ? '0/@sign of Q taken from bit 39"
+  "rtl/slice/root_walker.sv@s/^      if (enable) begin$/      if (1'b1) begin/@rings step while the root FIFO is full"
+  "rtl/slice/root_walker.sv@s/start_wait <= pair_start;/start_wait <= 1'b0;/@first quad one clock after pair_start"
+  "rtl/slice/root_walker.sv@s/assign walker_empty = fifo_empty \&\& open_pairs != '0;/assign walker_empty = fifo_empty;/@walker_empty outside pairs"
+)
 
 run_bug() {
   index=$1
-  IFS='@' read -r bench file expression label <<<"${bugs[$index]}"
+  IFS='@' read -r file expression label <<<"${bugs[$index]}"
   dir=$out/$index
   mkdir -p "$dir/$(dirname "$file")"
   sed -e "$expression" "$file" > "$dir/$file"
@@ -35,33 +35,27 @@ run_bug() {
     echo "bug $index ($label): the expression changed nothing in $file"
     return 1
   fi
-  case $bench in
-    unit) sources=$unit_sources; top=tb_delay_gen; window=2; options="" ;;
-    walker*) sources=$walker_sources; top=tb_delay_walker; window=${bench#walker}
-             options="-GWINDOW=$window" ;;
-  esac
   list=""
-  for source in $sources; do
+  for source in $UNIT_SOURCES; do
     if [ "$source" = "$file" ]; then list="$list $dir/$file"; else list="$list $source"; fi
   done
   # shellcheck disable=SC2086
-  if ! verilator --binary -j 2 -Wno-fatal -Wno-UNUSEDPARAM --top-module "$top" $options \
-       -Mdir "$dir/obj" -o tb $list > "$dir/build.log" 2>&1; then
+  if ! verilator --binary -j 2 -Wno-fatal -Wno-UNUSEDPARAM --top-module tb_delay_gen \
+       --timescale 1ns/1ps +define+SLICE_CDC_JITTER -Mdir "$dir/obj" -o tb $list \
+       > "$dir/build.log" 2>&1; then
     echo "bug $index ($label): the copy did not build"
     return 1
   fi
-  if [ "$bench" = unit ]; then
-    timeout 300 "$dir/obj/tb" +vectors="$unit_vectors" +stall=60 > "$dir/test.log" 2>&1
-  else
-    cp -r "$walker_vectors/w$window" "$dir/vectors"
-    timeout 300 sim/delay_gen/run.sh "$dir/obj/tb" "+hold=30 +gap=20" "$dir/vectors" \
-      > "$dir/test.log" 2>&1
-  fi
+  # The unit runs with stalls on a committed channel and on random lines that
+  # reach the top of the root's range, at 2.37 times the core clock.
+  cp -r "$unit_vectors" "$dir/vectors"
+  timeout 300 sim/delay_gen/run.sh "$dir/obj/tb" "+ratio=2.37 +stall=60" "$dir/vectors" \
+    > "$dir/test.log" 2>&1
   if grep -qE '^PASS|, 0 failed;' "$dir/test.log"; then
     echo "bug $index ($label): NOT caught"
     return 1
   fi
-  first='^(MISMATCH|STEP|SLOT|CONTROL)|no quad for|time-out'
+  first='^(MISMATCH|STEP|SLOT|CONTROL|RATE)|no quad for|time-out|asserted in reset'
   if ! grep -qE "$first" "$dir/test.log"; then
     echo "bug $index ($label): the testbench stopped without a comparison failure"
     tail -n 5 "$dir/test.log"
@@ -70,8 +64,10 @@ run_bug() {
   echo "bug $index ($label): caught, $(grep -m1 -E "$first" "$dir/test.log" | cut -c1-90)"
 }
 
+# Two builds at a time, each with two jobs.
 pids=()
 for index in "${!bugs[@]}"; do
+  while [ "$(jobs -rp | wc -l)" -ge 2 ]; do sleep 1; done
   run_bug "$index" > "$out/result_$index.txt" 2>&1 &
   pids+=($!)
 done

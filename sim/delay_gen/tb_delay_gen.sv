@@ -1,41 +1,78 @@
 // Testbench of delay_gen against vectors written from the bit-exact model.
+`timescale 1ns/1ps
 module tb_delay_gen;
   import slice_pkg::*;
 
-  logic clk = 1'b0;
-  logic rst_n = 1'b0;
-  always #5 clk = ~clk;
+  localparam real CORE_HALF_PERIOD = 10.0;            // 50 MHz
+
+  // CLOCKS AND RESETS
+  // +ratio is the walker clock over the core clock, +phase the delay of the
+  // walker clock's first edge in ns.
+  real        ratio, phase;
+  logic       clk = 1'b0;
+  logic       clk_walker = 1'b0;
+  logic       rst_n = 1'b0;
+  logic       rst_walker_n;
+  logic [1:0] walker_release;
+  longint     clock_count = 0;
+
+  always #(CORE_HALF_PERIOD) clk = ~clk;
+  always @(posedge clk) clock_count <= clock_count + 1;
+
+  initial begin
+    if (!$value$plusargs("ratio=%f", ratio)) ratio = 2.0;
+    if (!$value$plusargs("phase=%f", phase)) phase = 0.0;
+    if (ratio < 1.0 || ratio > 4.0) $fatal(1, "+ratio=%f outside 1 to 4", ratio);
+    #(phase);
+    forever #(CORE_HALF_PERIOD / ratio) clk_walker = ~clk_walker;
+  end
+
+  // walker reset release
+  always_ff @(posedge clk_walker or negedge rst_n)
+    if (!rst_n) walker_release <= '0;
+    else        walker_release <= {walker_release[0], 1'b1};
+
+  assign rst_walker_n = walker_release[1];
 
   // VECTORS
   string   vector_dir;
   int      stall_percent;
-  int      setup_file, tx_file, rx_file, steps_file;
-  int      setup_total, tx_total, step_total;
+  bit      rate_check, dry_check;
+  int      setup_file, tx_file, rx_file;
+  int      setup_total, tx_total, pairs_total;
   int      ddq_value, record_value, depths_value;
 
   logic [24:0]             ddq;
   logic [12:0]             record_length;
   logic [8:0]              depths;
 
-  initial begin
+  task automatic open_vectors(input string dir);
     int params;
-    if (!$value$plusargs("vectors=%s", vector_dir)) $fatal(1, "no +vectors=DIR");
-    if (!$value$plusargs("stall=%d", stall_percent)) stall_percent = 0;
-    params = $fopen({vector_dir, "/params.txt"}, "r");
-    if (params == 0) $fatal(1, "cannot open %s/params.txt", vector_dir);
+    params = $fopen({dir, "/params.txt"}, "r");
+    if (params == 0) $fatal(1, "cannot open %s/params.txt", dir);
     if ($fscanf(params, "%d %d %d %d %d %d", ddq_value, record_value, depths_value, setup_total,
-                tx_total, step_total) != 6)
+                tx_total, pairs_total) != 6)
       $fatal(1, "params.txt: expected six numbers");
     $fclose(params);
-    setup_file = $fopen({vector_dir, "/setup.hex"}, "r");
-    tx_file = $fopen({vector_dir, "/tx.hex"}, "r");
-    rx_file = $fopen({vector_dir, "/rx.hex"}, "r");
-    steps_file = $fopen({vector_dir, "/steps.txt"}, "r");
-    if (setup_file == 0 || tx_file == 0 || rx_file == 0 || steps_file == 0)
-      $fatal(1, "cannot open the vector files in %s", vector_dir);
+    if (tx_total != 2 * depths_value * pairs_total || setup_total != 16 * pairs_total)
+      $fatal(1, "params.txt: %0d quads and %0d setup words do not make %0d pairs of %0d depths",
+             tx_total, setup_total, pairs_total, depths_value);
+    setup_file = $fopen({dir, "/setup.hex"}, "r");
+    tx_file = $fopen({dir, "/tx.hex"}, "r");
+    rx_file = $fopen({dir, "/rx.hex"}, "r");
+    if (setup_file == 0 || tx_file == 0 || rx_file == 0)
+      $fatal(1, "cannot open the vector files in %s", dir);
     ddq = 25'(ddq_value);
     record_length = 13'(record_value);
     depths = 9'(depths_value);
+  endtask
+
+  initial begin
+    if (!$value$plusargs("vectors=%s", vector_dir)) $fatal(1, "no +vectors=DIR");
+    if (!$value$plusargs("stall=%d", stall_percent)) stall_percent = 0;
+    rate_check = $test$plusargs("rate");
+    dry_check = $test$plusargs("dry");
+    open_vectors(vector_dir);
   end
 
   // STALLS
@@ -46,16 +83,16 @@ module tb_delay_gen;
   endfunction
 
   // DUT
-  logic        setup_valid, setup_ready, tx_valid, tx_ready, rx_valid, rx_ready, extra_slot;
+  logic        setup_valid, setup_ready, tx_valid, tx_ready, rx_valid, rx_ready, walker_empty;
   logic [107:0] setup_data;
   tx_quad_t    tx_quad;
   rx_quad_t    rx_quad;
 
   delay_gen dut (
-    .clk, .rst_n, .ddq, .record_length, .depths,
+    .clk, .rst_n, .clk_walker, .rst_walker_n, .ddq, .record_length, .depths,
     .setup_valid, .setup_ready, .setup_data,
     .tx_valid, .tx_ready, .tx_quad,
-    .rx_valid, .rx_ready, .rx_quad, .extra_slot
+    .rx_valid, .rx_ready, .rx_quad, .walker_empty
   );
 
   // SETUP AND TRANSMIT STREAMS
@@ -124,88 +161,145 @@ module tb_delay_gen;
     end
   end
 
-  // PAIR STEP CLOCKS
-  // Clocks in which the walker is not held, from the first clock of a pair or
-  // the clock after a B quad up to the next B quad, against twice the largest
-  // slot count of the step in the model. Retry slots are counted on the side.
-  int   step_clocks, steps_checked, step_mismatches, setup_waits, pairs_started;
-  int   extra_clocks, extra_expected, expected_clocks, step_depth;
-  logic after_b;
+  // PAIR TIMING
+  // A pair runs from its pair_start to its last quad, and its first quad is
+  // offered two clocks after pair_start at the earliest, when the apodization
+  // weight is ready. After that a clock without a quad must show
+  // walker_empty. With +rate every pair takes exactly 2 depths + 2 clocks and
+  // the next pair starts in the clock after, which holds for a walker clock of
+  // at least twice the core clock and no stalls. With +dry the unit must run
+  // out of quads inside a pair at least once.
+  int     pairs_started, pairs_done, pair_quads, since_start;
+  int     empty_clocks, pair_clocks, control_errors, rate_errors;
+  longint pair_begin, pair_end;
+  logic   in_pair;
 
-  always_ff @(posedge clk) begin
+  task automatic control_error(input string what);
+    control_errors++;
+    if (control_errors <= 10) $display("CONTROL %s at clock %0d, pair %0d", what, clock_count,
+                                       pairs_started);
+  endtask
+
+  task automatic rate_error(input string what);
+    rate_errors++;
+    if (rate_errors <= 10) $display("RATE %s at clock %0d, pair %0d", what, clock_count,
+                                    pairs_started);
+  endtask
+
+  always @(posedge clk) begin
     if (!rst_n) begin
-      step_clocks <= 0;
-      steps_checked <= 0;
-      step_mismatches <= 0;
-      setup_waits <= 0;
-      pairs_started <= 0;
-      extra_clocks <= 0;
-      extra_expected <= 0;
-      step_depth <= 0;
-      after_b <= 1'b0;
-    end else if (!dut.hold) begin
-      after_b <= dut.emit && dut.emit_context;
-      extra_clocks <= extra_clocks + int'(extra_slot);
+      pairs_started = 0;
+      pairs_done = 0;
+      pair_quads = 0;
+      since_start = 0;
+      empty_clocks = 0;
+      pair_clocks = 0;
+      control_errors = 0;
+      rate_errors = 0;
+      pair_end = -1;
+      in_pair = 1'b0;
+    end else begin
+      if (walker_empty && dut.emit) control_error("walker_empty while a quad is offered");
+      if (walker_empty && pairs_done == pairs_total) control_error("walker_empty after the last pair");
+      if (rate_check && walker_empty && pairs_started > 0) rate_error("walker_empty");
+
       if (dut.pair_start) begin
-        pairs_started <= pairs_started + 1;
-        if (!after_b && pairs_started > 0) setup_waits <= setup_waits + 1;
-        step_depth <= 0;
+        if (in_pair) control_error("pair_start before the last quad of the pair");
+        if (pairs_started == pairs_total) control_error("pair_start beyond the last pair");
+        if (rate_check && pairs_started > 0 && clock_count != pair_end + 1)
+          rate_error($sformatf("pair_start %0d clocks after the last quad", clock_count - pair_end));
+        in_pair = 1'b1;
+        pairs_started++;
+        pair_quads = 0;
+        since_start = 0;
+        pair_begin = clock_count;
+      end else if (in_pair) begin
+        since_start++;
       end
-      if (dut.emit && dut.emit_context) begin
-        if ($fscanf(steps_file, "%d", expected_clocks) != 1) $fatal(1, "steps.txt ends early");
-        if (step_clocks + 1 != expected_clocks) begin
-          step_mismatches <= step_mismatches + 1;
-          if (step_mismatches < 10)
-            $display("STEP %0d took %0d clocks, model %0d", steps_checked, step_clocks + 1,
-                     expected_clocks);
+
+      if (dut.emit) begin
+        if (!in_pair) control_error("quad offered outside a pair");
+        else if (since_start < 2) control_error("quad offered less than two clocks after pair_start");
+      end
+      if (in_pair) pair_clocks++;
+      if (in_pair && since_start >= 2 && !dut.emit) begin
+        empty_clocks++;
+        if (!walker_empty) control_error("no quad offered with walker_empty low");
+        if (rate_check) rate_error("no quad offered");
+      end
+
+      if (in_pair && dut.emit && !dut.hold) begin
+        if (dut.emit_context !== pair_quads[0]) control_error("context out of order");
+        pair_quads++;
+        if (pair_quads == 2 * depths_value) begin
+          if (rate_check && clock_count - pair_begin + 1 != 2 * depths_value + 2)
+            rate_error($sformatf("pair took %0d clocks", clock_count - pair_begin + 1));
+          in_pair = 1'b0;
+          pairs_done++;
+          pair_end = clock_count;
         end
-        if (step_depth >= 2) extra_expected <= extra_expected + expected_clocks - 2;
-        step_depth <= step_depth + 1;
-        steps_checked <= steps_checked + 1;
-        step_clocks <= 0;
-      end else begin
-        step_clocks <= dut.pair_start ? 1 : step_clocks + 1;
       end
     end
   end
 
   // FOUR-STATE CHECK
-  // Control outputs must be known from the first clock edge of reset on.
+  // Control outputs must be known from the second core clock edge of reset on.
   always @(posedge clk)
-    if ($time > 10 && (^{setup_ready, tx_ready, rx_valid, dut.hold}) === 1'bx)
-      $fatal(1, "unknown control output at %0t: setup_ready %b tx_ready %b rx_valid %b hold %b", $time,
-             setup_ready, tx_ready, rx_valid, dut.hold);
+    if (clock_count > 1
+        && (^{setup_ready, tx_ready, rx_valid, walker_empty, dut.hold, dut.pair_start}) === 1'bx)
+      $fatal(1, "unknown control output at clock %0d: setup_ready %b tx_ready %b rx_valid %b %s",
+             clock_count, setup_ready, tx_ready, rx_valid,
+             $sformatf("walker_empty %b hold %b pair_start %b", walker_empty, dut.hold,
+                       dut.pair_start));
 
   // RESET AND END
-  // +reset_at=N resets the unit after N quads, in mid-traffic, and the
-  // streams start again from their first word in the clock after reset.
-  int reset_at;
+  // +reset_at=N resets the core, and through its synchronizer the walker
+  // side, after N quads, and the streams start again from their first word
+  // in the clock after reset. With +after_reset=DIR they start on the
+  // vectors of DIR, with its own emission constants.
+  int    reset_at;
+  string after_reset;
+
+  task automatic check_reset_outputs();
+    if (setup_ready || tx_ready || rx_valid || walker_empty)
+      $fatal(1, "an output is asserted in reset: setup_ready %b tx_ready %b rx_valid %b walker_empty %b",
+             setup_ready, tx_ready, rx_valid, walker_empty);
+  endtask
 
   initial begin
     repeat (4) @(posedge clk);
-    if (setup_ready || tx_ready || rx_valid) $fatal(1, "a port is ready or valid in reset");
+    check_reset_outputs();
     @(negedge clk) rst_n = 1'b1;
     if ($value$plusargs("reset_at=%d", reset_at)) begin
       wait (received == reset_at);
       @(negedge clk) rst_n = 1'b0;
       repeat (3) @(negedge clk);
-      if (setup_ready || tx_ready || rx_valid) $fatal(1, "a port is ready or valid in reset");
-      $rewind(setup_file);
-      $rewind(tx_file);
-      $rewind(rx_file);
-      $rewind(steps_file);
+      check_reset_outputs();
+      if (rst_walker_n) $fatal(1, "walker side out of reset during a core reset");
+      if ($value$plusargs("after_reset=%s", after_reset)) begin
+        $fclose(setup_file);
+        $fclose(tx_file);
+        $fclose(rx_file);
+        open_vectors(after_reset);
+      end else begin
+        $rewind(setup_file);
+        $rewind(tx_file);
+        $rewind(rx_file);
+      end
       rst_n = 1'b1;
       $display("reset after %0d quads", reset_at);
     end
     wait (received == tx_total);
     repeat (200) @(posedge clk);
     if (rx_valid) $fatal(1, "a quad beyond the expected ones");
+    $display("walker clock %0.3f times the core clock", ratio);
     $display("quads %0d compared, %0d mismatches", received, mismatches);
-    $display("pair steps %0d checked, %0d off the slot rule", steps_checked, step_mismatches);
-    $display("retry clocks %0d, model %0d", extra_clocks, extra_expected);
-    $display("walker idle waiting for setup %0d times", setup_waits);
-    if (mismatches != 0 || step_mismatches != 0 || steps_checked != step_total
-        || extra_clocks != extra_expected)
+    $display("pairs %0d checked, %0d control errors, %0d off the rate", pairs_done, control_errors,
+             rate_errors);
+    $display("walker_empty in %0d of %0d pair clocks", empty_clocks, pair_clocks);
+    if (dry_check && empty_clocks == 0) $display("EMPTY walker_empty never seen inside a pair");
+    if (mismatches != 0 || control_errors != 0 || rate_errors != 0 || pairs_done != pairs_total
+        || in_pair || (dry_check && empty_clocks == 0))
       $fatal(1, "FAIL");
     $display("PASS");
     $finish;

@@ -216,7 +216,7 @@ module fourstate_tb;
   `KNOWN(dut.slice.trace_entry_full, core_up)
   `KNOWN(dut.slice.readback_done, core_up)
   `KNOWN(dut.slice.trace_quad_take, core_up)
-  `KNOWN(dut.slice.trace_extra_slot, core_up)
+  `KNOWN(dut.slice.trace_walker_empty, core_up)
   `KNOWN(dut.slice.trace_gather_stall, core_up)
   `KNOWN(dut.slice.trace_bank_conflict, core_up)
   `KNOWN(dut.slice.trace_lane_take, core_up)
@@ -249,6 +249,19 @@ module fourstate_tb;
     `KNOWN(dut.slice.datapath.channels[c].read_enable, core_up)
     `KNOWN(dut.slice.datapath.channels[c].head_held, core_up)
     `KNOWN(dut.slice.datapath.channels[c].take_held, core_up)
+  end
+
+  // Receive walkers, on the memory clock under the core reset
+  logic walker_up;
+
+  assign walker_up = core_up && dut.slice.rst_walker_n === 1'b1;
+
+  `KNOWN(dut.slice.rst_walker_n, core_up)
+
+  for (genvar c = 0; c < 16; c++) begin : g_walker
+    `KNOWN(dut.slice.datapath.channels[c].delays.u_walker.pair_start, core_up)
+    `KNOWN(dut.slice.datapath.channels[c].delays.u_walker.emit, core_up)
+    `KNOWN(dut.slice.datapath.channels[c].delays.u_walker.load_index, walker_up)
   end
 
   // Memory domain

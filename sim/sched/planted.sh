@@ -17,12 +17,12 @@ bugs=(
   "rtl/slice/sched_preset.sv@s/assign locked = commit_pending || pending_before || reload_wait || reloading;/assign locked = commit_pending || pending_before || reload_wait;/@shadow writable during the reload"
   "rtl/slice/sched_engine.sv@s/first <= value\[43\] ^ step\[33\];/first <= step[33];/@no depth on the near side of the source plane"
   "rtl/slice/line_setup.sv@s/ + 41'(acc\[35\]);/;/@transmit projection truncated instead of rounded"
+  "rtl/slice/walker_setup.sv@s/words\[word_write\] <= {dq0, q0};/words[word_write] <= {5'b0, dq0[35:0], 5'b0, q0[35:0]};/@receive Q0 and dQ0 cut to 36 bits"
+  "rtl/slice/plane_sched.sv@s/entries\[{result_index\[2\], result_index\[0\]}\] <=/entries[{result_index[0], result_index[2]}] <=/@transmit store written at {lane[0], context}"
 )
 
-sources="rtl/slice/slice_pkg.sv rtl/slice/plane_sched.sv rtl/slice/sched_preset.sv
-         rtl/slice/sched_engine.sv rtl/slice/line_setup.sv rtl/slice/walker_setup.sv
-         rtl/slice/root_unit.sv rtl/slice/delay_walker.sv
-         rtl/wrappers/slice_sram_dp.sv sim/sched/sched_tb.sv"
+# The make target passes the testbench's source list.
+sources=${SCHED_SOURCES:?SCHED_SOURCES must list the testbench sources}
 
 run_bug() {
   index=$1
@@ -38,7 +38,7 @@ run_bug() {
   for source in $sources; do
     if [ "$source" = "$file" ]; then list="$list $dir/$file"; else list="$list $source"; fi
   done
-  if ! verilator --binary --timing --timescale 1ns/1ps -j 0 --top-module sched_tb \
+  if ! verilator --binary --timing --timescale 1ns/1ps -j 2 --top-module sched_tb \
        sim/sched/lint.vlt -Mdir "$dir/obj" -o sched_tb \
        -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" $list > "$dir/build.log" 2>&1; then
     echo "bug $index ($label): the copy did not build"
@@ -57,9 +57,11 @@ run_bug() {
   echo "bug $index ($label): caught, first error: $(grep -m1 '^ERROR' "$dir/test.log")"
 }
 
+# Two builds at a time, each with two jobs.
 status=0
 pids=()
 for index in "${!bugs[@]}"; do
+  while [ "$(jobs -rp | wc -l)" -ge 2 ]; do sleep 1; done
   run_bug "$index" > "$out/result_$index.txt" 2>&1 &
   pids+=($!)
 done

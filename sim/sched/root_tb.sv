@@ -1,4 +1,4 @@
-// Testbench of root_unit on edge cases and random values against a floating-point root.
+// Testbench of root_unit on edge cases and random values against a floating-point root, with random freezes.
 module root_tb;
 
   localparam int LATENCY = 10;
@@ -8,6 +8,7 @@ module root_tb;
   logic rst_n = 1'b0;
   always #5 clk = ~clk;
 
+  logic        enable = 1'b0;
   logic        in_valid = 1'b0;
   logic [35:0] in_value = '0;
   logic [15:0] in_tag = '0;
@@ -33,8 +34,8 @@ module root_tb;
   longint sent [$];
   int     errors = 0;
   int     checked = 0;
-  longint clock_count = 0;
-  longint issue_clock [$];
+  longint enabled_clocks = 0;                     // clocks in which the registers moved
+  longint issue_clock [$];                         // enabled_clocks when the value was taken
   bit     corrupt;
 
   initial begin
@@ -66,42 +67,59 @@ module root_tb;
   end
 
   // DRIVER
-  // Values go in back to back with random gaps, tagged with their index.
+  // Values go in back to back with random gaps, tagged with their index. The
+  // enable drops in one clock of four at random, and an offered value waits
+  // until an enabled clock takes it.
   int next = 0;
 
   always @(posedge clk) begin
     longint value;
-    clock_count <= clock_count + 1;
-    if (rst_n && next < values.size() && $urandom_range(3) != 0) begin
-      value = values[next];
-      in_valid <= 1'b1;
-      in_value <= value[35:0];
-      in_tag <= 16'(next);
-      sent.push_back(values[next]);
-      issue_clock.push_back(clock_count);
-      next <= next + 1;
-    end else begin
-      in_valid <= 1'b0;
+    if (enable) enabled_clocks <= enabled_clocks + 1;
+    if (!in_valid || enable) begin
+      if (in_valid) begin
+        sent.push_back(values[next - 1]);
+        issue_clock.push_back(enabled_clocks);
+      end
+      if (rst_n && next < values.size() && $urandom_range(3) != 0) begin
+        value = values[next];
+        in_valid <= 1'b1;
+        in_value <= value[35:0];
+        in_tag <= 16'(next);
+        next <= next + 1;
+      end else begin
+        in_valid <= 1'b0;
+      end
     end
+    enable <= $urandom_range(3) != 0;
   end
 
   // CHECKER
+  // A root is taken in an enabled clock, as the ring writes its FIFO.
   always @(posedge clk) begin
-    if (out_valid) begin
+    if (out_valid && enable) begin
       longint value, expected, issued;
-      value = sent.pop_front();
-      issued = issue_clock.pop_front();
-      expected = reference(value);
-      if (corrupt && value == (longint'(1) << 36) - 1) expected = expected - 1;
-      if (clock_count - issued - 1 != LATENCY) begin
+      if (sent.size() == 0) begin
         errors++;
-        $display("ERROR root of %0d came %0d clocks after the input, expected %0d", value,
-                 clock_count - issued - 1, LATENCY);
-      end
-      if (longint'(out_root) != expected) begin
-        errors++;
-        if (errors < 10)
-          $display("ERROR isqrt(%0d) = %0d, expected %0d", value, out_root, expected);
+        $display("ERROR a root came out with nothing sent");
+      end else begin
+        value = sent.pop_front();
+        issued = issue_clock.pop_front();
+        expected = reference(value);
+        if (corrupt && value == (longint'(1) << 36) - 1) expected = expected - 1;
+        if (enabled_clocks - issued != LATENCY) begin
+          errors++;
+          $display("ERROR root of %0d came %0d enabled clocks after the input, expected %0d",
+                   value, enabled_clocks - issued, LATENCY);
+        end
+        if (longint'(out_root) != expected) begin
+          errors++;
+          if (errors < 10)
+            $display("ERROR isqrt(%0d) = %0d, expected %0d", value, out_root, expected);
+        end
+        if (out_tag != 16'(checked)) begin
+          errors++;
+          if (errors < 10) $display("ERROR root %0d carries tag %0d", checked, out_tag);
+        end
       end
       checked++;
     end
@@ -111,7 +129,7 @@ module root_tb;
     repeat (3) @(posedge clk);
     rst_n <= 1'b1;
     wait (checked == values.size() && values.size() > 0);
-    repeat (LATENCY + 2) @(posedge clk);
+    repeat (2 * LATENCY + 4) @(posedge clk);
     if (out_valid) begin
       errors++;
       $display("ERROR a root came out with nothing sent");

@@ -10,6 +10,19 @@ module sched_tb;
   logic rst_n = 1'b0;
   always #5 clk = ~clk;
 
+  // WALKER CLOCK
+  // Twice the core clock, as the memory clock, with the core reset released
+  // on it through two flops.
+  logic clk_walker = 1'b0;
+  logic rst_walker_n;
+  always #2.5 clk_walker = ~clk_walker;
+
+  reset_sync walker_reset (
+    .clk       (clk_walker),
+    .rst_in_n  (rst_n),
+    .rst_out_n (rst_walker_n)
+  );
+
   string vector_dir;
   int    errors = 0;                                // scenario
   int    stream_errors = 0;                         // transmit stream
@@ -182,23 +195,23 @@ module sched_tb;
   end
 
   // TRANSMIT WALKER SETUPS
-  // Checked where the setup unit hands them to the transmit store.
-  logic [107:0]          expected_transmit [96];
+  // Checked where the line setup writes Q0 and dQ0 into the transmit store.
+  logic [81:0]           expected_transmit [96];
   int                    transmit_checked;
   int                    transmit_errors = 0;
 
   always_ff @(posedge clk) begin
     if (new_emission) begin
       transmit_checked <= 0;
-    end else if (dut.transmit_done) begin
+    end else if (dut.transmit_setup_valid) begin
       if (transmit_checked >= lines_total) begin
         transmit_errors <= transmit_errors + 1;
         $display("ERROR transmit setup %0d beyond the %0d lines", transmit_checked, lines_total);
-      end else if (dut.transmit_word !== expected_transmit[transmit_checked]) begin
+      end else if ({dut.transmit_dq0, dut.transmit_q0} !== expected_transmit[transmit_checked]) begin
         transmit_errors <= transmit_errors + 1;
         if (transmit_errors < 10)
           $display("ERROR transmit setup of line %0d: %h, expected %h", transmit_checked,
-                   dut.transmit_word, expected_transmit[transmit_checked]);
+                   {dut.transmit_dq0, dut.transmit_q0}, expected_transmit[transmit_checked]);
       end
       transmit_checked <= transmit_checked + 1;
     end

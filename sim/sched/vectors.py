@@ -6,14 +6,11 @@ import numpy as np
 from model.delays import (crossing_form, emission_delays, gate_setup, receive_setup,
                           transmit_setup)
 from model.geometry import load_geometry
-from model.walker import setup_roots
+from model.walker import RING_BITS, receive_word
 
 LANES = 4
 CHANNELS = 16
 DIST_BITS = 20
-Q_BITS = 36
-D_BITS = 18
-LOAD_CLOCKS = 8
 CROSSING_DEPTHS = 512
 
 
@@ -95,12 +92,6 @@ def preset_writes(geom):
 
 # EXPECTED STREAMS
 
-def walker_word(q0, dq0):
-    """{D1, D0, dQ0, Q0} of one walker, Q0 and dQ0 modulo 2^36."""
-    d0, d1 = setup_roots([q0], [dq0])
-    return pack([(d1[0], D_BITS), (d0[0], D_BITS), (dq0, Q_BITS), (q0, Q_BITS)])
-
-
 def setup_words(geom, setup, channel):
     """Segment and walker words of one delay generator in stream order."""
     reg = geom.reg
@@ -110,21 +101,22 @@ def setup_words(geom, setup, channel):
             for start, slope, length in reg["apodization"][plane][channel]:
                 words.append(pack([(length, 9), (slope, 18), (start, 17)]))
             for line in range(8 * pair, 8 * pair + 8):
-                words.append(walker_word(setup[0, plane, line, channel],
-                                         setup[1, plane, line, channel]))
+                words.append(receive_word(setup[0, plane, line, channel],
+                                          setup[1, plane, line, channel]))
     return words
 
 
 def transmit_words(geom, source):
-    """Transmit walker words of one source in line order, plane 0 first."""
+    """{dQ0, Q0} of the transmit walkers of one source in line order, plane 0 first."""
     setup = transmit_setup(geom, source)
-    return [walker_word(setup[0, plane, line], setup[1, plane, line])
+    return [pack([(setup[1, plane, line], RING_BITS), (setup[0, plane, line], RING_BITS)])
             for plane in range(2) for line in range(geom.lines)]
 
 
 def transmit_quads(geom, source):
     """Packed quads in stream order, and the clocks from each quad to the next
-    by the slot rule when nothing holds the walkers."""
+    by the slot rule when nothing holds the walker. A pair step of s slots
+    emits A in its second-to-last clock and B in its last."""
     delays = emission_delays(geom, source)
     quads = []
     intervals = []
@@ -132,10 +124,7 @@ def transmit_quads(geom, source):
         for pair in range(geom.lines // 8):
             for depth in range(geom.depths):
                 slots = int(delays.tx_slots[plane, 8 * pair:8 * pair + 8, depth].max())
-                if depth == 0:
-                    intervals += [LOAD_CLOCKS - 1, 1]     # a pair that was ready in time
-                else:
-                    intervals += [2 * slots - 1, 1]
+                intervals += [2 * slots - 1, 1]
                 for context in range(2):
                     group = 2 * pair + context
                     lines = [4 * group + lane for lane in range(LANES)]
@@ -193,7 +182,7 @@ def write_configuration(path, geom, sources):
         with open(os.path.join(path, f"lines{source:02d}.hex"), "w") as handle:
             handle.write("".join(f"{w:034x}\n" for w in line_setups(geom, source)))
         with open(os.path.join(path, f"transmit{source:02d}.hex"), "w") as handle:
-            handle.write("".join(f"{w:027x}\n" for w in transmit_words(geom, source)))
+            handle.write("".join(f"{w:021x}\n" for w in transmit_words(geom, source)))
     with open(os.path.join(path, "params.txt"), "w") as handle:
         handle.write(f"{len(writes)} {geom.lines} {geom.depths} {reg['r0']} {reg['dr']} "
                      f"{reg['record_length']} {reg['lane_shift']} {reg['sources']} "

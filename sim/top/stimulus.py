@@ -867,7 +867,7 @@ def slip_in_record_scenario(args, phases):
 # Start of the second header after the first emission takes the SRAM, so that
 # the header waits between 11 and 12 us. It is set from the emission time of
 # the short sizes and checked by the testbench on every run.
-FIFO_DEPTH_DELAY_NS = 5650
+FIFO_DEPTH_DELAY_NS = 4310
 
 
 def fifo_depth_scenario(args):

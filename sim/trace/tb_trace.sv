@@ -104,7 +104,7 @@ module tb_trace;
   // trace word of each clock is kept by clock number.
   logic        [NUM_CHANNELS-1:0]                quad_take      = '0;
   lane_delay_t [NUM_CHANNELS-1:0][NUM_LANES-1:0] quad_lane      = '0;
-  logic        [NUM_CHANNELS-1:0]                extra_slot     = '0;
+  logic        [NUM_CHANNELS-1:0]                walker_empty   = '0;
   logic        [NUM_CHANNELS-1:0]                gather_stall   = '0;
   logic        [NUM_CHANNELS-1:0]                bank_conflict  = '0;
   logic        [NUM_LANES-1:0]                   lane_valid     = '0;
@@ -122,14 +122,14 @@ module tb_trace;
 
   function automatic logic [31:0] reference_word(
       logic [NUM_CHANNELS-1:0] take, lane_delay_t [NUM_CHANNELS-1:0][NUM_LANES-1:0] lanes,
-      logic [NUM_CHANNELS-1:0] extra, logic [NUM_CHANNELS-1:0] stall,
+      logic [NUM_CHANNELS-1:0] empty, logic [NUM_CHANNELS-1:0] stall,
       logic [NUM_CHANNELS-1:0] conflict, logic [NUM_LANES-1:0] valid, logic owner,
       logic [3:0] source, int channel, int lane);
     logic [31:0] word;
     word = '0;
     if (take[channel]) word[17:0] = {lanes[channel][lane].index, lanes[channel][lane].frac[5:2]};
     word[18]    = take[channel];
-    word[19]    = extra[channel];
+    word[19]    = empty[channel];
     word[20]    = stall[channel];
     word[21]    = conflict[channel];
     word[22]    = conflict != 0;
@@ -144,7 +144,7 @@ module tb_trace;
   always @(posedge clk_core) begin
     logic [63:0]                                   r;
     lane_delay_t [NUM_CHANNELS-1:0][NUM_LANES-1:0] lanes;
-    logic [NUM_CHANNELS-1:0]                       take, extra, stall, conflict;
+    logic [NUM_CHANNELS-1:0]                       take, empty, stall, conflict;
     logic                                          owner;
     logic [3:0]                                    source;
     logic [NUM_LANES-1:0]                          valid;
@@ -159,7 +159,7 @@ module tb_trace;
 
     lanes    = $bits(lanes)'({quad_lane, r});
     take     = r[15:0] | r[31:16];
-    extra    = r[47:32] & r[63:48];
+    empty    = r[47:32] & r[63:48];
     stall    = r[31:16] & r[47:32];
     conflict = r[15:0] & r[63:48] & r[31:16];
     valid    = r[55:52];
@@ -168,7 +168,7 @@ module tb_trace;
 
     quad_lane     <= lanes;
     quad_take     <= take;
-    extra_slot    <= extra;
+    walker_empty  <= empty;
     gather_stall  <= stall;
     bank_conflict <= conflict;
     lane_valid    <= valid;
@@ -176,7 +176,7 @@ module tb_trace;
     source_index  <= source;
 
     if (core_cycle < longint'(expected.size()))
-      expected[core_cycle] = reference_word(take, lanes, extra, stall, conflict, valid, owner,
+      expected[core_cycle] = reference_word(take, lanes, empty, stall, conflict, valid, owner,
                                             source, expect_channel, expect_lane);
   end
 
@@ -218,7 +218,7 @@ module tb_trace;
     .rst_n              (rst_core_n),
     .quad_take          (quad_take),
     .quad_lane          (quad_lane),
-    .extra_slot         (extra_slot),
+    .walker_empty       (walker_empty),
     .gather_stall       (gather_stall),
     .bank_conflict      (bank_conflict),
     .lane_valid         (lane_valid),

@@ -1,9 +1,7 @@
 import argparse
 import json
 import math
-import os
 import sys
-import tempfile
 from fractions import Fraction
 
 import numpy as np
@@ -96,18 +94,15 @@ def check_link_format():
 
 # WALKER
 
-def walk_errors(q0, dq0, ddq, depths, window):
+def walk_errors(q0, dq0, ddq, depths):
     """Largest output error (samples) against sqrt(Q), with D checked against math.isqrt."""
-    run = walker.walk(np.array(q0), np.array(dq0), np.array(ddq), depths, window)
+    run = walker.ring_walk(np.array(q0), np.array(dq0), np.array(ddq), depths)
     q = walker.exact_q(np.array(q0), np.array(dq0), np.array(ddq), depths)
     exact = np.array([[math.isqrt(max(int(v) >> 4, 0)) for v in row] for row in q.tolist()])
     assert np.array_equal(run.d, exact), "D differs from isqrt(floor(Q / 16))"
+    assert (run.slots[1:] == 1).all(), "a depth after the first takes a second slot"
     root = np.sqrt(np.maximum(q, 0) / float(1 << 16))
-    return np.abs((2 * run.d + 1) / 128.0 - root).max(), run
-
-
-def slot_counts(run):
-    return {int(n): int(c) for n, c in enumerate(np.bincount(run.slots[1:].reshape(-1))) if c}
+    return np.abs((2 * run.d + 1) / 128.0 - root).max()
 
 
 def check_random_quadratics():
@@ -123,12 +118,9 @@ def check_random_quadratics():
         dr = rnd(rng.uniform(0.25, 8.0), 8)
         setups.append(walker.line_setup(u, q, r0, dr, normalize=n % 2 == 0))
     q0, dq0, ddq = (list(column) for column in zip(*setups))
-    figures = []
-    for window in (walker.RECEIVE_WINDOW, walker.TRANSMIT_WINDOW):
-        error, run = walk_errors(q0, dq0, ddq, 256, window)
-        assert error <= 2.0 ** -7 + 1e-12, f"output error {error}"
-        figures.append(f"window {window} output error {error:.5f}, slots {slot_counts(run)}")
-    return "3000 random lines x 256 depths, D exact: " + "; ".join(figures)
+    error = walk_errors(q0, dq0, ddq, 256)
+    assert error <= 2.0 ** -7 + 1e-12, f"output error {error}"
+    return f"3000 random lines x 256 depths, D exact, output error {error:.5f}"
 
 
 def check_adversarial_lines():
@@ -142,59 +134,28 @@ def check_adversarial_lines():
                 q = [rnd(miss, 4), 0, rnd(focus, 4)]
                 cases.append(walker.line_setup(u, q, rnd(r0, 4), rnd(dr, 8)))
     q0, dq0, ddq = (list(column) for column in zip(*cases))
-    figures = []
-    for window in (walker.RECEIVE_WINDOW, walker.TRANSMIT_WINDOW):
-        error, run = walk_errors(q0, dq0, ddq, 96, window)
-        assert error <= 2.0 ** -7 + 1e-12, f"output error {error}"
-        figures.append(f"window {window} most slots {int(run.slots[1:].max())}")
+    error = walk_errors(q0, dq0, ddq, 96)
+    assert error <= 2.0 ** -7 + 1e-12, f"output error {error}"
     return (f"{len(cases)} lines through or beside a focus, dr 0.25 to 8, D exact, "
-            + ", ".join(figures))
+            f"output error {error:.5f}")
 
 
 def check_range_conditions():
     # Each setup lies just outside one range condition and must be refused.
     u = [0, 0, 1 << 16]
     inside = walker.line_setup(u, [0, 0, rnd(4000.0, 4)], rnd(3990.0, 4), rnd(8.0, 8))
-    walker.walk(*([value] for value in inside), 3)
+    walker.ring_walk(*([value] for value in inside), 3)
     refused = {
         "dr above 8 samples": walker.line_setup(u, [0, 0, 0], rnd(100.0, 4), rnd(8.0 + 2 ** -8, 8)),
         "distance of 4,096 samples": walker.line_setup(u, [0, 0, 0], rnd(4095.0, 4), rnd(1.0, 8)),
     }
     for name, setup in refused.items():
         try:
-            walker.walk(*([value] for value in setup), 3)
+            walker.ring_walk(*([value] for value in setup), 3)
         except ValueError:
             continue
         raise AssertionError(f"walker accepted a setup with {name}")
     return "dr 8 samples and distance 4,000 samples accepted; " + ", ".join(refused) + " refused"
-
-
-def committed_extra_slots(geom, setups, window):
-    """Extra slots per delay generator and emission, pair-step maxima summed."""
-    run = walker.walk(setups[0], setups[1], setups[2], geom.depths, window)
-    slots = run.slots.T.reshape(2, geom.lines // 8, 8, -1, geom.depths).max(axis=2)
-    base = np.where(np.arange(geom.depths) == 0, walker.LOAD_SLOTS, 1)
-    return (slots - base).sum(axis=(0, 1, 3))
-
-
-def check_committed_slots():
-    # The normalized receive setup is the one on which the window and the
-    # prediction order were chosen (224 to 322 receive slots). The design setup
-    # has no normalization.
-    geom = geometry.load_geometry()
-    figures = {}
-    for name, normalize in (("receive", False), ("receive normalized", True)):
-        setups = delays.receive_setup(geom, normalize).reshape(3, -1)
-        extra = committed_extra_slots(geom, setups, walker.RECEIVE_WINDOW)
-        figures[name] = (int(extra.min()), int(extra.max()))
-    for window in (walker.TRANSMIT_WINDOW, walker.RECEIVE_WINDOW):
-        extra = [int(committed_extra_slots(geom, delays.transmit_setup(geom, s).reshape(3, -1),
-                                           window)[0]) for s in range(geom.num_sources)]
-        figures[f"transmit window {window}"] = (min(extra), max(extra))
-    expected = {"receive": (226, 329), "receive normalized": (224, 322),
-                "transmit window 4": (0, 42), "transmit window 2": (84, 854)}
-    assert figures == expected, f"extra slots {figures}, expected {expected}"
-    return "extra slots per emission " + ", ".join(f"{k} {a} to {b}" for k, (a, b) in figures.items())
 
 
 def check_setup_normalization():
@@ -235,43 +196,6 @@ def check_geometry_file():
     deep = weights[0, -1]
     return (f"geometry.json is current; deepest weights inner {deep[5] / 65536:.3f}, "
             f"edge {deep[1] / 65536:.3f}, corner {deep[0] / 65536:.3f}")
-
-
-def read_walker_vectors(path, depths):
-    with open(path) as handle:
-        lines = handle.read().split("\n")
-    words = [from_unsigned(int(w, 16), 64) for line in lines[1:] for w in line.split()]
-    block = 11 + 2 * depths
-    return [words[n:n + block] for n in range(0, len(words), block)]
-
-
-def check_walker_vectors():
-    geom = geometry.load_geometry().with_sizes(depths=12)
-    result = delays.emission_delays(geom, 14)
-    u = [int(c[1, 3]) for c in geom.line_vectors()]
-    with tempfile.TemporaryDirectory() as folder:
-        path = os.path.join(folder, "walkers.hex")
-        count = delays.write_walker_vectors(path, geom, None, planes=[1], lines=[3],
-                                            channels=[0, 15])
-        receive = read_walker_vectors(path, geom.depths)
-        count += delays.write_walker_vectors(path, geom, 14, planes=[1], lines=[3])
-        transmit = read_walker_vectors(path, geom.depths)
-    assert count == 3 and len(receive) == 2 and len(transmit) == 1, f"{count} walkers"
-
-    # header, then slots and D per depth
-    expected = []
-    for channel in (0, 15):
-        q = geom.reg["centre"][channel] + [0]
-        setup = list(walker.line_setup(u, q, geom.reg["r0"], geom.reg["dr"], normalize=False))
-        expected.append((u + q + setup, result.d_rx[1, 3, :, channel], result.rx_slots[1, 3, :, channel]))
-    q = list(geom.reg["source"][14])
-    setup = list(walker.line_setup(u, q, geom.reg["r0"], geom.reg["dr"]))
-    expected.append((u + q + setup, result.d_tx[1, 3], result.tx_slots[1, 3]))
-    for words, (header, d, slots) in zip(receive + transmit, expected):
-        roots = [math.isqrt(header[6] >> 4), math.isqrt((header[6] + header[7]) >> 4)]
-        assert words[:11] == header + roots, f"header words {words[:11]}"
-        assert words[11::2] == slots.tolist() and words[12::2] == d.tolist(), "slots and D"
-    return f"{count} walkers, {sum(len(w) for w in receive + transmit)} words read back equal to emission_delays"
 
 
 def check_delay_assembly():
@@ -350,9 +274,9 @@ def check_lane_saturation():
 
 
 CHECKS = [check_rounding, check_crc, check_link_format, check_random_quadratics,
-          check_adversarial_lines, check_range_conditions, check_committed_slots,
-          check_setup_normalization, check_geometry_file,
-          check_walker_vectors, check_delay_assembly, check_frames, check_lane_saturation]
+          check_adversarial_lines, check_range_conditions,
+          check_setup_normalization, check_geometry_file, check_delay_assembly, check_frames,
+          check_lane_saturation]
 
 
 def main():

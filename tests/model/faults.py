@@ -14,10 +14,6 @@ def digit_down(d, fine_digits):
     return 2 * d - 1 if fine_digits else d
 
 
-def first_order_prediction(d, e, f, window):
-    return original("model.walker", "prediction")(d, e, 0 * f, window)
-
-
 def lane_floor(total, shift):
     return total >> shift
 
@@ -38,10 +34,6 @@ def moved_geometry():
     physical = original("model.geometry", "committed_physical")()
     physical["dr"] = 4.25
     return physical
-
-
-def narrow_hex(value, bits):
-    return format(int(value) & 0xFFFFFFFF, f"0{(bits + 3) // 4}x")
 
 
 def index_from_five_bits(tau64, fraction_bits=4):
@@ -66,13 +58,11 @@ FAULTS = {
     "unit-norm": [("model.delays", "line_setup", unnormalized_setup),
                   ("model.walker", "line_setup", unnormalized_setup)],
     "walker-digit": [("model.delays", "output_digit", digit_down)],
-    "walker-order-one": [("model.walker", "prediction", first_order_prediction)],
     "lane-floor": [("model.slice", "lane_round", lane_floor)],
     "fraction-four-bits": [("model.slice", "interpolate", four_bit_interpolate)],
     "crc-init": [("model.records", "record_crc", crc_zero_init)],
     "pair-order": [("model.records", "period_words", reversed_pairs)],
     "geometry-stale": [("model.geometry", "committed_physical", moved_geometry)],
-    "hex-width": [("model.delays", "to_hex", narrow_hex)],
     "index-split": [("model.delays", "sample_index", index_from_five_bits)],
     "status-sizes": [("model.slice", "frame_status", swapped_size_status)],
     "no-saturation": [("model.slice", "saturate", no_saturation)],

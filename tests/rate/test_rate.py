@@ -5,7 +5,7 @@ from types import SimpleNamespace
 
 import numpy as np
 
-from model import rate
+from model import rate, walker
 
 # Quad q is emitted at q + 1 (one clock behind the transmit stream), taken at q + 2, granted
 # from q + 3 and summed three clocks after it retires. Fill 4 and drain 12 come on top, so a
@@ -141,6 +141,30 @@ class Stalls(unittest.TestCase):
         self.assertGreater(min(earlier.backpressure[1:]), 0)
 
 
+class ReceiveRing(unittest.TestCase):
+
+    @staticmethod
+    def ring_stream(depths, pairs):
+        """All-gated quads behind a transmit stream without extra slots."""
+        slots = walker.ring_walk([0], [0], [0], depths).slots[:, 0].tolist() * pairs
+        quads = 2 * len(slots)
+        return rate.Stream(words=[[()] * quads] * 16, rx_slots=[slots] * 16,
+                           tx_slots=[1] * len(slots), base_slots=[1] * len(slots),
+                           pixels=4 * quads, depths=depths)
+
+    def test_pair_start_takes_two_clocks(self):
+        # Each pair emits A_0 two clocks after its start, so pair 0 emits from 2 to 11 and
+        # pair 1 from 14 to 23. The first start covers the clock of the first transmit quad.
+        result = rate.simulate(self.ring_stream(5, 2))
+        self.assertEqual(result.cycles, 20 + LATENCY - 1 + 3)
+
+    def test_pair_waits_for_its_setup(self):
+        # Pair 0 starts at 0, so pair 1 starts at 30 instead of 12.
+        result = rate.simulate(self.ring_stream(5, 2), pair_setup=30)
+        self.assertEqual(result.handshake_wait, [18] * 16)
+        self.assertEqual(result.cycles, 20 + LATENCY - 1 + 3 + 18)
+
+
 class QuadOrder(unittest.TestCase):
 
     def test_stream_from_delays(self):
@@ -155,10 +179,10 @@ class QuadOrder(unittest.TestCase):
         gate[0, 3, 0] = False
         gate[0, 4:8, 0] = False                                # an all-gated quad
         rx_slots = np.ones(shape, int)
-        rx_slots[:, :, 0, :] = 4
+        rx_slots[:, :, 0, :] = 2
         rx_slots[0, 6, 1, 1] = 3
         tx_slots = np.ones(shape[:3], int)
-        tx_slots[:, :, 0] = 4
+        tx_slots[:, :, 0] = 2
         tx_slots[1, 2, 1] = 2
         delays = SimpleNamespace(k=k, in_record=in_record, gate=gate, rx_slots=rx_slots,
                                  tx_slots=tx_slots)
@@ -173,9 +197,9 @@ class QuadOrder(unittest.TestCase):
         self.assertEqual(result.words[0][3][0], 410)
         self.assertEqual(result.words[1][4][0], 1001)
         self.assertEqual(result.words[0][7][0], 1410)
-        self.assertEqual(result.rx_slots, [[4, 1, 4, 1], [4, 3, 4, 1]])
-        self.assertEqual(result.tx_slots, [4, 1, 4, 2])
-        self.assertEqual(result.base_slots, [4, 1, 4, 1])
+        self.assertEqual(result.rx_slots, [[2, 1, 2, 1], [2, 3, 2, 1]])
+        self.assertEqual(result.tx_slots, [2, 1, 2, 2])
+        self.assertEqual(result.base_slots, [2, 1, 2, 1])
 
         fetched = rate.build_stream(delays, lines, depths, fetch_gated=True)
         self.assertEqual(fetched.words[0][0], (0, 1, 200, 201, 300, 301))
@@ -194,9 +218,12 @@ class CommittedGeometry(unittest.TestCase):
         quads = 2 * geom.lines // 4 * geom.depths
         pairs = 2 * geom.lines // 8
 
-        # one line group pair per plane, each starting with an eight-clock load step
+        # one line group pair per plane, each starting with a pair start of two slots on both
+        # rings, and no other depth takes a second slot
         base = rate.simulate(layout, extra_slots=False, ports=None, bounded=False)
-        self.assertEqual(base.cycles, quads + 6 * pairs + LATENCY)
+        self.assertEqual(base.cycles, quads + 2 * pairs + LATENCY)
+        self.assertEqual(layout.rx_slots, [layout.base_slots] * 16)
+        self.assertEqual(layout.tx_slots, layout.base_slots)
         design = rate.simulate(layout)
         self.assertGreaterEqual(design.cycles, base.cycles)
 
