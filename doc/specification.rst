@@ -171,7 +171,9 @@ User I/O            259     132       51 %
   design moves the line setup into the scheduler, where the receive setup
   engine takes 3 in place of the 16. No walker holds one, because the receive
   walkers and the transmit walker take their roots from rings of pipelined
-  square roots. The whole design uses 70 of the 156.
+  square roots. The lanes take two per channel, one for the interpolation
+  product and one for the apodization, 128 in all. The whole design uses 134
+  of the 156 (86 %).
 - I/O: 20 link pins, 56 SDRAM pins, 46 bridge pins, the oscillator, the reset
   button and 8 LEDs.
 
@@ -223,8 +225,8 @@ Rounding to the interpolation fraction   1/32        0 (6-bit fraction)
 The plan rounded the delay to a 4-bit fraction. The delay budget allows it,
 but with a 5 MHz pulse at 20 MSa/s that rounding alone puts the point-target
 image 3.7 dB from double precision, against the 1 dB required down to -40 dB.
-We therefore keep the full 6-bit fraction of the delay, which costs two more
-partial products in each interpolator.
+We therefore keep the full 6-bit fraction of the delay. It is one operand of
+the interpolation multiplier and costs no further logic.
 
 Geometry registers
 ------------------
@@ -601,8 +603,10 @@ samples ``x[k]`` and ``x[k+1]`` (S12.0):
 
     y = 64 x[k] + f (x[k+1] - x[k])           (S18, in 1/64 sample units)
 
-and multiplies by the channel's weight, ``P = y · w`` (S35). A channel that is
-not in record gives ``P = 0``. The 16 products are summed exactly (S39), and the
+and multiplies by the channel's weight, ``P = y · w`` (S35). The product
+``f (x[k+1] - x[k])`` and ``P`` each take one MULT18X18D per channel. A channel
+that is not in record gives ``P = 0``. A pixel leaves the lane 10 clocks after
+its samples are taken. The 16 products are summed exactly (S39), and the
 lane output is
 
     out = sat14(floor((ΣP + 2^(sh+1)) / 2^(sh+2)))

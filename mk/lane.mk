@@ -82,6 +82,16 @@ lane-planted:
 	  sim/lane/lint.vlt rtl/slice/slice_pkg.sv $(LANE_PLANTED)/lane_round/pixel_lane.sv \
 	  sim/lane/lane_tb.sv > $(LANE_PLANTED)/lane_round/build.log 2>&1
 	$(call lane_expect,lane_round,$(LANE_PLANTED)/lane_round/obj/lane_tb +vectors=$(LANE_PLANTED)/vectors/vectors.txt,lane_tb FAILED)
+	$(call lane_plant,lane_fraction_sign,rtl/slice/pixel_lane.sv,s/{1'"'"'b0. fraction1\[c\]}/fraction1[c]/)
+	$(LANE_VERILATOR) --top-module lane_tb -Mdir $(LANE_PLANTED)/lane_fraction_sign/obj -o lane_tb \
+	  sim/lane/lint.vlt rtl/slice/slice_pkg.sv $(LANE_PLANTED)/lane_fraction_sign/pixel_lane.sv \
+	  sim/lane/lane_tb.sv > $(LANE_PLANTED)/lane_fraction_sign/build.log 2>&1
+	$(call lane_expect,lane_fraction_sign,$(LANE_PLANTED)/lane_fraction_sign/obj/lane_tb +vectors=$(LANE_PLANTED)/vectors/vectors.txt,lane_tb FAILED)
+	$(call lane_plant,lane_latency,rtl/slice/pixel_lane.sv,s/pixel_valid <= valid\[8\];/pixel_valid <= valid[7];/)
+	$(LANE_VERILATOR) --top-module lane_tb -Mdir $(LANE_PLANTED)/lane_latency/obj -o lane_tb \
+	  sim/lane/lint.vlt rtl/slice/slice_pkg.sv $(LANE_PLANTED)/lane_latency/pixel_lane.sv \
+	  sim/lane/lane_tb.sv > $(LANE_PLANTED)/lane_latency/build.log 2>&1
+	$(call lane_expect,lane_latency,$(LANE_PLANTED)/lane_latency/obj/lane_tb +vectors=$(LANE_PLANTED)/vectors/vectors.txt,LATENCY pixel)
 	$(call lane_plant,acc_first,rtl/slice/plane_acc.sv,s/<= emission_first ? fetch_value\[k\] :/<=/)
 	$(LANE_VERILATOR) --top-module acc_tb -Mdir $(LANE_PLANTED)/acc_first/obj -o acc_tb \
 	  sim/acc/lint.vlt rtl/slice/slice_pkg.sv rtl/wrappers/slice_sram_dp.sv \

@@ -17,20 +17,15 @@ module pixel_lane
 );
 
   localparam int DIFF_BITS    = SAMPLE_BITS + 1;                   // x[k+1] - x[k]
-  localparam int PAIR_BITS    = DIFF_BITS + 2;                     // (f mod 4) (x[k+1] - x[k])
   localparam int INTERP_BITS  = SAMPLE_BITS + FRAC_BITS;           // y
   localparam int PRODUCT_BITS = INTERP_BITS + WEIGHT_BITS - 1;     // P = y w
   localparam int SUM_BITS     = PRODUCT_BITS + 4;                  // sum of 16 products
   localparam int LANE_MAX     = (1 << (LANE_BITS - 1)) - 1;
 
   // |y| <= 2^17 and w <= 2^16, so P fits S34 and the sum of 16 fits S38.
-  if (FRAC_BITS != 6) begin : fraction_width
-    $error("pixel_lane: the interpolation adders are laid out for a 6-bit fraction");
-  end
 
   typedef logic signed [SAMPLE_BITS-1:0]  sample_t;
   typedef logic signed [DIFF_BITS-1:0]    diff_t;
-  typedef logic signed [PAIR_BITS-1:0]    pair_t;
   typedef logic signed [INTERP_BITS-1:0]  interp_t;
   typedef logic signed [PRODUCT_BITS-1:0] product_t;
   typedef logic        [WEIGHT_BITS-1:0]  weight_t;
@@ -82,59 +77,50 @@ module pixel_lane
         in_sample1[c] <= fetch[c].sample1;
       end
 
-  // The interpolation and adder stages load in every clock. The valid and
-  // control pipeline marks the stages that hold a pixel, and the term
-  // registers need their reset input free for the fraction bits.
+  // The datapath registers load in every clock. The valid and control
+  // pipeline marks the stages that hold a pixel.
 
-  // FRACTION TERMS
-  // y = 64 x[k] + sum of 2^i (x[k+1] - x[k]) over the set fraction bits i.
-  // Each term register is cleared by its fraction bit, which maps onto the
-  // flop's synchronous reset instead of a gate per bit. An inactive channel
-  // gets a zero weight, so its product is zero whatever its samples.
-  diff_t   term   [NUM_CHANNELS][FRAC_BITS];
-  sample_t base1  [NUM_CHANNELS];
-  weight_t weight1[NUM_CHANNELS];
+  // DIFFERENCE
+  // An inactive channel gets a zero weight, so its product is zero whatever
+  // its samples.
+  diff_t                   difference[NUM_CHANNELS];
+  logic    [FRAC_BITS-1:0] fraction1 [NUM_CHANNELS];
+  sample_t                 base1     [NUM_CHANNELS];
+  weight_t                 weight1   [NUM_CHANNELS];
 
   always_ff @(posedge clk)
     for (int c = 0; c < NUM_CHANNELS; c++) begin
-      for (int i = 0; i < FRAC_BITS; i++)
-        term[c][i] <= in_frac[c][i] ? DIFF_BITS'(in_sample1[c]) - DIFF_BITS'(in_sample0[c]) : '0;
-      base1[c]   <= in_sample0[c];
-      weight1[c] <= in_active[c] ? in_weight[c] : '0;
+      difference[c] <= DIFF_BITS'(in_sample1[c]) - DIFF_BITS'(in_sample0[c]);
+      fraction1[c]  <= in_frac[c];
+      base1[c]      <= in_sample0[c];
+      weight1[c]    <= in_active[c] ? in_weight[c] : '0;
     end
 
-  // TERM PAIRS
-  pair_t   pair   [NUM_CHANNELS][FRAC_BITS/2];
+  // FRACTION PRODUCT
+  // Both operands and the product are registered, so the multiplier shares
+  // no path with other logic. The product is kept to the width of y and
+  // wraps, which is exact because y fits.
+  interp_t slope  [NUM_CHANNELS];   // f (x[k+1] - x[k])
   sample_t base2  [NUM_CHANNELS];
   weight_t weight2[NUM_CHANNELS];
 
   always_ff @(posedge clk)
     for (int c = 0; c < NUM_CHANNELS; c++) begin
-      for (int j = 0; j < FRAC_BITS / 2; j++)
-        pair[c][j] <= PAIR_BITS'(term[c][2*j]) + (PAIR_BITS'(term[c][2*j+1]) <<< 1);
+      slope[c]   <= INTERP_BITS'(difference[c] * $signed({1'b0, fraction1[c]}));
       base2[c]   <= base1[c];
       weight2[c] <= weight1[c];
     end
 
-  // Every adder ends in a register. Two chained adders in one stage are
-  // merged by synthesis into a LUT compressor that is larger than both.
-
   // INTERPOLATION
-  // The upper half is kept to the 14 bits that reach y. It wraps, which is
-  // exact because y fits.
-  logic signed [PAIR_BITS+1:0]   lower  [NUM_CHANNELS];   // (f mod 16) d
-  logic signed [INTERP_BITS-5:0] upper  [NUM_CHANNELS];   // (y - lower) / 16
-  weight_t                       weight3[NUM_CHANNELS];
-  interp_t                       interpolated[NUM_CHANNELS];
-  weight_t                       weight4[NUM_CHANNELS];
+  // The low bits of y are those of the product, so the add covers only the
+  // sample bits.
+  interp_t interpolated[NUM_CHANNELS];
+  weight_t weight3     [NUM_CHANNELS];
 
   always_ff @(posedge clk)
     for (int c = 0; c < NUM_CHANNELS; c++) begin
-      lower[c]        <= (PAIR_BITS + 2)'(pair[c][0]) + ((PAIR_BITS + 2)'(pair[c][1]) <<< 2);
-      upper[c]        <= (INTERP_BITS - 4)'(pair[c][2]) + ((INTERP_BITS - 4)'(base2[c]) <<< 2);
+      interpolated[c] <= {base2[c] + slope[c][INTERP_BITS-1:FRAC_BITS], slope[c][FRAC_BITS-1:0]};
       weight3[c]      <= weight2[c];
-      interpolated[c] <= INTERP_BITS'(lower[c]) + (INTERP_BITS'(upper[c]) <<< 4);
-      weight4[c]      <= weight3[c];
     end
 
   // APODIZATION
@@ -142,12 +128,18 @@ module pixel_lane
 
   always_comb
     for (int c = 0; c < NUM_CHANNELS; c++)
-      product[c] = PRODUCT_BITS'(interpolated[c] * $signed({1'b0, weight4[c]}));
+      product[c] = PRODUCT_BITS'(interpolated[c] * $signed({1'b0, weight3[c]}));
 
   // ADDER TREE
+  // Every adder ends in a register. Two chained adders in one stage are
+  // merged by synthesis into a LUT compressor that is larger than both.
+  // The extra register on total brings the sum to stage 8 of the control
+  // pipeline. It sits here because the datapath is narrowest after the last
+  // adder.
   logic signed [PRODUCT_BITS:0]   sum8[8];
   logic signed [PRODUCT_BITS+1:0] sum4[4];
   logic signed [PRODUCT_BITS+2:0] sum2[2];
+  logic signed [SUM_BITS-1:0]     sum1;
   logic signed [SUM_BITS-1:0]     total;
 
   always_ff @(posedge clk) begin
@@ -157,7 +149,8 @@ module pixel_lane
       sum4[i] <= (PRODUCT_BITS + 2)'(sum8[2*i]) + (PRODUCT_BITS + 2)'(sum8[2*i+1]);
     for (int i = 0; i < 2; i++)
       sum2[i] <= (PRODUCT_BITS + 3)'(sum4[2*i]) + (PRODUCT_BITS + 3)'(sum4[2*i+1]);
-    total <= SUM_BITS'(sum2[0]) + SUM_BITS'(sum2[1]);
+    sum1  <= SUM_BITS'(sum2[0]) + SUM_BITS'(sum2[1]);
+    total <= sum1;
   end
 
   // ROUNDING

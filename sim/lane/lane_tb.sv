@@ -133,6 +133,28 @@ module lane_tb;
       expected_index++;
     end
 
+  // LATENCY
+  localparam int LATENCY = 10;                 // clocks from fetch_take to pixel_valid
+
+  int take_cycles[$];
+
+  always @(posedge clk)
+    if (rst_n) begin
+      if (fetch_take) take_cycles.push_back(cycle);
+      if (pixel_valid) begin
+        if (take_cycles.size() == 0) begin
+          $display("lane_tb: pixel at clock %0d without a take", cycle);
+          errors++;
+        end else if (cycle - take_cycles[0] != LATENCY) begin
+          if (errors < 20)
+            $display("lane_tb: LATENCY pixel at clock %0d came %0d clocks after its take, not %0d",
+                     cycle, cycle - take_cycles[0], LATENCY);
+          errors++;
+        end
+        if (take_cycles.size() != 0) void'(take_cycles.pop_front());
+      end
+    end
+
   // RUN
   initial begin
     if (!$value$plusargs("vectors=%s", vector_path)) $fatal(1, "lane_tb: +vectors= missing");
