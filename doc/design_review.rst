@@ -280,3 +280,79 @@ it is not adopted. The findings below stand against it.
      - minor
      - Quote the run of the new rule.
      - ``make rate-full``.
+
+Walkers on the memory clock
+---------------------------
+
+The receive walkers of the 16 delay generators and the transmit walker of the
+plane scheduler are rings of ``Q`` and ``dQ`` with a pipelined non-restoring
+square root on the memory clock, one root per clock, two rings per walker
+(``rtl/slice/root_walker.sv``). This answers "Proposed walker on a doubled
+clock" without a sixth clock. The proposal was worked through before its RTL
+was written, and the findings below stand with their fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 11 30 8 25 26
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - Device still full
+     - Replacing only the receive walkers saves at most 1,185 cells per delay
+       generator once the root FIFO and the split store are paid for, which
+       leaves 84,553 logic cells, 101 % of the device.
+     - serious
+     - The transmit walker moves to the same rings, the lanes form the
+       interpolation product on a multiplier, and unread carry outputs are
+       disconnected before packing.
+     - ``make pack-check``: 76,339 logic cells (91 %) at 7b94b1a, then
+       placement and routing (``runs/full-synth.md``).
+   * - Enable and reset
+     - A depth counter outside the clock enable passes the last depth while
+       the ring is frozen, and a synchronous reset inside the enable never
+       clears the root valid chain while the FIFO is full.
+     - minor
+     - Every walker-side register has the enable, and the control and valid
+       registers reset asynchronously, ahead of the enable.
+     - ``make test-delay`` with 25 % and 60 % stalls at three clock ratios and
+       resets in mid-pair, ``make fourstate``.
+   * - Rate figure
+     - The proposal quoted no cycle count, and the unchanged transmit walker
+       would have kept four load slots and up to 42 retry slots per pair.
+     - minor
+     - Both walkers take one pair step per depth and two clocks per pair
+       start. The cycle model follows.
+     - ``make rate-full``: worst emission 11,741 clocks, and the scheduler
+       testbench checks every gap between transmit quads.
+   * - Pair-start wait
+     - Holding the first quad two clocks after the announcing clock costs
+       three clocks per pair, while the apodization weight is valid after two.
+     - minor
+     - The first quad may leave in the second clock after ``pair_start``.
+     - ``test-delay`` checks two clocks per pair start and 2 depths + 2
+       clocks per pair at the 2:1 ratio.
+   * - Negative ``Q``
+     - No receive line of the committed geometry has a negative ``Q``, so the
+       clamp of the new walker was never run.
+     - minor
+     - Random delay-generator vectors with ``Q`` below zero and at 2^39.
+     - ``make test-delay``, ``make delay-sweep``.
+   * - Clock ratio and crossings
+     - The specification gave the memory clock to the SDRAM controller only
+       and listed none of the new crossings.
+     - minor
+     - The clock and crossing tables name the walkers, the root FIFOs, the
+       pair toggles and the held store and constants, and the walkers need at
+       least twice the core clock for one quad per clock.
+     - ``make test-check-timing``, and ``check_timing.py`` on the routed
+       design.
+   * - Memory reset in an emission
+     - The walkers are reset by the core reset on the memory clock, but no
+       top-level case resets the memory domain while an emission is
+       beamformed.
+     - minor
+     - None yet.
+     - Listed as a planned case in ``doc/test_plan.rst``.

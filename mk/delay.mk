@@ -125,7 +125,7 @@ delay-sweep: lint-delay $(DELAY_SIM)
 	$(DELAY_RUN) $(DELAY_SIM) "+ratio=1.6 +stall=20" $(DELAY_DIR)/sweep/random
 
 ooc-delay:
-	scripts/ooc.sh delay_gen $(BUILD)/ooc/delay_gen 67 "1 2 3" $(DELAY_SV)
+	scripts/ooc.sh delay_gen $(BUILD)/ooc/delay_gen clk=67,clk_walker=133 "1 2 3" $(DELAY_SV)
 
 CI_TESTS += test-delay delay-planted
 FULL_TARGETS += delay-sweep ooc-delay

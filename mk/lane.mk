@@ -108,6 +108,7 @@ lane-planted:
 lane_synth = read_slang $(2) --top $(1); hierarchy -check -top $(1);   synth_ecp5 -nowidelut -top $(1) -json $(BUILD)/ooc/$(3)/$(1).json;   tee -q -o $(BUILD)/ooc/$(3)/stat.txt stat
 
 LANE_NEXTPNR := nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --freq 67 \
+                --pre-pack scripts/flow/carry.py \
                 --placer static --seed 1
 
 ooc-lane:

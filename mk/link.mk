@@ -85,6 +85,7 @@ link-timing:
 	@mkdir -p $(LINK_DIR)
 	yosys -q -l $(LINK_DIR)/timing_synth.log -p '$(LINK_YOSYS_TIMING)'
 	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --seed 1 --json $(LINK_DIR)/timing.json \
+	  --pre-pack scripts/flow/carry.py \
 	  --lpf sim/link/link_timing.lpf --report $(LINK_DIR)/timing_report.json \
 	  > $(LINK_DIR)/timing_pnr.log 2>&1 \
 	  || { grep -E 'ERROR|Max frequency' $(LINK_DIR)/timing_pnr.log; exit 1; }

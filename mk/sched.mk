@@ -72,7 +72,7 @@ sched-planted: $(SCHED_VECTORS)/done
 # The second run replaces the walker by registers to time the rest apart
 # from the walker.
 ooc-sched:
-	scripts/ooc.sh plane_sched $(BUILD)/ooc-sched 67 "1 2 3" $(SCHED_RTL)
+	scripts/ooc.sh plane_sched $(BUILD)/ooc-sched clk=67,clk_walker=133 "1 2 3" $(SCHED_RTL)
 	scripts/ooc.sh plane_sched $(BUILD)/ooc-sched-own 67 "1 2 3" \
 	  $(filter-out rtl/slice/root_walker.sv,$(SCHED_RTL)) sim/sched/walker_timing_stub.sv
 

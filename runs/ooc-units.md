@@ -60,3 +60,22 @@ target runs seed 1 only).
 The lane now forms its interpolation terms in flip-flops cleared through their
 synchronous reset and ends every adder in a register, so it trades 808 logic
 cells for 1,969 flip-flops. Every unit meets 67 MHz on every seed run.
+
+## Walkers on the memory clock
+
+`make ooc-delay ooc-sched ooc-lane` on commit 7b94b1a, in its own build
+folder, with unread carry outputs disconnected before packing
+(`scripts/flow/carry.py`). The delay generator and the scheduler are timed with
+two clocks, the core clock against 67 MHz and the walker clock against
+133 MHz, a third above the 100 MHz memory clock.
+
+| Unit | Count | Logic cells (placed) | FF | MULT18 | Fmax core (MHz) | Fmax walker (MHz) | Before (bb4d394) |
+|---|---|---|---|---|---|---|---|
+| `delay_gen` | 16 | 2,458 | 1,754 | 0 | 133.8, 140.3, 140.1 | 153.7, 149.6, 142.4 | 3,554, 4 multipliers, 75.9 to 78.9 MHz |
+| `plane_sched` | 1 | 6,895 | 6,158 | 5 | 115.9, 116.7, 110.2 | 145.2, 150.0, 145.1 | 9,459, 9 multipliers, 74.5 to 76.3 MHz |
+| `plane_sched` without its walker | 1 | 5,619 | 4,629 | 5 | 119.8, 120.1, 120.5 | | 6,236 |
+| `pixel_lane` (seed 1) | 4 | 1,239 | 3,636 | 32 | 126.6 | | 2,905, 16 multipliers, 130.4 MHz |
+
+The walker's critical paths run through two iterations of the square root
+between its pipeline registers. The core side of the delay generator is now
+limited by the apodization and the quad assembly, no longer by the walker.

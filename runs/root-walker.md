@@ -1,0 +1,69 @@
+# Walkers on the memory clock
+
+The whole design packed at 99,456 logic cells on d7d390b, 119 % of the
+device, with the 16 delay generators at 3,554 cells each out of context. The
+study in `runs/walker-root-study.md` had shown that a ring of four walkers
+feeding one pipelined square root gives one exact root per clock at about
+150 MHz. Commit 27f9ac0 puts two such rings per walker on the 100 MHz memory
+clock, for the 16 receive walkers and the transmit walker, which is four
+roots per core clock with no retry slot. The root is now non-restoring, one
+adder per root bit. The roots cross to the core through an 8-quad
+gray-pointer FIFO per walker, and the walker side takes the core reset
+synchronized to the memory clock. Commit 7b94b1a then moves the lanes'
+interpolation product onto the multipliers that the walkers freed. The
+change was reviewed before its RTL was written (`doc/design_review.rst`,
+"Walkers on the memory clock").
+
+## Results
+
+| Figure | Before | After | Run |
+|---|---|---|---|
+| Whole design, logic cells | 99,456 (119 %, d7d390b) | 76,339 (91 %, 7b94b1a) | `make pack-check` |
+| Flip-flops | 67,844 | 59,804 | `make pack-check` |
+| Multipliers | 138 | 134 | `make pack-check` |
+| `delay_gen` out of context | 3,554 cells | 2,458 cells | `make ooc-delay` |
+| Worst emission, cycle model | 12,548 clocks | 11,741 clocks | `make rate-full` |
+| Worst emission, beamformer RTL, full frame | 12,933 clocks | 12,138 clocks, bit-exact | `make beamformer-full` |
+| Delay against double precision | 0.0196 / 0.0200 | 0.0196 / 0.0200 | `make model-full` |
+| Point-target image | 0.61 dB | 0.61 dB | `make model-full` |
+
+```
+  worst emission 4 (source 4): 12138 clocks, model 11741
+  goal 13405 clocks: met, margin 1267
+  window 14755 clocks: met, margin 2617
+beamformer: PASS
+```
+
+The beamformer takes 393 to 398 clocks more than the cycle model in every
+emission, the setup of the first pair, which the model leaves out as before.
+
+## Checks
+
+- `make test-delay` runs the delay generator at walker-to-core clock ratios 2,
+  2.37 and 1.6, with and without 25 % and 60 % stalls, with core resets in
+  the middle of a pair and random vectors with negative `Q` and `Q` at 2^39.
+  At ratio 2 without stalls every pair takes exactly 2 depths + 2 clocks.
+- `make delay-sweep`, run on the files of 27f9ac0 before the transmit walker
+  moved to the ring, compared 9.07 million quads with the model, among them
+  2,359,296 of the committed geometry at ratio 2 (12.6 minutes). It was not
+  run again after the transmit change, which left the delay generator as it
+  was.
+- `make delay-planted` catches 8 of 8 planted faults, 5 of them in the ring,
+  the root and the pair start. `make test-sched` checks every gap between
+  transmit quads on the full geometry.
+- `make test` on the working tree that became 27f9ac0 and 7b94b1a passed
+  every CI target but `test-top-cases`, where `fifo_depth` failed because the
+  shorter emission no longer held the header 11 µs. Its start was set anew
+  (`sim/top/stimulus.py`) and the case passed alone. A clean-clone CI run
+  follows at the end of the session's changes.
+
+## Not checked
+
+- The crossings of the walker (root FIFO pointers, the pair toggles, the
+  store and emission constants read as held data) are listed in
+  `scripts/check_timing.py`, but no routed design has been checked.
+- No top-level case resets the memory domain while an emission is
+  beamformed.
+- The non-restoring root takes 487 cells against 440 for the restoring one it
+  replaced, because the sign of each remainder selects the next operand
+  through one LUT per bit.
