@@ -407,12 +407,13 @@ quad every two walker clocks. With ``clk_walker`` at least twice ``clk_core``
 (100 MHz against 50 MHz) a root walker can offer one quad per core clock.
 A slower walker clock lowers that rate and breaks nothing.
 
-The root FIFO is a gray-pointer FIFO of eight quads, written on the walker
-side and led by the core side. At 2:1 a quad stays in the pointer loop for
-about six core clocks: two to three for the write pointer to reach the core
-side, one to fetch the quad, and two to three walker clocks for the read
-pointer to come back. Eight entries cover that loop, so the FIFO stops the
-walker only in clocks in which the core side takes no quad.
+The root FIFO is a gray-pointer FIFO of eight quads and a read register,
+written on the walker side and led by the core side. At 2:1 a quad stays in
+the pointer loop for about six core clocks: two to three for the write pointer
+to reach the core side, one to fetch the quad, and two to three walker clocks
+for the read pointer to come back. Eight entries cover that loop, so the FIFO
+stops the walker only in clocks in which the gather takes no quad. It is the
+only buffer between the walker and the gather (see Gather and stalls).
 
 Transmit walker
 ~~~~~~~~~~~~~~~
@@ -517,15 +518,24 @@ generator into sample pairs for the four lanes.
   share one read pointer, and every lane waits for all 16 channels, so the four
   lanes take in the same clock. An inactive lane's entry carries its tag,
   gate, fraction and weight with zero samples.
-- Every full flag (elastic buffer, transmit FIFO, lane FIFO) is a register
-  loaded from the count at the start of a clock, so the writer sees it one clock
-  late. It is set when the count reaches the capacity less one. The count of a
-  lane FIFO includes the quad in the gather and the words in flight from the
-  SRAM. The gather takes a quad only while its lane FIFOs' flags are clear, so a
-  conflict or a full FIFO stalls its own channel only.
-- The delay generator runs ahead into an elastic buffer of eight quads and
-  stops on its registered full flag. The transmit stream from the scheduler
-  enters every delay generator through its own eight-quad FIFO, and the
+- The full flags of the transmit and lane FIFOs are registers loaded from the
+  count at the start of a clock, so the writer sees them one clock late. Each
+  is set when the count reaches the capacity less one. The count of a lane FIFO
+  includes the quad in the gather and the words in flight from the SRAM. The
+  gather takes a quad only while its lane FIFOs' flags are clear, so a conflict
+  or a full FIFO stalls its own channel only.
+- The walker runs ahead into its root FIFO, which is the elastic buffer of the
+  channel (nine quads with the read register). The FIFO's full flag compares
+  gray pointers and is exact, but the walker sees a take two core clocks later,
+  through the read pointer's synchronizer.
+- The delay generator has no receive buffer. The quad offered to the gather is
+  assembled from the heads of the root FIFO and the transmit FIFO in the clock
+  it is taken: ``tau = t_tx + D``, the in-record test and the apodization
+  weight. It is offered while both heads hold a quad and no pair start is
+  waiting, and taking it pops both heads and, after a B quad, steps the
+  apodization.
+- The transmit stream from the scheduler enters every delay generator through
+  its own FIFO of sixteen quads, which is popped by the gather's take. The
   scheduler holds while any of the 16 flags is set.
 - A core reset empties the gather and the lane FIFOs and keeps the SRAM. The
   full flags are set during reset, so no quad is taken in reset or in the first
@@ -538,7 +548,9 @@ units. With one quad at a time and the walkers of that time, which took retry
 slots, the worst emission of the committed sequence took 12,548 clocks in the
 cycle model, against 10,880 with two quads and the 13,405-clock goal, and the
 gather loses its cross-quad compares, merging and one set of capture
-registers. With root walkers for receive and transmit it takes 11,741 clocks.
+registers. With root walkers for receive and transmit it took 11,741 clocks.
+Without the receive buffer, and with transmit FIFOs of sixteen quads, it takes
+11,725 clocks.
 
 A lane sums a pixel in the clock in which all 16 channels have delivered it.
 The cycle model (``model/rate.py``) follows these rules and is judged against

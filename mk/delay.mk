@@ -60,8 +60,9 @@ delay_run = $(DELAY_SIM) +vectors=$(1) $(2) > $(3) 2>&1 || { tail -n 12 $(3); ex
   grep -q '^PASS' $(3) && echo "$(4): PASS"
 
 # The rate (+rate) holds from twice the core clock on, without stalls. At 1.6
-# the root FIFO must run dry inside a pair (+dry). Resets fall inside a pair,
-# and one is followed by vectors with other emission constants.
+# the root FIFO must run dry inside a pair (+dry), and with a slow transmit
+# stream a root quad must wait for its transmit quad (+tx_dry). Resets fall
+# inside a pair, and one is followed by vectors with other emission constants.
 test-delay: lint-delay $(DELAY_SIM) $(DELAY_VVP) $(DELAY_DIR)/ci/done
 	$(DELAY_RUN) $(DELAY_SIM) "+ratio=2 +stall=25" $(DELAY_DIR)/ci stall-2.log
 	$(DELAY_RUN) $(DELAY_SIM) "+ratio=2.37 +phase=1.3 +stall=25" $(DELAY_DIR)/ci stall-2.37.log
@@ -69,6 +70,7 @@ test-delay: lint-delay $(DELAY_SIM) $(DELAY_VVP) $(DELAY_DIR)/ci/done
 	$(DELAY_RUN) $(DELAY_SIM) "+ratio=2 +rate" $(DELAY_DIR)/ci rate-2.log
 	$(DELAY_RUN) $(DELAY_SIM) "+ratio=2.37 +rate" $(DELAY_DIR)/ci rate-2.37.log
 	$(DELAY_RUN) $(DELAY_SIM) "+ratio=1.6 +dry" $(DELAY_DIR)/ci dry-1.6.log
+	$(DELAY_RUN) $(DELAY_SIM) "+ratio=2 +stall=10 +tx_stall=70 +tx_dry" $(DELAY_DIR)/ci tx-dry-2.log
 	$(DELAY_RUN) $(DELAY_SIM) "+ratio=2 +stall=25" $(DELAY_DIR)/ci-short stall-2.log
 	$(DELAY_RUN) $(DELAY_SIM) "+ratio=1.6 +stall=40 +reset_at=50" $(DELAY_DIR)/ci-short reset-1.6.log
 	$(call delay_run,$(DELAY_DIR)/ci/committed/channel05,+ratio=2 +stall=60 +reset_at=1300,$(DELAY_DIR)/ci/stall60.log,stalls of 60 percent and a reset after 1300 quads)
@@ -80,7 +82,8 @@ test-delay: lint-delay $(DELAY_SIM) $(DELAY_VVP) $(DELAY_DIR)/ci/done
 	$(MAKE) --no-print-directory test-delay-checks
 
 # Every comparison must fail on a corrupted expectation or a slow clock: one
-# receive quad, the rate at 1.6 and a dry FIFO at 2.
+# receive quad, the rate at 1.6, a dry FIFO at 2 and a dry transmit FIFO
+# without stalls.
 DELAY_BAD := $(DELAY_DIR)/bad
 flip_last = awk 'NR == $(1) { last = substr($$0, length($$0)); \
   $$0 = substr($$0, 1, length($$0) - 1) (last == "0" ? "1" : "0") } { print }'
@@ -96,7 +99,8 @@ test-delay-checks: $(DELAY_SIM)
 	$(call delay_expect_fail,$(DELAY_SIM),+vectors=$(DELAY_BAD)/quad,$(DELAY_BAD)/quad.log,quads .* 1 mismatches,a corrupted quad)
 	$(call delay_expect_fail,$(DELAY_SIM),+vectors=$(DELAY_DIR)/ci/committed/channel05 +ratio=1.6 +rate,$(DELAY_BAD)/rate.log,^RATE,the rate at 1.6)
 	$(call delay_expect_fail,$(DELAY_SIM),+vectors=$(DELAY_DIR)/ci/committed/channel05 +ratio=2 +dry,$(DELAY_BAD)/dry.log,^EMPTY,a dry FIFO at 2)
-	@echo "corrupted quad, rate and dry FIFO all caught"
+	$(call delay_expect_fail,$(DELAY_SIM),+vectors=$(DELAY_DIR)/ci/committed/channel05 +ratio=2 +tx_dry,$(DELAY_BAD)/tx-dry.log,^TXDRY,a dry transmit FIFO without stalls)
+	@echo "corrupted quad, rate, dry FIFO and dry transmit FIFO all caught"
 
 # Every planted bug must make its testbench report a mismatch. The vectors are
 # its own, because CI runs this target beside test-delay.

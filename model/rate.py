@@ -7,8 +7,10 @@ from model.walker import PAIR_START_SLOTS
 
 # SIZES
 LANES = 4
-ELASTIC_QUADS = 8             # delay generator to gather
-TRANSMIT_QUADS = 8            # scheduler to each delay generator
+ROOT_QUADS = 8                # root FIFO storage, walker to gather
+ELASTIC_QUADS = ROOT_QUADS + 1  # with the FIFO's read register
+READ_POINTER_CLOCKS = 2       # take to the walker's full flag
+TRANSMIT_QUADS = 16           # scheduler to each gather take
 QUEUE_QUADS = 1               # gather, one quad at a time
 LANE_ENTRIES = 16             # per lane FIFO
 READ_PORTS = 2                # per bank
@@ -49,8 +51,8 @@ class Result:
     pop_clock: list
     conflict: list            # per channel, clocks with an incomplete head quad
     backpressure: list        # per channel, clocks a take waited on a lane full flag
-    walker_hold: list         # per channel, clocks held by the elastic full flag
-    transmit_wait: list       # per channel, clocks waiting for the transmit stream
+    walker_hold: list         # per channel, clocks held by the root FIFO full flag
+    transmit_wait: list       # per channel, clocks a take waited for the transmit stream
     handshake_wait: list      # per channel, clocks a pair waited for its setup
     transmit_hold: int        # scheduler clocks held by a full flag
     lane_bubbles: int
@@ -128,9 +130,11 @@ def simulate(stream, ports=READ_PORTS, extra_slots=True, bounded=True, global_st
 
     # A registered full flag is seen one clock after the count that set it, and the writer can
     # add one more entry in that clock. The flags are therefore set at one below capacity.
+    # The root FIFO's flag is exact instead, but the walker sees a take only READ_POINTER_CLOCKS
+    # later, through the read pointer's synchronizer.
     unbounded = 1 << 40
     transmit_limit = TRANSMIT_QUADS - 1 if bounded else unbounded
-    elastic_limit = ELASTIC_QUADS - 1 if bounded else unbounded
+    elastic_limit = ELASTIC_QUADS if bounded else unbounded
     lane_limit = LANE_ENTRIES - 1 if bounded else unbounded
 
     tx_step = tx_pos = tx_written = 0
@@ -139,8 +143,8 @@ def simulate(stream, ports=READ_PORTS, extra_slots=True, bounded=True, global_st
     rx_pos = [0] * channels
     pair_started = [0] * channels
     emitted = [0] * channels
-    elastic_full = [False] * channels
     taken = [0] * channels
+    taken_history = deque([[0] * channels] * READ_POINTER_CLOCKS, maxlen=READ_POINTER_CLOCKS)
     queues = [[] for _ in range(channels)]
 
     # The four lane FIFOs of a channel are written together and popped under one condition, so
@@ -167,8 +171,10 @@ def simulate(stream, ports=READ_PORTS, extra_slots=True, bounded=True, global_st
             raise RuntimeError(f"no progress after {clock} clocks, {popped} of {quads} quads summed")
 
         # FLAGS FROM START-OF-CLOCK COUNTS
-        transmit_count = tx_written - min(emitted)
+        transmit_count = tx_written - min(taken)
         elastic_count = [emitted[c] - taken[c] for c in all_channels]
+        taken_history.append(list(taken))
+        taken_seen = taken_history[0]
 
         # The quad in the gather and the words in flight from the SRAM count as lane FIFO
         # entries, because each of them will write one.
@@ -180,7 +186,6 @@ def simulate(stream, ports=READ_PORTS, extra_slots=True, bounded=True, global_st
                         or peak["lane"] > LANE_ENTRIES):
             raise AssertionError(f"buffer overflow at clock {clock}: {peak}")
         next_tx_full = transmit_count >= transmit_limit
-        next_elastic_full = [n >= elastic_limit for n in elastic_count]
         next_lane_full = [n >= lane_limit for n in lane_count]
 
         # LANES
@@ -216,7 +221,10 @@ def simulate(stream, ports=READ_PORTS, extra_slots=True, bounded=True, global_st
                 for c in all_channels:
                     conflict[c] += 1
             can_take = all(not queues[c] and taken[c] < emitted[c] for c in all_channels)
-            if can_take and any(lane_full):
+            if can_take and tx_written <= max(taken):
+                for c in all_channels:
+                    transmit_wait[c] += 1
+            elif can_take and any(lane_full):
                 for c in all_channels:
                     backpressure[c] += 1
             elif can_take:
@@ -241,7 +249,9 @@ def simulate(stream, ports=READ_PORTS, extra_slots=True, bounded=True, global_st
                             queue.pop(0)
                             fifos[c].append(ready_clock)
                 if len(queue) < queue_quads and taken[c] < emitted[c]:
-                    if lane_full[c]:
+                    if tx_written <= taken[c]:
+                        transmit_wait[c] += 1
+                    elif lane_full[c]:
                         backpressure[c] += 1
                     elif queue_quads == 1 and not words[c][taken[c]]:
                         # no word to fetch: retires in the clock it is taken
@@ -256,7 +266,7 @@ def simulate(stream, ports=READ_PORTS, extra_slots=True, bounded=True, global_st
             step = rx_step[c]
             if step >= steps:
                 continue
-            if elastic_full[c]:
+            if emitted[c] - taken_seen[c] >= elastic_limit:
                 walker_hold[c] += 1
                 continue
             slots = rx_slots[c][step]
@@ -267,9 +277,6 @@ def simulate(stream, ports=READ_PORTS, extra_slots=True, bounded=True, global_st
                     continue
                 pair_started[c] = clock
             if pos >= 2 * slots - 2:
-                if tx_written <= emitted[c]:
-                    transmit_wait[c] += 1
-                    continue
                 emitted[c] += 1
             pos += 1
             if pos == 2 * slots:
@@ -291,7 +298,6 @@ def simulate(stream, ports=READ_PORTS, extra_slots=True, bounded=True, global_st
                     tx_pos = 0
 
         tx_full = next_tx_full
-        elastic_full = next_elastic_full
         lane_full = next_lane_full
         clock += 1
 

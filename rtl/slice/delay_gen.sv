@@ -38,7 +38,7 @@ module delay_gen
 
   localparam int D_BITS = 18;                         // U12.6
   localparam int Q_BITS = 41;                         // signed, 2^-16
-  localparam int QUADS  = 8;
+  localparam int TX_QUADS = 16;
 
   // SETUP ROUTING
   // The words of a pair come in a fixed order, so the next word's kind is
@@ -109,44 +109,24 @@ module delay_gen
   );
 
   // TRANSMIT FIFO
-  // The tag and two gate bits wait in a ring of twice the depth until the quad
-  // leaves the receive buffer, so that buffer does not store them again. Each
-  // buffer holds at most eight quads, so the ring is never overrun. The gate
-  // is split between ring and buffer only to fill whole 4-bit columns of
-  // distributed RAM.
-  localparam int RING = 2 * QUADS;
-
-  typedef struct packed {
-    logic [NUM_LANES-1:0]                gate;
-    logic [NUM_LANES-1:0][DIST_BITS-1:0] t_tx;
-  } tx_entry_t;
-
-  typedef struct packed {
-    quad_tag_t                           tag;
-    logic [1:0]                          gate;        // lanes 3 and 2
-  } ring_entry_t;
-
-  tx_entry_t                         tx_fifo [QUADS];
-  ring_entry_t                       ring [RING];
-  logic [3:0]                        tx_write, rx_read;
-  logic [2:0]                        tx_read;         // also the receive write pointer
-  logic [3:0]                        tx_count;
+  // Sixteen entries take the same distributed RAM as eight, and let the
+  // scheduler run further ahead of a channel that bank conflicts hold back.
+  tx_quad_t                          tx_fifo [TX_QUADS];
+  logic [3:0]                        tx_write, tx_read;
+  logic [4:0]                        tx_count;
   logic                              tx_full;
   logic                              tx_push, tx_pop;
-  tx_entry_t                         tx_head;
+  tx_quad_t                          tx_head;
 
   assign tx_ready = !tx_full;
   assign tx_push = tx_valid && !tx_full;
   assign tx_head = tx_fifo[tx_read];
 
   always_ff @(posedge clk)
-    if (tx_push) begin
-      tx_fifo[tx_write[2:0]] <= {tx_quad.gate, tx_quad.t_tx};
-      ring[tx_write] <= {tx_quad.tag, tx_quad.gate[3:2]};
-    end
+    if (tx_push) tx_fifo[tx_write] <= tx_quad;
 
-  // Full flags are registered from the count at the start of the clock, so
-  // they are set one entry below capacity.
+  // The full flag is registered from the count at the start of the clock, so
+  // it is set one entry below capacity.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tx_write <= '0;
@@ -155,9 +135,9 @@ module delay_gen
       tx_full <= 1'b1;
     end else begin
       tx_write <= tx_write + 4'(tx_push);
-      tx_read <= tx_read + 3'(tx_pop);
-      tx_count <= tx_count + 4'(tx_push) - 4'(tx_pop);
-      tx_full <= tx_count >= 4'(QUADS - 1);
+      tx_read <= tx_read + 4'(tx_pop);
+      tx_count <= tx_count + 5'(tx_push) - 5'(tx_pop);
+      tx_full <= tx_count >= 5'(TX_QUADS - 1);
     end
   end
 
@@ -179,44 +159,12 @@ module delay_gen
                           tau[19:6], tau[5:0]};
   end
 
-  // EMISSION AND HOLD
-  // The walker's head quad waits on the receive buffer's full flag, and
-  // while no transmit quad is there.
-  typedef struct packed {
-    logic [1:0]                          gate;        // lanes 1 and 0
-    logic [WEIGHT_BITS-1:0]              weight;
-    lane_delay_t [NUM_LANES-1:0]         lanes;
-  } rx_entry_t;
-
-  rx_entry_t                         rx_fifo [QUADS];
-  rx_entry_t                         rx_head;
-  ring_entry_t                       ring_head;
-  logic [3:0]                        rx_count;
-  logic                              rx_full;
-  logic                              rx_push, rx_pop;
-
-  assign hold = rx_full || (emit && tx_count == 4'd0);
-  assign rx_push = emit && !hold;
-  assign tx_pop = rx_push;
-  assign rx_valid = rx_count != 4'd0;
-  assign rx_pop = rx_valid && rx_ready;
-  assign rx_head = rx_fifo[rx_read[2:0]];
-  assign ring_head = ring[rx_read];
-  assign rx_quad = {ring_head.tag, rx_head.weight, ring_head.gate, rx_head.gate, rx_head.lanes};
-
-  always_ff @(posedge clk)
-    if (rx_push) rx_fifo[tx_read] <= {tx_head.gate[1:0], weight, lanes};
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      rx_read <= '0;
-      rx_count <= '0;
-      rx_full <= 1'b0;
-    end else begin
-      rx_read <= rx_read + 4'(rx_pop);
-      rx_count <= rx_count + 4'(rx_push) - 4'(rx_pop);
-      rx_full <= rx_count >= 4'(QUADS - 1);
-    end
-  end
+  // HANDOFF TO THE GATHER
+  // The quad is assembled from the two FIFO heads in the clock it is taken.
+  // The take pops both heads and, after a B quad, steps the apodization.
+  assign rx_valid = emit && tx_count != 5'd0;
+  assign tx_pop = rx_valid && rx_ready;
+  assign hold = !tx_pop;
+  assign rx_quad = {tx_head.tag, weight, tx_head.gate, lanes};
 
 endmodule

@@ -15,7 +15,6 @@ fi
 # Each bug is planted in a copy of one file, and its testbench must report
 # a mismatch. file@expression@what the bug does
 bugs=(
-  "rtl/slice/delay_gen.sv@s/rx_full <= rx_count >= 4'(QUADS - 1);/rx_full <= rx_count >= 4'(QUADS);/@receive full flag one entry late"
   "rtl/slice/delay_gen.sv@s/TAU_BITS'(emit_d\[lane\]);/TAU_BITS'(emit_d[lane]) + TAU_BITS'(1);/@receive distance one step long"
   "rtl/slice/apod_gen.sv@s/remaining == 9'd1)/remaining == 9'd2)/@apodization segment one depth short"
   "rtl/slice/root_unit.sv@s/ ^ {(WIDTH-2){subtract}}, 2'b11};/ ^ {(WIDTH-2){subtract}}, 2'b01};/@root operand two low"
@@ -23,6 +22,7 @@ bugs=(
   "rtl/slice/root_walker.sv@s/^      if (enable) begin$/      if (1'b1) begin/@rings step while the root FIFO is full"
   "rtl/slice/root_walker.sv@s/start_wait <= pair_start;/start_wait <= 1'b0;/@first quad one clock after pair_start"
   "rtl/slice/root_walker.sv@s/assign walker_empty = fifo_empty \&\& open_pairs != '0;/assign walker_empty = fifo_empty;/@walker_empty outside pairs"
+  "rtl/slice/delay_gen.sv@s/assign hold = !tx_pop;/assign hold = !rx_ready;/@root quad popped without its transmit quad"
 )
 
 run_bug() {
@@ -47,9 +47,10 @@ run_bug() {
     return 1
   fi
   # The unit runs with stalls on a committed channel and on random lines that
-  # reach the top of the root's range, at 2.37 times the core clock.
+  # reach the top of the root's range, at 2.37 times the core clock. The
+  # transmit stream is the slower side, so its FIFO runs dry.
   cp -r "$unit_vectors" "$dir/vectors"
-  timeout 300 sim/delay_gen/run.sh "$dir/obj/tb" "+ratio=2.37 +stall=60" "$dir/vectors" \
+  timeout 300 sim/delay_gen/run.sh "$dir/obj/tb" "+ratio=2.37 +stall=60 +tx_stall=75" "$dir/vectors" \
     > "$dir/test.log" 2>&1
   if grep -qE '^PASS|, 0 failed;' "$dir/test.log"; then
     echo "bug $index ($label): NOT caught"

@@ -36,8 +36,8 @@ module tb_delay_gen;
 
   // VECTORS
   string   vector_dir;
-  int      stall_percent;
-  bit      rate_check, dry_check;
+  int      stall_percent, tx_stall_percent;
+  bit      rate_check, dry_check, tx_dry_check;
   int      setup_file, tx_file, rx_file;
   int      setup_total, tx_total, pairs_total;
   int      ddq_value, record_value, depths_value;
@@ -70,16 +70,20 @@ module tb_delay_gen;
   initial begin
     if (!$value$plusargs("vectors=%s", vector_dir)) $fatal(1, "no +vectors=DIR");
     if (!$value$plusargs("stall=%d", stall_percent)) stall_percent = 0;
+    if (!$value$plusargs("tx_stall=%d", tx_stall_percent)) tx_stall_percent = stall_percent;
     rate_check = $test$plusargs("rate");
     dry_check = $test$plusargs("dry");
+    tx_dry_check = $test$plusargs("tx_dry");
     open_vectors(vector_dir);
   end
 
   // STALLS
+  // +stall holds the receive side, and the transmit stream too unless
+  // +tx_stall gives it its own share.
   logic [31:0] lfsr = 32'h1d872b41;
   always_ff @(posedge clk) lfsr <= {lfsr[30:0], lfsr[31] ^ lfsr[21] ^ lfsr[1] ^ lfsr[0]};
-  function automatic logic pass(input logic [6:0] bits);
-    return int'(bits) >= (stall_percent * 128) / 100;
+  function automatic logic pass(input logic [6:0] bits, input int percent);
+    return int'(bits) >= (percent * 128) / 100;
   endfunction
 
   // DUT
@@ -124,9 +128,9 @@ module tb_delay_gen;
         tx_quad <= tx_word;
         tx_loaded <= 1'b1;
         tx_sent <= tx_sent + 1;
-        tx_valid <= pass(lfsr[6:0]);
+        tx_valid <= pass(lfsr[6:0], tx_stall_percent);
       end else begin
-        tx_valid <= (tx_loaded && !(tx_valid && tx_ready)) && (tx_valid || pass(lfsr[6:0]));
+        tx_valid <= (tx_loaded && !(tx_valid && tx_ready)) && (tx_valid || pass(lfsr[6:0], tx_stall_percent));
       end
     end
   end
@@ -142,7 +146,7 @@ module tb_delay_gen;
       mismatches <= 0;
       idle_clocks <= 0;
     end else begin
-      rx_ready <= pass(lfsr[13:7]);
+      rx_ready <= pass(lfsr[13:7], stall_percent);
       idle_clocks <= idle_clocks + 1;
       if (rx_valid && rx_ready) begin
         idle_clocks <= 0;
@@ -168,9 +172,10 @@ module tb_delay_gen;
   // walker_empty. With +rate every pair takes exactly 2 depths + 2 clocks and
   // the next pair starts in the clock after, which holds for a walker clock of
   // at least twice the core clock and no stalls. With +dry the unit must run
-  // out of quads inside a pair at least once.
+  // out of quads inside a pair at least once, and with +tx_dry a root quad
+  // must wait for its transmit quad at least once.
   int     pairs_started, pairs_done, pair_quads, since_start;
-  int     empty_clocks, pair_clocks, control_errors, rate_errors;
+  int     empty_clocks, pair_clocks, control_errors, rate_errors, tx_dry_clocks;
   longint pair_begin, pair_end;
   logic   in_pair;
 
@@ -193,6 +198,7 @@ module tb_delay_gen;
       pair_quads = 0;
       since_start = 0;
       empty_clocks = 0;
+      tx_dry_clocks = 0;
       pair_clocks = 0;
       control_errors = 0;
       rate_errors = 0;
@@ -217,6 +223,7 @@ module tb_delay_gen;
         since_start++;
       end
 
+      if (dut.emit && !rx_valid) tx_dry_clocks++;
       if (dut.emit) begin
         if (!in_pair) control_error("quad offered outside a pair");
         else if (since_start < 2) control_error("quad offered less than two clocks after pair_start");
@@ -297,9 +304,11 @@ module tb_delay_gen;
     $display("pairs %0d checked, %0d control errors, %0d off the rate", pairs_done, control_errors,
              rate_errors);
     $display("walker_empty in %0d of %0d pair clocks", empty_clocks, pair_clocks);
+    $display("root quad without a transmit quad in %0d clocks", tx_dry_clocks);
     if (dry_check && empty_clocks == 0) $display("EMPTY walker_empty never seen inside a pair");
+    if (tx_dry_check && tx_dry_clocks == 0) $display("TXDRY no root quad waited for a transmit quad");
     if (mismatches != 0 || control_errors != 0 || rate_errors != 0 || pairs_done != pairs_total
-        || in_pair || (dry_check && empty_clocks == 0))
+        || in_pair || (dry_check && empty_clocks == 0) || (tx_dry_check && tx_dry_clocks == 0))
       $fatal(1, "FAIL");
     $display("PASS");
     $finish;

@@ -2,8 +2,8 @@
 module gather_tb;
   import slice_pkg::*;
 
-  localparam int ELASTIC_QUADS  = 8;
-  localparam int TRANSMIT_QUADS = 8;
+  localparam int ELASTIC_QUADS  = 9;                // root FIFO and its read register
+  localparam int TRANSMIT_QUADS = 16;
 
   // SETTINGS
   string case_dir;
@@ -93,7 +93,7 @@ module gather_tb;
   int                     emitted [NUM_CHANNELS];
   int                     rx_step [NUM_CHANNELS];
   int                     rx_pos [NUM_CHANNELS];
-  logic                   elastic_full [NUM_CHANNELS];
+  int                     taken_seen [NUM_CHANNELS];  // as the walker sees it, two clocks late
   int                     tx_written = 0;
   int                     tx_step = 0;
   int                     tx_pos = 0;
@@ -106,7 +106,8 @@ module gather_tb;
 
   for (genvar channel = 0; channel < NUM_CHANNELS; channel++) begin : sources
     assign quad_valid[channel] = running && channel < channels
-                                 && (walker ? emitted[channel] > taken[channel] : taken[channel] < quads);
+                                 && (walker ? emitted[channel] > taken[channel] && tx_written > taken[channel]
+                                            : taken[channel] < quads);
     assign quad[channel] = running && channel < channels && taken[channel] < quads
                            ? stream[channel * quads + taken[channel]] : '0;
   end
@@ -253,7 +254,7 @@ module gather_tb;
     if (restart) begin
       for (int channel = 0; channel < NUM_CHANNELS; channel++) begin
         {emitted[channel], rx_step[channel], rx_pos[channel], taken[channel]} <= '0;
-        elastic_full[channel] <= 1'b0;
+        taken_seen[channel] <= 0;
       end
       {tx_written, tx_step, tx_pos} <= '0;
       tx_full <= 1'b0;
@@ -262,33 +263,27 @@ module gather_tb;
       int fewest, slots;
       int next_tx_written, next_tx_step, next_tx_pos;
 
-      fewest = emitted[0];
+      fewest = taken[0];
       for (int channel = 1; channel < channels; channel++)
-        fewest = emitted[channel] < fewest ? emitted[channel] : fewest;
+        fewest = taken[channel] < fewest ? taken[channel] : fewest;
 
       for (int channel = 0; channel < channels; channel++) begin
         int  next_emitted, next_rx_step, next_rx_pos;
-        bit  advance;
 
         next_emitted = emitted[channel];
         next_rx_step = rx_step[channel];
         next_rx_pos  = rx_pos[channel];
-        if (walker && rx_step[channel] < steps && !elastic_full[channel]) begin
+        if (walker && rx_step[channel] < steps
+            && emitted[channel] - taken_seen[channel] < ELASTIC_QUADS) begin
           slots = rx_slots[channel * steps + rx_step[channel]];
-          advance = 1'b1;
-          if (rx_pos[channel] >= 2 * slots - 2) begin
-            if (tx_written <= emitted[channel]) advance = 1'b0;
-            else next_emitted = emitted[channel] + 1;
-          end
-          if (advance) begin
-            next_rx_pos = rx_pos[channel] + 1;
-            if (next_rx_pos == 2 * slots) begin
-              next_rx_step = rx_step[channel] + 1;
-              next_rx_pos = 0;
-            end
+          if (rx_pos[channel] >= 2 * slots - 2) next_emitted = emitted[channel] + 1;
+          next_rx_pos = rx_pos[channel] + 1;
+          if (next_rx_pos == 2 * slots) begin
+            next_rx_step = rx_step[channel] + 1;
+            next_rx_pos = 0;
           end
         end
-        elastic_full[channel] <= emitted[channel] - taken[channel] >= ELASTIC_QUADS - 1;
+        taken_seen[channel]   <= taken[channel];
         emitted[channel]      <= next_emitted;
         rx_step[channel]      <= next_rx_step;
         rx_pos[channel]       <= next_rx_pos;
@@ -359,7 +354,7 @@ module gather_tb;
     void'($urandom(seed));
     for (int channel = 0; channel < NUM_CHANNELS; channel++) begin
       {taken[channel], emitted[channel], rx_step[channel], rx_pos[channel]} = '0;
-      elastic_full[channel] = 1'b0;
+      taken_seen[channel] = 0;
       {head_held_clocks[channel], take_held_clocks[channel], conflict_clocks[channel]} = '0;
     end
     foreach (popped[lane]) popped[lane] = 0;

@@ -7,11 +7,11 @@ import numpy as np
 
 from model import rate, walker
 
-# Quad q is emitted at q + 1 (one clock behind the transmit stream), taken at q + 2, granted
-# from q + 3 and summed three clocks after it retires. Fill 4 and drain 12 come on top, so a
-# stream that never stalls takes Q + 22 clocks. A quad without words retires when it is taken,
-# one clock earlier.
-LATENCY = 22
+# Transmit quad q is written at q and taken at q + 1, with its roots already in the root FIFO.
+# It is granted from q + 2 and summed three clocks after it retires. Fill 4 and drain 12 come
+# on top, so a stream that never stalls takes Q + 21 clocks. A quad without words retires when
+# it is taken, one clock earlier.
+LATENCY = 21
 
 
 def quad(*samples):
@@ -42,23 +42,23 @@ class GatherTiming(unittest.TestCase):
         for quads in (2, 40):
             result = rate.simulate(stream([[()] * quads] * 16))
             self.assertEqual(result.cycles, quads + LATENCY - 1)
-            self.assertEqual(result.pop_clock[0], 5)
+            self.assertEqual(result.pop_clock[0], 4)
             self.assertEqual(result.lane_bubbles, 0)
 
     def test_quad_without_words_after_a_quad_with_words(self):
-        # The easy quad is taken at 2m + 2 and retires at 2m + 3, the empty one is taken and
-        # retires in that clock too. Both are written at 2m + 5 and summed at 2m + 6 and 2m + 7.
+        # The easy quad is taken at 2m + 1 and retires at 2m + 2, the empty one is taken and
+        # retires in that clock too. Both are written at 2m + 4 and summed at 2m + 5 and 2m + 6.
         quads = [easy_quad(q) if q % 2 == 0 else () for q in range(40)]
         result = rate.simulate(stream([quads] * 16))
-        self.assertEqual(result.pop_clock[:4], [6, 7, 8, 9])
+        self.assertEqual(result.pop_clock[:4], [5, 6, 7, 8])
         self.assertEqual(result.cycles, 40 + LATENCY)
         self.assertEqual(result.lane_bubbles, 0)
 
     def test_eight_addresses_per_bank_take_four_clocks(self):
-        # Two quads with four distinct addresses each in banks 0 and 1: the first is taken at 2
-        # and retires at 4, the second retires at 6.
+        # Two quads with four distinct addresses each in banks 0 and 1: the first is taken at 1
+        # and retires at 3, the second retires at 5.
         result = rate.simulate(stream([[conflict_quad(q) for q in range(2)]] * 16))
-        self.assertEqual(result.pop_clock, [7, 9])
+        self.assertEqual(result.pop_clock, [6, 8])
         self.assertEqual(result.cycles, 2 * 2 + LATENCY)
 
     def test_conflicting_stream_takes_two_clocks_per_quad(self):
@@ -110,12 +110,12 @@ class Stalls(unittest.TestCase):
     def test_per_channel_stall_against_global_stall(self):
         # Channel 0 conflicts on even quads, channel 1 on odd ones. With per-channel stalls each
         # channel takes three clocks per pair of quads, and quad 2m + 1 retires in both at
-        # 3m + 5. One global stall pays two clocks for every quad.
+        # 3m + 4. One global stall pays two clocks for every quad.
         quads = 40
         even = [conflict_quad(q) if q % 2 == 0 else easy_quad(q) for q in range(quads)]
         odd = [easy_quad(q) if q % 2 == 0 else conflict_quad(q) for q in range(quads)]
         per_channel = rate.simulate(stream([even, odd]))
-        self.assertEqual(per_channel.pop_clock[:4], [7, 8, 10, 11])
+        self.assertEqual(per_channel.pop_clock[:4], [6, 7, 9, 10])
         self.assertEqual(per_channel.cycles, 3 * quads // 2 + LATENCY)
         single = rate.simulate(stream([even, odd]), global_stall=True)
         self.assertEqual(single.cycles, 2 * quads + LATENCY)
@@ -127,18 +127,21 @@ class Stalls(unittest.TestCase):
         result = rate.simulate(stream([slow] + [fast] * 15))
         self.assertEqual(result.cycles, 2 * quads + LATENCY)
 
-        # The scheduler stays at most eight quads ahead of the slow delay generator, which
-        # stays seven ahead of its gather. A fast channel therefore waits for transmit quads
-        # before its lane FIFO flag ever holds a take.
+        # The scheduler runs up to fifteen quads ahead of the slow channel's gather, so a fast
+        # channel reaches its lane FIFO flag before it ever waits for a transmit quad.
         self.assertGreater(result.transmit_hold, 0)
-        self.assertGreater(min(result.transmit_wait[1:]), 0)
-        self.assertEqual(max(result.backpressure[1:]), 0)
+        self.assertGreater(min(result.backpressure[1:]), 0)
+        self.assertEqual(max(result.transmit_wait), 0)
+        self.assertEqual(result.peak["transmit"], rate.TRANSMIT_QUADS - 1)
         self.assertLessEqual(result.peak["lane"], rate.LANE_ENTRIES - 1)
         self.assertLessEqual(result.peak["elastic"], rate.ELASTIC_QUADS)
 
-        # The two-quad queue let the fast channels run one quad further, into their flags.
-        earlier = rate.simulate(stream([slow] + [fast] * 15), queue_quads=2)
-        self.assertGreater(min(earlier.backpressure[1:]), 0)
+    def test_walker_sees_takes_late(self):
+        # The gather takes one quad every two clocks, and the walker sees each take two clocks
+        # later, so the root FIFO and its read register hold at most eight of their nine quads.
+        result = rate.simulate(stream([[conflict_quad(q) for q in range(40)]] * 16))
+        self.assertEqual(result.peak["elastic"], 8)
+        self.assertGreater(min(result.walker_hold), 0)
 
 
 class ReceiveRing(unittest.TestCase):
@@ -156,13 +159,13 @@ class ReceiveRing(unittest.TestCase):
         # Each pair emits A_0 two clocks after its start, so pair 0 emits from 2 to 11 and
         # pair 1 from 14 to 23. The first start covers the clock of the first transmit quad.
         result = rate.simulate(self.ring_stream(5, 2))
-        self.assertEqual(result.cycles, 20 + LATENCY - 1 + 3)
+        self.assertEqual(result.cycles, 20 + LATENCY + 3)
 
     def test_pair_waits_for_its_setup(self):
         # Pair 0 starts at 0, so pair 1 starts at 30 instead of 12.
         result = rate.simulate(self.ring_stream(5, 2), pair_setup=30)
         self.assertEqual(result.handshake_wait, [18] * 16)
-        self.assertEqual(result.cycles, 20 + LATENCY - 1 + 3 + 18)
+        self.assertEqual(result.cycles, 20 + LATENCY + 3 + 18)
 
 
 class QuadOrder(unittest.TestCase):
