@@ -318,6 +318,8 @@ walker clock ``clk_walker``. There is one in every delay generator and one in
 the plane scheduler. A root walker holds two rings, ``h`` = 0 and 1, of four
 positions each. Position ``p = {context, lane[0]}`` of ring ``h``
 walks lane ``{h, p[0]}`` of line group A (context 0) or B (context 1).
+Ring 1 runs one revolution behind ring 0, so the two rings never load in the
+same revolution and share one store read port.
 
 ==============  ===================  ========================================
 Register        Units                Meaning
@@ -328,6 +330,9 @@ Register        Units                Meaning
                                      position
 position        0 to 3               ring position at the adders, shared by
                                      both rings and both roots
+loading,        one bit per ring     kind of the current revolution, ring 1's
+walking                              taken from ring 0's of the revolution
+                                     before
 ``depths``,     as the emission      copies taken with each pair
 ``ddQ``         constants
 ==============  ===================  ========================================
@@ -340,25 +345,32 @@ is four enabled clocks, one per position.
 - Walk revolution, depths 1 to ``depths - 1``. Each position forms
   ``Q <- Q + dQ`` and ``dQ <- dQ + ddQ`` and sends the new ``Q`` to its root.
 
-A pair therefore takes exactly ``depths`` revolutions. The revolution after
-depth ``depths - 1`` loads the next pair if one is waiting. Otherwise the
-rings turn without sending roots until a pair arrives.
+The revolution kinds are decided for ring 0, and ring 1 repeats them one
+revolution later. A pair therefore takes exactly ``depths`` revolutions of
+each ring, and ``depths + 1`` revolutions in all. Ring 0 loads the next pair
+in the revolution after its depth ``depths - 1`` if one is waiting, while ring
+1 walks its last depth, so consecutive pairs follow with no idle revolution.
+Otherwise the rings turn without sending roots until a pair arrives, and the
+first pair after that gives its first quad one revolution later than a single
+load revolution would.
 
 Each ring feeds its own square root. The root input is ``floor(Q / 16)``
 (``Q[39:4]``, 36 bits), clamped to 0 when ``Q`` is negative. The root is
 non-restoring, with 18 iterations of one adder each and a register after
 every second iteration. It takes one input per enabled clock and returns
 ``floor(sqrt(x))`` of its 36-bit input, with the position carried along as a
-tag. The roots of the even position wait in a register. When the roots of the
-odd position leave the two pipelines, the four roots of the quad, its context
-and a flag on the first quad of a pair are written into the root FIFO as one
-74-bit entry.
+tag. Ring 0's roots pass a delay line of four enabled clocks, so they meet
+ring 1's roots of the same quad. Ring 1's pipeline carries the valid and tag
+that mark the quad. The roots of the even position wait in a register. When
+the roots of the odd position leave ring 1's pipeline, the four roots of the
+quad, its context and a flag on the first quad of a pair are written into the
+root FIFO as one 74-bit entry.
 
 The walker side has a single clock enable, the root FIFO's write port not
-full. It gates every register of the rings, the position counter and both
-root pipelines, so a full FIFO freezes the walker with no root lost or
-repeated. The write port also shows full during a flush. No depth needs a
-retry slot.
+full. It gates every register of the rings, the position counter, both root
+pipelines and ring 0's delay line, so a full FIFO freezes the walker with no
+root lost or repeated. The write port also shows full during a flush. No depth
+needs a retry slot.
 
 On the core side the head of the root FIFO is the quad offered (``emit``),
 and ``emit`` without ``hold`` pops it. When the head is the first quad of a
@@ -370,20 +382,22 @@ pulse. Otherwise a quad is offered whenever the FIFO is not empty.
 Store and pair handshake
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The delay generator keeps the walker words of the next pair in two halves of
-four entries. Half ``h`` holds lanes ``2h`` and ``2h + 1`` and is read at
-``{context, lane[0]}``, the position of ring ``h``. The core side writes the
-store only while no pair is pending, and the walker side reads it only between
-a pair request and its acknowledge, so a read never meets a write. The pair is
+The delay generator keeps the eight walker words of the next pair in one
+store at address ``{context, lane}``, with one read port on the walker clock.
+Ring 0 reads lanes 0 and 1 in its load revolution, and ring 1 reads lanes 2
+and 3 in the revolution after. On the ECP5 the store is a distributed RAM of
+21 four-bit columns (TRELLIS_DPR16X4). The core side writes the store only
+while no pair is pending, and the walker side reads it only between a pair
+request and its acknowledge, so a read never meets a write. The pair is
 handed over by two toggles, each through a two-flop synchronizer:
 
 1. The core side toggles ``request`` when ``pair_ready`` rises. In a delay
    generator that is when the eighth walker word of a pair is stored
    (``pending`` rises).
 2. The walker side has a pair waiting while the synchronized request differs
-   from its ``acknowledge``. In its load revolution it reads both halves,
-   copies ``depths`` and ``ddQ`` into walker-side registers and then toggles
-   ``acknowledge``.
+   from its ``acknowledge``. In ring 0's load revolution it copies ``depths``
+   and ``ddQ`` into walker-side registers. It toggles ``acknowledge`` at the
+   end of ring 1's load revolution, after the last store read of the pair.
 3. The core side pulses ``pair_taken`` when the synchronized acknowledge
    changes. ``pending`` clears and the setup stream may write the next pair.
 
@@ -391,8 +405,8 @@ handed over by two toggles, each through a two-flop synchronizer:
 the walker side has acknowledged its last pair. Every copy is then taken
 from stable registers.
 
-The transmit store in the scheduler has the same two halves. The transmit
-line setup writes it one line at a time in the order ``{context, lane}``, and
+The transmit store in the scheduler has the same form. The transmit line
+setup writes it one line at a time in the order ``{context, lane}``, and
 starts the lines of pair ``k`` only once the walker has taken pair ``k - 1``,
 so it never writes a pair that the walker clock may still read.
 ``pair_ready`` is set when the store holds the whole pair and the gate forms

@@ -64,21 +64,17 @@ module delay_gen
   end
 
   // WALKER WORD STORE
-  // Half h holds lanes 2h and 2h + 1 at address {context, lane[0]}. The store
-  // is written only while no pair is pending and read on the walker clock only
-  // while one is, so a read never meets a write.
-  logic [1:0]                        load_index;
-  logic [1:0][Q_BITS-1:0]            load_q0, load_dq0;
+  // Eight words at address {context, lane}. The store is written only while
+  // no pair is pending and read on the walker clock only while one is, so a
+  // read never meets a write.
+  logic [2:0]                        load_index;
+  logic [Q_BITS-1:0]                 load_q0, load_dq0;
+  logic [2*Q_BITS-1:0]               walker_words [8];
 
-  for (genvar half = 0; half < 2; half++) begin : g_store
-    logic [2*Q_BITS-1:0] entries [4];
+  always_ff @(posedge clk)
+    if (setup_take && setup_count[3]) walker_words[setup_count[2:0]] <= setup_data[2*Q_BITS-1:0];
 
-    always_ff @(posedge clk)
-      if (setup_take && setup_count[3] && setup_count[1] == half)
-        entries[{setup_count[2], setup_count[0]}] <= setup_data[2*Q_BITS-1:0];
-
-    assign {load_dq0[half], load_q0[half]} = entries[load_index];
-  end
+  assign {load_dq0, load_q0} = walker_words[load_index];
 
   // APODIZATION
   logic                              pair_start;

@@ -401,21 +401,16 @@ module plane_sched
   );
 
   // TRANSMIT STORE
-  // Half h holds lanes 2h and 2h + 1 at {context, lane[0]}, the position of
-  // the walker's ring h. The walker clock reads it only between its pair
-  // request and acknowledge.
-  logic [1:0]                    load_index;
-  logic [1:0][40:0]              load_q0, load_dq0;
+  // Eight words at {context, lane}. The walker clock reads it only between its
+  // pair request and acknowledge.
+  logic [2:0]                    load_index;
+  logic [40:0]                   load_q0, load_dq0;
+  logic [81:0]                   transmit_words [8];
 
-  for (genvar half = 0; half < 2; half++) begin : g_store
-    logic [81:0] entries [4];
+  always_ff @(posedge clk)
+    if (transmit_setup_valid) transmit_words[result_index] <= {transmit_dq0, transmit_q0};
 
-    always_ff @(posedge clk)
-      if (transmit_setup_valid && result_index[1] == 1'(half))
-        entries[{result_index[2], result_index[0]}] <= {transmit_dq0, transmit_q0};
-
-    assign {load_dq0[half], load_q0[half]} = entries[load_index];
-  end
+  assign {load_dq0, load_q0} = transmit_words[load_index];
 
   // PAIR REQUEST
   // The walker requests a pair on a rising pair_ready, and gate_pending can

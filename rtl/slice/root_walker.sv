@@ -19,9 +19,9 @@ module root_walker
   // WALKER SIDE
   input  logic                        clk_walker,
   input  logic                        rst_walker_n,
-  output logic [1:0]                  load_index,          // {context, lane[0]}
-  input  logic [1:0][40:0]            load_q0,             // Q0 per store half, 2^-16
-  input  logic [1:0][40:0]            load_dq0
+  output logic [2:0]                  load_index,          // {context, lane}
+  input  logic [40:0]                 load_q0,             // 2^-16
+  input  logic [40:0]                 load_dq0
 );
 
   localparam int Q_BITS = 41;                              // signed, 2^-16
@@ -81,47 +81,51 @@ module root_walker
   assign enable = !fifo_full;
 
   // REVOLUTIONS
-  // A revolution visits the four positions {context, lane[0]} once. It loads
-  // a pair (depth 0), walks one depth, or is idle. The kind of the next
+  // A revolution visits the four positions {context, lane[0]} once. Ring 0
+  // loads a pair (depth 0), walks one depth, or is idle, and ring 1 does in
+  // each revolution what ring 0 did in the one before. The kind of the next
   // revolution is decided in the last clock of the current one.
   logic [1:0]                        position;
-  logic                              loading, walking;
-  logic [8:0]                        depth;
+  logic [1:0]                        loading, walking;    // per ring
+  logic [8:0]                        depth;               // ring 0
   logic [8:0]                        pair_depths;
   logic [24:0]                       pair_ddq;
   logic                              more_depths;
 
-  assign more_depths = (loading || walking) && depth + 9'd1 != pair_depths;
-  assign load_index = position;
+  assign more_depths = (loading[0] || walking[0]) && depth + 9'd1 != pair_depths;
+  assign load_index = {position[1], loading[1], position[0]};
 
-  // The acknowledge of a pair toggles in its load revolution's last clock, so
-  // a request seen then is still the pair being loaded.
+  // The acknowledge toggles in the last clock of ring 1's load revolution, so
+  // a request seen while either ring loads is still the pair being loaded.
   always_ff @(posedge clk_walker or negedge rst_walker_n)
     if (!rst_walker_n) begin
       position    <= '0;
-      loading     <= 1'b0;
-      walking     <= 1'b0;
+      loading     <= '0;
+      walking     <= '0;
       depth       <= '0;
       acknowledge <= 1'b0;
     end else if (enable) begin
       position <= position + 2'd1;
       if (position == 2'd3) begin
-        if (loading) acknowledge <= !acknowledge;
-        loading <= !more_depths && !loading && request_seen != acknowledge;
-        walking <= more_depths;
+        if (loading[1]) acknowledge <= !acknowledge;
+        loading <= {loading[0], !more_depths && loading == '0 && request_seen != acknowledge};
+        walking <= {walking[0], more_depths};
         depth   <= more_depths ? depth + 9'd1 : '0;
       end
     end
 
+  // Ring 1 takes ddQ one revolution later than ring 0, and the copy for the
+  // next pair lands in ring 1's last revolution, where the new dQ is dropped.
   always_ff @(posedge clk_walker)
-    if (enable && loading && position == 2'd0) begin
+    if (enable && loading[0] && position == 2'd0) begin
       pair_depths <= depths;
       pair_ddq    <= ddq;
     end
 
   // RINGS
-  // Each store half feeds one ring, lanes {half, position[0]}. A position's
-  // Q and dQ come back to the head four clocks after they left it.
+  // Ring h walks lanes {h, position[0]}, and both rings load from the one
+  // store. A position's Q and dQ come back to the head four clocks after they
+  // left it.
   logic [1:0][D_BITS-1:0]            root;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [1:0]                        root_valid;
@@ -133,8 +137,8 @@ module root_walker
     logic [Q_BITS-1:0]      q_next, dq_next;
     logic [35:0]            radicand;
 
-    assign q_next  = loading ? load_q0[half]  : q[0] + dq[0];
-    assign dq_next = loading ? load_dq0[half] : dq[0] + Q_BITS'(pair_ddq);
+    assign q_next  = loading[half] ? load_q0  : q[0] + dq[0];
+    assign dq_next = loading[half] ? load_dq0 : dq[0] + Q_BITS'(pair_ddq);
 
     always_ff @(posedge clk_walker)
       if (enable) begin
@@ -149,9 +153,9 @@ module root_walker
       .clk       (clk_walker),
       .rst_n     (rst_walker_n),
       .enable    (enable),
-      .in_valid  (loading || walking),
+      .in_valid  (loading[half] || walking[half]),
       .in_value  (radicand),
-      .in_tag    ({loading && position == 2'd1, position}),
+      .in_tag    ({loading[half] && position == 2'd1, position}),
       .out_valid (root_valid[half]),
       .out_root  (root[half]),
       .out_tag   (root_tag[half])
@@ -159,17 +163,23 @@ module root_walker
   end
 
   // QUADS
-  // Both pipelines carry the same valid and tag, and ring 0's are used. The
-  // even position's roots wait for the odd one's, which completes the quad.
+  // Ring 0's roots wait one revolution for ring 1's, whose valid and tag mark
+  // the quad. The even position's roots wait for the odd one's, which
+  // completes the quad.
+  logic [3:0][D_BITS-1:0]            ring0_delay;         // [0] oldest
   logic [1:0][D_BITS-1:0]            root_even;
   logic                              fifo_write;
   root_entry_t                       fifo_entry;
 
   always_ff @(posedge clk_walker)
-    if (enable && root_valid[0] && !root_tag[0][0]) root_even <= root;
+    if (enable) ring0_delay <= {root[0], ring0_delay[3:1]};
 
-  assign fifo_write = root_valid[0] && root_tag[0][0];
-  assign fifo_entry = {root_tag[0][2], root_tag[0][1], root[1], root_even[1], root[0], root_even[0]};
+  always_ff @(posedge clk_walker)
+    if (enable && root_valid[1] && !root_tag[1][0]) root_even <= {root[1], ring0_delay[0]};
+
+  assign fifo_write = root_valid[1] && root_tag[1][0];
+  assign fifo_entry = {root_tag[1][2], root_tag[1][1], root[1], root_even[1], ring0_delay[0],
+                       root_even[0]};
 
   // ==========================================================================
   // ROOT FIFO

@@ -23,6 +23,7 @@ bugs=(
   "rtl/slice/root_walker.sv@s/start_wait <= pair_start;/start_wait <= 1'b0;/@first quad one clock after pair_start"
   "rtl/slice/root_walker.sv@s/assign walker_empty = fifo_empty \&\& open_pairs != '0;/assign walker_empty = fifo_empty;/@walker_empty outside pairs"
   "rtl/slice/delay_gen.sv@s/assign hold = !tx_pop;/assign hold = !rx_ready;/@root quad popped without its transmit quad"
+  "rtl/slice/root_walker.sv@s/ring0_delay <= {root\[0\], ring0_delay\[3:1\]};/ring0_delay <= {root[0], root[0], ring0_delay[3:2]};/@ring 0's roots wait three clocks"
 )
 
 run_bug() {

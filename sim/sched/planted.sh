@@ -18,7 +18,7 @@ bugs=(
   "rtl/slice/sched_engine.sv@s/first <= value\[43\] ^ step\[33\];/first <= step[33];/@no depth on the near side of the source plane"
   "rtl/slice/line_setup.sv@s/ + 41'(acc\[35\]);/;/@transmit projection truncated instead of rounded"
   "rtl/slice/walker_setup.sv@s/words\[word_write\] <= {dq0, q0};/words[word_write] <= {5'b0, dq0[35:0], 5'b0, q0[35:0]};/@receive Q0 and dQ0 cut to 36 bits"
-  "rtl/slice/plane_sched.sv@s/entries\[{result_index\[2\], result_index\[0\]}\] <=/entries[{result_index[0], result_index[2]}] <=/@transmit store written at {lane[0], context}"
+  "rtl/slice/plane_sched.sv@s/transmit_words\[result_index\] <=/transmit_words[{result_index[0], result_index[2:1]}] <=/@transmit store written at {lane[0], context, lane[1]}"
 )
 
 # The make target passes the testbench's source list.

@@ -17,9 +17,9 @@ module root_walker
 
   input  logic                             clk_walker,
   input  logic                             rst_walker_n,
-  output logic [1:0]                       load_index,
-  input  logic [1:0][40:0]                 load_q0,
-  input  logic [1:0][40:0]                 load_dq0
+  output logic [2:0]                       load_index,
+  input  logic [40:0]                      load_q0,
+  input  logic [40:0]                      load_dq0
 );
 
   // Every input reaches a register, so no logic in front of the walker is
@@ -29,11 +29,9 @@ module root_walker
 
   always_ff @(posedge clk_walker) begin
     if (!rst_walker_n) load_index <= '0;
-    else               load_index <= load_index + 2'd1;
-    loaded <= 18'(load_q0[0]) ^ 18'(load_q0[0] >> 18) ^ 18'(load_q0[0] >> 36)
-              ^ 18'(load_q0[1]) ^ 18'(load_q0[1] >> 18) ^ 18'(load_q0[1] >> 36)
-              ^ 18'(load_dq0[0]) ^ 18'(load_dq0[0] >> 18) ^ 18'(load_dq0[0] >> 36)
-              ^ 18'(load_dq0[1]) ^ 18'(load_dq0[1] >> 18) ^ 18'(load_dq0[1] >> 36);
+    else               load_index <= load_index + 3'd1;
+    loaded <= 18'(load_q0) ^ 18'(load_q0 >> 18) ^ 18'(load_q0 >> 36)
+              ^ 18'(load_dq0) ^ 18'(load_dq0 >> 18) ^ 18'(load_dq0 >> 36);
   end
 
   always_ff @(posedge clk) begin
