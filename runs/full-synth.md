@@ -139,3 +139,23 @@ Info: 	        TRELLIS_COMB:   99456/  83640   118%
 
 The step removes 4,172 logic cells, 5 % of the device, and changes no logic.
 The design is still 15,800 cells over the device and was not placed.
+
+## Walkers on the memory clock
+
+`make pack-check` in clones of the commits named, each synthesis about
+8 minutes (`runs/root-walker.md` has the change itself). The d7d390b column
+is the run above with `carry.py`, and the 7b94b1a run was made on the working
+tree that was then committed as 27f9ac0 and 7b94b1a.
+
+| Resource | d7d390b | 7b94b1a | ff1c0cd | 6f220ca | Device |
+|---|---:|---:|---:|---:|---:|
+| TRELLIS_COMB | 99,456 | 76,339 | 74,017 | 71,814 | 83,640 |
+| TRELLIS_FF | 67,844 | 59,804 | 59,692 | 60,950 | 83,640 |
+| MULT18X18D | 138 | 134 | 134 | 134 | 156 |
+| DP16KD | 146 | 146 | 146 | 146 | 208 |
+
+```
+Info: 	          MULT18X18D:     134/    156    85%
+Info: 	          TRELLIS_FF:   60950/  83640    72%
+Info: 	        TRELLIS_COMB:   71814/  83640    85%
+```

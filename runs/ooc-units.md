@@ -79,3 +79,8 @@ two clocks, the core clock against 67 MHz and the walker clock against
 The walker's critical paths run through two iterations of the square root
 between its pipeline registers. The core side of the delay generator is now
 limited by the apodization and the quad assembly, no longer by the walker.
+
+`make ooc-delay` on 6f220ca, after the receive buffer went (ff1c0cd) and the
+two rings came to share one store (6f220ca): `delay_gen` 2,185 logic cells,
+1,821 flip-flops, core clock 134.5, 133.8 and 131.3 MHz, walker clock 148.9,
+143.8 and 149.7 MHz.

@@ -18,12 +18,13 @@ change was reviewed before its RTL was written (`doc/design_review.rst`,
 
 | Figure | Before | After | Run |
 |---|---|---|---|
-| Whole design, logic cells | 99,456 (119 %, d7d390b) | 76,339 (91 %, 7b94b1a) | `make pack-check` |
-| Flip-flops | 67,844 | 59,804 | `make pack-check` |
+| Whole design, logic cells | 99,456 (119 %, d7d390b) | 76,339 (91 %, 7b94b1a), 71,814 (86 %, 6f220ca) | `make pack-check` |
+| Flip-flops | 67,844 | 59,804 (7b94b1a), 60,950 (6f220ca) | `make pack-check` |
 | Multipliers | 138 | 134 | `make pack-check` |
-| `delay_gen` out of context | 3,554 cells | 2,458 cells | `make ooc-delay` |
-| Worst emission, cycle model | 12,548 clocks | 11,741 clocks | `make rate-full` |
-| Worst emission, beamformer RTL, full frame | 12,933 clocks | 12,138 clocks, bit-exact | `make beamformer-full` |
+| `delay_gen` out of context | 3,554 cells | 2,458 (7b94b1a), 2,185 (6f220ca) | `make ooc-delay` |
+| Worst emission, cycle model | 12,548 clocks | 11,741 (7b94b1a), 11,725 (6f220ca) | `make rate-full` |
+| Worst emission, beamformer RTL, full frame | 12,933 clocks | 12,138 (7b94b1a), 12,134 (6f220ca), bit-exact | `make beamformer-full` |
+| Full frame through the FPGA top level | `WORST_CYCLES` 12,934 | 12,140 (21f732d), 12,136 (6f220ca), every word equal | `make top-full` |
 | Delay against double precision | 0.0196 / 0.0200 | 0.0196 / 0.0200 | `make model-full` |
 | Point-target image | 0.61 dB | 0.61 dB | `make model-full` |
 
@@ -36,6 +37,14 @@ beamformer: PASS
 
 The beamformer takes 393 to 398 clocks more than the cycle model in every
 emission, the setup of the first pair, which the model leaves out as before.
+
+Two later commits take more logic out of the walkers. In ff1c0cd the gather
+takes each quad assembled straight from the heads of the root FIFO and the
+transmit FIFO, so the 8-quad receive buffer of every delay generator goes
+(147 cells each; with its gather the core clock closes at 89.6 MHz at worst
+out of context, against 67). In 6f220ca ring 1 of every walker runs a
+revolution behind ring 0, so one 8-entry store of walker words serves both
+rings (126 cells fewer per delay generator, 74 more flip-flops per walker).
 
 ## Checks
 
