@@ -214,7 +214,8 @@ of the specification. The fixes are those the specification now states.
        model-full``, ``make rate-full``). RTL walkers against the model on
        9.2 million quads (``make delay-sweep``). Whole-design pack at
        136,915 logic cells, 164 % of the device, and 104,019 (124 %) after
-       the area cuts (``make pack-check``), so the finding stays open.
+       the area cuts (``make pack-check``). The walkers on the memory clock
+       below take the design to 71,814 (86 %).
 
 The cycle model gives 16,355 clocks for the gather-rate case under its own
 reading of the earlier rules, against the 16,284 quoted in the failing case.
@@ -225,7 +226,8 @@ Proposed walker on a doubled clock
 The study in ``runs/walker-root-study.md`` proposes two pipelined square-root
 walkers per delay generator on a 100 MHz walker clock from the fourth PLL
 output. It was worked through like the plan before any RTL was written, and
-it is not adopted. The findings below stand against it.
+it is not adopted. The findings below stand against it. The later change
+"Walkers on the memory clock" takes the same rings onto the memory clock.
 
 .. list-table::
    :header-rows: 1

@@ -177,10 +177,12 @@ User I/O            259     132       51 %
 - I/O: 20 link pins, 56 SDRAM pins, 46 bridge pins, the oscillator, the reset
   button and 8 LEDs.
 
-These are estimates, and nothing is padded or cut to match them. No synthesis
-of the whole design has run yet. The later dynamic receive F-number may add a
-tenth to the delay generators and the apodization, about 2,000 LUT4, which
-leaves the LUT share near 66 %.
+These are estimates, and nothing is padded or cut to match them. The whole
+design packs at 71,814 logic cells (86 % of the device), well above the
+estimate, mainly because exact square roots for 68 walker lanes cost far more
+than the plan allowed. The later dynamic receive F-number may add a tenth to
+the delay generators and the apodization, about 2,000 LUT4, which would take
+the design to about 88 %.
 
 Two-way delay
 -------------
@@ -326,7 +328,7 @@ Register        Units                Meaning
 ==============  ===================  ========================================
 ``Q``           2^-16 λs², S41       ``Q`` at the depth being walked, one per
                                      position
-``dQ``          2^-16 λs², S41       next increment of ``Q``, one per
+``dQ``          2^-16 λs², S34       next increment of ``Q``, one per
                                      position
 position        0 to 3               ring position at the adders, shared by
                                      both rings and both roots
@@ -337,8 +339,10 @@ walking                              taken from ring 0's of the revolution
 ``ddQ``         constants
 ==============  ===================  ========================================
 
-Each ring has one pair of 41-bit adders and turns once per depth. A revolution
-is four enabled clocks, one per position.
+Each ring has a 41-bit adder for ``Q`` and a 34-bit adder for ``dQ``, whose
+sum is sign-extended into ``Q``, and turns once per depth. A revolution is
+four enabled clocks, one per position. A ring loads the low 34 bits of
+``dQ0`` from the store.
 
 - Load revolution, depth 0. Each position takes ``Q0`` and ``dQ0`` from the
   store and sends ``Q0`` to its root.
@@ -358,8 +362,19 @@ Each ring feeds its own square root. The root input is ``floor(Q / 16)``
 (``Q[39:4]``, 36 bits), clamped to 0 when ``Q`` is negative. The root is
 non-restoring, with 18 iterations of one adder each and a register after
 every second iteration. It takes one input per enabled clock and returns
-``floor(sqrt(x))`` of its 36-bit input, with the position carried along as a
-tag. Ring 0's roots pass a delay line of four enabled clocks, so they meet
+``floor(sqrt(x))`` of its 36-bit input ten enabled clocks later, with the
+position carried along as a tag.
+
+- The remainder of iteration ``j`` (0 to 17) lies in
+  ``[-2^(j+2), 2^(j+2))``, so the adder of iteration ``j`` is ``j + 3`` bits
+  wide and its sum is exact modulo ``2^(j+3)``.
+- The operand is the root with every bit inverted when the remainder is
+  non-negative, followed by ``11``. Behind a pipeline register the sign is
+  known a clock early, so that register holds the operand already formed and
+  the adder has no LUT in front of it. The odd iterations, chained to the one
+  before, still form theirs in front of the adder.
+
+Ring 0's roots pass a delay line of four enabled clocks, so they meet
 ring 1's roots of the same quad. Ring 1's pipeline carries the valid and tag
 that mark the quad. The roots of the even position wait in a register. When
 the roots of the odd position leave ring 1's pipeline, the four roots of the
@@ -449,12 +464,24 @@ model asserts for every walker:
 - every distance is below 4,096 λs
 - ``dr`` is at most 8 λs (``ddQ <= 2^23``)
 
-The rings keep ``Q`` and ``dQ`` whole as 41-bit signed values. ``Q`` reaches
-2^40 at 4,096 λs, and under the first condition ``floor(Q / 16)`` fits the
-36-bit root input. The sign bit marks the few negative values that the setup
+The rings keep ``Q`` whole as a 41-bit signed value. ``Q`` reaches 2^40 at
+4,096 λs, and under the first condition ``floor(Q / 16)`` fits the 36-bit
+root input. The sign bit marks the few negative values that the setup
 roundings can leave near a walked point or a source, which the clamp turns
-into ``D = 0``. ``|dQ|`` is at most about ``2 · 4,096 · 8`` λs², below 2^33 in
-units of 2^-16.
+into ``D = 0``.
+
+``dQ`` fits 34 bits signed. At depth ``i`` the ring holds
+``dQ(i) = Q(i + 1) - Q(i) = (D(i + 1) - D(i)) (D(i + 1) + D(i))`` with the
+distances in λs. Two points of a line are ``dr`` apart, so
+``|D(i + 1) - D(i)| <= dr <= 8``, and ``D(i + 1) < 4,096 + dr`` also holds for
+the step past the last depth, which the ring forms and never uses. Hence
+
+    |dQ| < 8 · (2 · 4,096 + 8) = 65,600 λs² = 65,600 · 2^16 < 2^32.01
+
+in units of 2^-16, half of the 2^33 that 34 bits hold. The setup roundings
+and ``|u| ≠ 1`` add a few units of 2^-16 and a factor of about 1 + 1e-5.
+Outside a pair the rings keep turning, so ``Q`` and ``dQ`` may wrap there, but
+no root of those revolutions is kept and the next load replaces both.
 
 C-slow and slots
 ~~~~~~~~~~~~~~~~

@@ -2,7 +2,8 @@
 module cdc_fifo #(
   parameter int WIDTH      = 32,
   parameter int DEPTH_LOG2 = 9,
-  parameter bit READ_LEADS = 1'b1        // the read side runs the flush
+  parameter bit READ_LEADS = 1'b1,       // the read side runs the flush
+  parameter bit BLOCK      = 1'b0        // FPGA storage in block RAM
 ) (
   // WRITE SIDE
   input  logic             wr_clk,
@@ -219,7 +220,8 @@ module cdc_fifo #(
 
   slice_sram_1r1w_2c #(
     .WIDTH (WIDTH),
-    .DEPTH (DEPTH)
+    .DEPTH (DEPTH),
+    .BLOCK (BLOCK)
   ) storage (
     .wr_clk  (wr_clk),
     .wr_en   (write_take),

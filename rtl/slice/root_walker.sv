@@ -21,10 +21,13 @@ module root_walker
   input  logic                        rst_walker_n,
   output logic [2:0]                  load_index,          // {context, lane}
   input  logic [40:0]                 load_q0,             // 2^-16
-  input  logic [40:0]                 load_dq0
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [40:0]                 load_dq0             // bits 33:0 used
+  /* verilator lint_on UNUSEDSIGNAL */
 );
 
   localparam int Q_BITS = 41;                              // signed, 2^-16
+  localparam int DQ_BITS = 34;                             // signed, 2^-16
   localparam int D_BITS = 18;
 
   typedef struct packed {
@@ -133,12 +136,14 @@ module root_walker
   /* verilator lint_on UNUSEDSIGNAL */
 
   for (genvar half = 0; half < 2; half++) begin : g_ring
-    logic [3:0][Q_BITS-1:0] q, dq;                         // [0] oldest
-    logic [Q_BITS-1:0]      q_next, dq_next;
-    logic [35:0]            radicand;
+    logic [3:0][Q_BITS-1:0]  q;                            // [0] oldest
+    logic [3:0][DQ_BITS-1:0] dq;
+    logic [Q_BITS-1:0]       q_next;
+    logic [DQ_BITS-1:0]      dq_next;
+    logic [35:0]             radicand;
 
-    assign q_next  = loading[half] ? load_q0  : q[0] + dq[0];
-    assign dq_next = loading[half] ? load_dq0 : dq[0] + Q_BITS'(pair_ddq);
+    assign q_next  = loading[half] ? load_q0 : q[0] + Q_BITS'($signed(dq[0]));
+    assign dq_next = loading[half] ? load_dq0[DQ_BITS-1:0] : dq[0] + DQ_BITS'(pair_ddq);
 
     always_ff @(posedge clk_walker)
       if (enable) begin
@@ -190,10 +195,13 @@ module root_walker
   logic                              fifo_empty, fifo_read;
   root_entry_t                       head;
 
+  // Block RAM holds the FIFO on the FPGA, which is short of logic cells
+  // and has block RAMs to spare.
   cdc_fifo #(
     .WIDTH      ($bits(root_entry_t)),
     .DEPTH_LOG2 (3),
-    .READ_LEADS (1'b1)
+    .READ_LEADS (1'b1),
+    .BLOCK      (1'b1)
   ) root_fifo (
     .wr_clk    (clk_walker),
     .wr_rst_n  (rst_walker_n),

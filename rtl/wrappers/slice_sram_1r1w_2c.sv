@@ -1,7 +1,8 @@
 // Simple dual-port SRAM with the write and read ports on separate clocks.
 module slice_sram_1r1w_2c #(
   parameter int WIDTH = 32,
-  parameter int DEPTH = 512
+  parameter int DEPTH = 512,
+  parameter bit BLOCK = 1'b0                    // FPGA: block RAM even when shallow
 ) (
   // WRITE PORT
   input  logic                     wr_clk,
@@ -16,14 +17,25 @@ module slice_sram_1r1w_2c #(
   output logic [WIDTH-1:0]         rd_data
 );
 
-  logic [WIDTH-1:0] memory [DEPTH];
-
-  always_ff @(posedge wr_clk)
-    if (wr_en) memory[wr_addr] <= wr_data;
-
   // The read register holds its word while rd_en is low.
-  always_ff @(posedge rd_clk)
-    if (rd_en) rd_data <= memory[rd_addr];
+  if (BLOCK) begin : g_block
+    (* ram_style = "block" *)
+    logic [WIDTH-1:0] memory [DEPTH];
+
+    always_ff @(posedge wr_clk)
+      if (wr_en) memory[wr_addr] <= wr_data;
+
+    always_ff @(posedge rd_clk)
+      if (rd_en) rd_data <= memory[rd_addr];
+  end else begin : g_any
+    logic [WIDTH-1:0] memory [DEPTH];
+
+    always_ff @(posedge wr_clk)
+      if (wr_en) memory[wr_addr] <= wr_data;
+
+    always_ff @(posedge rd_clk)
+      if (rd_en) rd_data <= memory[rd_addr];
+  end
 
 `ifndef SYNTHESIS
   always @(posedge wr_clk)

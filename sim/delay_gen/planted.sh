@@ -24,6 +24,8 @@ bugs=(
   "rtl/slice/root_walker.sv@s/assign walker_empty = fifo_empty \&\& open_pairs != '0;/assign walker_empty = fifo_empty;/@walker_empty outside pairs"
   "rtl/slice/delay_gen.sv@s/assign hold = !tx_pop;/assign hold = !rx_ready;/@root quad popped without its transmit quad"
   "rtl/slice/root_walker.sv@s/ring0_delay <= {root\[0\], ring0_delay\[3:1\]};/ring0_delay <= {root[0], root[0], ring0_delay[3:2]};/@ring 0's roots wait three clocks"
+  "rtl/slice/root_unit.sv@s/{18{!remainder_next\[2\*s-1\]\[REST_BITS-1\]}}/{18{remainder_next[2*s-1][REST_BITS-1]}}/@registered operand flipped on the wrong sign"
+  "rtl/slice/root_walker.sv@s/q\[0\] + Q_BITS'(\$signed(dq\[0\]))/q[0] + Q_BITS'(dq[0])/@dQ not sign-extended into Q"
 )
 
 run_bug() {

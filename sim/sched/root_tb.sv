@@ -1,4 +1,4 @@
-// Testbench of root_unit on edge cases and random values against a floating-point root, with random freezes.
+// Testbench of root_unit on every square and its neighbours and on random values, with random freezes.
 module root_tb;
 
   localparam int LATENCY = 10;
@@ -49,11 +49,10 @@ module root_tb;
     values.push_back((longint'(1) << 36) - 1);
     values.push_back(longint'(1) << 35);
     values.push_back((longint'(1) << 34) - 1);
-    for (longint root = 2; root < (longint'(1) << 18); root = root * 3 / 2 + 1) begin
+    for (longint root = 2; root < (longint'(1) << 18); root++) begin
       square = root * root;
-      values.push_back(square);
       values.push_back(square - 1);
-      values.push_back(square + 2 * root);
+      values.push_back(square);
     end
     for (int bit_index = 0; bit_index < 18; bit_index++) begin
       square = longint'(1) << (2 * bit_index);
@@ -140,8 +139,10 @@ module root_tb;
     $finish;
   end
 
+  // A value takes under two clocks on average with the gaps and freezes.
   initial begin
-    repeat (200000) @(posedge clk);
+    wait (values.size() > 0);
+    repeat (4 * values.size() + 1000) @(posedge clk);
     $fatal(1, "FAIL: time-out after %0d roots", checked);
   end
 

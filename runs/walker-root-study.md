@@ -70,7 +70,8 @@ The proposal built on this study was worked through in
 `doc/design_review.rst` ("Proposed walker on a doubled clock"). It needs a
 sixth clock, which the requirements do not allow, and the study module
 cannot represent the few negative values of `Q` that the specification
-allows near a source. It is not adopted.
+allows near a source. It is not adopted. Commit 27f9ac0 later puts the
+rings on the memory clock instead (`runs/root-walker.md`).
 
 ## Study module
 
