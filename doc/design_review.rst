@@ -215,7 +215,7 @@ of the specification. The fixes are those the specification now states.
        9.2 million quads (``make delay-sweep``). Whole-design pack at
        136,915 logic cells, 164 % of the device, and 104,019 (124 %) after
        the area cuts (``make pack-check``). The walkers on the memory clock
-       below take the design to 71,814 (86 %).
+       below take the design to 67,901 (81 %).
 
 The cycle model gives 16,355 clocks for the gather-rate case under its own
 reading of the earlier rules, against the 16,284 quoted in the failing case.
@@ -310,8 +310,9 @@ was written, and the findings below stand with their fixes.
      - The transmit walker moves to the same rings, the lanes form the
        interpolation product on a multiplier, and unread carry outputs are
        disconnected before packing.
-     - ``make pack-check``: 76,339 logic cells (91 %) at 7b94b1a, then
-       placement and routing (``runs/full-synth.md``).
+     - ``make pack-check``: 67,901 logic cells (81 %) at 7ade0db
+       (``runs/full-synth.md``). No placer has legalised it yet
+       (``runs/pnr-attempts.md``), so the finding stays open.
    * - Enable and reset
      - A depth counter outside the clock enable passes the last depth while
        the ring is frozen, and a synchronous reset inside the enable never

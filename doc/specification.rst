@@ -165,7 +165,9 @@ User I/O            259     132       51 %
 
 - EBR: 64 channel SRAM banks (16 channels × 4 banks of 1,024 × 12), 72 in the
   accumulator (2 buffers × 4 lane banks × 9), 4 each for the link receiver,
-  the plane scheduler and the trace unit, and 2 for the host bridge.
+  the plane scheduler and the trace unit, and 2 for the host bridge. The
+  design adds 3 for each of the 17 walkers' root FIFOs, which the FPGA keeps
+  in block RAM to save logic cells, and uses 197 of the 208.
 - Multipliers: 16 for the walker line setup (one per delay generator), 64 in
   the lanes (one per channel and lane) and 8 in the plane scheduler. The
   design moves the line setup into the scheduler, where the receive setup
@@ -178,11 +180,11 @@ User I/O            259     132       51 %
   button and 8 LEDs.
 
 These are estimates, and nothing is padded or cut to match them. The whole
-design packs at 71,814 logic cells (86 % of the device), well above the
+design packs at 67,901 logic cells (81 % of the device), well above the
 estimate, mainly because exact square roots for 68 walker lanes cost far more
 than the plan allowed. The later dynamic receive F-number may add a tenth to
 the delay generators and the apodization, about 2,000 LUT4, which would take
-the design to about 88 %.
+the design to about 84 %.
 
 Two-way delay
 -------------

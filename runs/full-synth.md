@@ -147,15 +147,22 @@ The design is still 15,800 cells over the device and was not placed.
 is the run above with `carry.py`, and the 7b94b1a run was made on the working
 tree that was then committed as 27f9ac0 and 7b94b1a.
 
-| Resource | d7d390b | 7b94b1a | ff1c0cd | 6f220ca | Device |
-|---|---:|---:|---:|---:|---:|
-| TRELLIS_COMB | 99,456 | 76,339 | 74,017 | 71,814 | 83,640 |
-| TRELLIS_FF | 67,844 | 59,804 | 59,692 | 60,950 | 83,640 |
-| MULT18X18D | 138 | 134 | 134 | 134 | 156 |
-| DP16KD | 146 | 146 | 146 | 146 | 208 |
+| Resource | d7d390b | 7b94b1a | ff1c0cd | 6f220ca | 7ade0db | Device |
+|---|---:|---:|---:|---:|---:|---:|
+| TRELLIS_COMB | 99,456 | 76,339 | 74,017 | 71,814 | 67,901 | 83,640 |
+| TRELLIS_FF | 67,844 | 59,804 | 59,692 | 60,950 | 60,348 | 83,640 |
+| MULT18X18D | 138 | 134 | 134 | 134 | 134 | 156 |
+| DP16KD | 146 | 146 | 146 | 146 | 197 | 208 |
 
 ```
+Info: 	              DP16KD:     197/    208    94%
 Info: 	          MULT18X18D:     134/    156    85%
-Info: 	          TRELLIS_FF:   60950/  83640    72%
-Info: 	        TRELLIS_COMB:   71814/  83640    85%
+Info: 	          TRELLIS_FF:   60348/  83640    72%
+Info: 	        TRELLIS_COMB:   67901/  83640    81%
 ```
+
+The 51 block RAMs added in 7ade0db hold the 17 root FIFOs, three each for
+74-bit entries. Only 23,133 of the 60,348 flip-flops are packed with the LUT
+that drives them; the others are fed by block RAMs, multipliers or other
+flip-flops (pipeline and ring registers) and need a free flip-flop place in a
+slice whose clock, reset and enable they share.

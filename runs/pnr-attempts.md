@@ -1,0 +1,51 @@
+# First placement attempts at full size
+
+With the walkers on the memory clock the whole design packs into the device
+(`runs/full-synth.md`), so it was given to nextpnr-ecp5 0.11 for the first
+time, with the flow's constraints (`fpga/pins.lpf`, `scripts/flow/clocks.py`,
+`scripts/flow/carry.py`) and no option that allows a failure. No run has yet
+finished placement.
+
+## Runs
+
+| Netlist | Logic cells | Placer | Seed | Outcome |
+|---|---:|---|---|---|
+| the walker change before its commit | 76,768 (92 %) | static | 1, 2 | still in "Strict legalising 77323 cells" after 45 minutes, stopped |
+| same | 76,768 (92 %) | heap | 1 | error: no legal place for a gather capture flip-flop after 10,001 attempts |
+| ff1c0cd | 74,017 (88 %) | static, heap | 1 | no iteration reported after 20 minutes, stopped |
+| 6f220ca | 71,814 (86 %) | static | 1 | still legalising after 43 minutes, stopped |
+| 6f220ca | 71,814 (86 %) | heap; heap with `--placer-heap-beta 0.97`; heap without control-set awareness | 1 | no iteration reported after 64, 24 and 46 minutes, stopped |
+| 6f220ca | 71,814 (86 %) | sa | 1 | initial placement slowed to a halt near 115,500 of 134,951 cells after 20 minutes, stopped |
+| 7ade0db | 67,901 (81 %) | static | 1 | still legalising after 28 minutes, stopped |
+| 7ade0db | 67,901 (81 %) | heap | 1 | error: no legal place for a gather capture flip-flop after 10,001 attempts |
+| 7ade0db | 67,901 (81 %) | heap, `--placer-heap-cell-placement-timeout 0`, with and without control-set awareness | 1, 2 | no iteration reported after 30 minutes, still running when this record was written |
+
+```
+Info: Running main analytical placer, max placement attempts per cell = 10000.
+ERROR: Unable to find legal placement for cell 'slice.datapath.channels[1].fetcher.capture_words[1].lanes[1].from_port[0]_TRELLIS_FF_Q_23' of type 'TRELLIS_FF' after 10001 attempts, check constraints and utilisation.
+```
+
+## Cause, as far as it was traced
+
+- The limit on attempts per cell that HeAP prints is 10,000 for the 75,429
+  cells of 7ade0db and 137,024,567 for the 77,398 of 6f220ca. Both come from
+  its rule max(10000, cells² / 8), whose square overflows above about 46,000
+  cells, so the limit is arbitrary at this size. With 10,000 a run fails at
+  once, with 137 million it does not finish. The limit can be lifted
+  (`--placer-heap-cell-placement-timeout 0`), which the last runs do.
+- Only 23,133 of the 60,348 flip-flops of 7ade0db can be packed with the LUT
+  that drives them. The rest are fed by other flip-flops (27,395, mostly the
+  walkers' ring and square-root pipelines and the lane pipelines), by block
+  RAMs (5,886, among them the gathers' capture registers) or by multipliers
+  (1,332). Each needs a free flip-flop place in a slice whose clock, reset and
+  enable it shares. The capture registers of a gather fall into 28 sets of 12
+  flip-flops with their own enable and reset each, 448 such sets in all, and
+  these are the cells HeAP fails on.
+- Both legalisers spend their time there; neither reports its progress.
+
+## Not done
+
+No placement, so no routed figure for any clock, no hold analysis and no
+check of the crossing bounds on routed delays. Reducing the stand-alone
+flip-flops (capture registers without their own reset, ring registers in
+distributed RAM) or the control sets is the next step.
