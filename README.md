@@ -60,10 +60,10 @@ been placed: nextpnr's placers have not legalised it (`runs/pnr-attempts.md`).
 | Host reading full-size frames at 20 MB/s | 125 frames/s, nothing dropped | a frame every 8.0 ms, none dropped; a 20 ms stall drops 2, flagged | `make top-host-rate`, `runs/top-cases.md` | 2aef9e8 |
 | Top-level cases: domain resets, slips, clock stops, hand-off cases | every case passes | 15 of 15 | `make test-top-cases`, `runs/top-cases.md` | b87c750 |
 | Hand-off protocol and built crossings | no property fails | all pass, 29 planted protocol bugs caught | `make model`, `runs/murphi.md`, `runs/murphi-crossings.md` | 2aef9e8 |
-| Units out of context, core clock at 67 MHz, walker clock at 133 MHz | about a third above 50 and 100 MHz | every unit on every seed run; core 110.2 MHz (scheduler) and walker 143.8 MHz (delay generator) at worst | `runs/ooc-units.md` | 7b94b1a, 6f220ca |
+| Units out of context, core clock at 67 MHz, walker clock at 133 MHz | about a third above 50 and 100 MHz | every unit on every seed run; core 89.7 MHz (scheduler) and walker 150.8 MHz (scheduler) at worst | `runs/ooc-units.md` | 7b94b1a, 6798966 |
 | Device logic cells | at most 83,640 | 67,901 (81 %), 60,348 flip-flops, 134 of 156 multipliers, 197 of 208 block RAMs | `make pack-check`, `runs/full-synth.md` | 7ade0db |
 | Placement and routing at full size | every clock met, hold too | not placed | `runs/pnr-attempts.md` | 7ade0db |
-| Line coverage of the RTL by the CI testbenches | 90 % | 96.4 % (before the walker change) | `make coverage`, `runs/coverage.md` | fe01242 |
+| Line coverage of the RTL by the CI testbenches | 90 % | 96.4 % | `make coverage`, `runs/coverage.md` | 6798966 |
 
 Each run record names the commit it was made on, and says where files were
 added to it.
@@ -100,8 +100,8 @@ skipped.
    on the synthesized netlist, but Yosys's ECP5 library holds the DP16KD
    block RAM as a black box without a body, so the target stops until the
    project has its own model of it (`runs/netlist-smoke.md`). The four-state
-   run (`make fourstate`, in CI, `runs/fourstate.md`) passes. Line coverage
-   was last measured before the walker change.
+   run (`make fourstate`, in CI, `runs/fourstate.md`) and line coverage
+   (`make coverage`, `runs/coverage.md`) pass.
 6. **Estimates exceeded elsewhere.** Out of context a gather channel takes
    1,008 logic cells against 750 and the accumulator 2,347 against 1,400
    (`runs/ooc-units.md`). The lanes form the interpolation product on a
@@ -111,8 +111,8 @@ skipped.
    its first line-group pair before the first transmit quad, which the cycle
    model leaves out; the worst emission still meets the goal with 1,271
    clocks to spare.
-8. **CI time.** A run of `.ci/run` on a clean clone of commit b87c750 took
-   9 minutes, most of them in `pack-check`.
+8. **CI time.** A run of `.ci/run` on a clean clone of commit 6798966 took
+   10 minutes, most of them in `pack-check`.
 9. **Mixed reset styles.** The delay generators and the scheduler reset their
    datapath synchronously and the other core units asynchronously, from the
    same synchronized reset; the lint waiver names it. The walker side of the

@@ -82,3 +82,15 @@ An earlier run of the target stopped with `Cannot fork`: `test-top` and
 `test-top-cases` share one testbench build, and the second build call wrapped
 the run script again, so it called itself. The wrapper now leaves an
 existing run script alone.
+
+## After the walker change
+
+`make coverage` on 6798966, in its own build folder, 8 minutes 30 seconds:
+96.4 % of 2,870 lines, the same share as before although the walkers, the
+lanes and the delay generator's buffers were rewritten. The files below 90 %
+are the same two, for the same reason.
+
+```
+Total                                2766   2870   96.4%
+PASS, total 96.4% against the goal of 90%
+```

@@ -84,3 +84,14 @@ limited by the apodization and the quad assembly, no longer by the walker.
 two rings came to share one store (6f220ca): `delay_gen` 2,185 logic cells,
 1,821 flip-flops, core clock 134.5, 133.8 and 131.3 MHz, walker clock 148.9,
 143.8 and 149.7 MHz.
+
+`make ooc-delay ooc-sched` on 6798966, after the narrower roots and the root
+FIFOs in block RAM (7ade0db):
+
+| Unit | Logic cells (placed) | FF | Fmax core (MHz) | Fmax walker (MHz) |
+|---|---|---|---|---|
+| `delay_gen` | 1,952 | 1,787 | 94.3, 97.0, 92.2 | 162.1, 161.5, 164.6 |
+| `plane_sched` | 6,565 | 6,192 | 95.4, 99.9, 89.7 | 158.0, 159.9, 150.8 |
+
+The delay generator's core clock now ends at the root FIFO's block RAM
+output, whose clock-to-output delay is longer than that of a flip-flop.
