@@ -54,11 +54,11 @@ been placed: nextpnr's placers have not legalised it (`runs/pnr-attempts.md`).
 | Delay against double precision | 1/8 sample | 0.0196 (committed geometry), 0.0200 (lines through and beside the front sources) | `make model-full`, `runs/walker-exact.md` | 7b94b1a |
 | Point-target image against double precision, down to -40 dB | 1 dB | 0.61 dB | `make model-full`, `runs/walker-exact.md` | 7b94b1a |
 | Worst emission of the committed sequence, cycle model | 13,405 clocks (2.75 px/clk) | 11,725 clocks | `make rate-full`, `runs/root-walker.md` | 6f220ca |
-| Worst emission, beamformer RTL at full size | 13,405 clocks | 12,134 clocks, full frame bit-exact | `make beamformer-full`, `runs/root-walker.md` | 6f220ca |
-| Full-size frame through the FPGA top level | every word equal to the model | every word equal, `WORST_CYCLES` 12,136 | `make top-full`, `runs/root-walker.md` | 6f220ca |
-| RTL walkers against the model, full sweep | every root equal | 2,359,296 committed-geometry quads twice (20 % stalls, full rate), 393,216 focus-line quads at a clock ratio of 2.37, 3,072,000 random quads at 1.6, all equal | `make delay-sweep`, `runs/root-walker.md` | b87c750 |
+| Worst emission, beamformer RTL at full size | 13,405 clocks | 12,134 clocks, full frame bit-exact | `make beamformer-full`, `runs/root-walker.md` | 6f220ca, 0b76135 |
+| Full-size frame through the FPGA top level | every word equal to the model | every word equal, `WORST_CYCLES` 12,136 | `make top-full`, `runs/root-walker.md` | 6f220ca, 0b76135 |
+| RTL walkers against the model, full sweep | every root equal | 2,359,296 committed-geometry quads twice (20 % stalls, full rate), 393,216 focus-line quads at a clock ratio of 2.37, 3,072,000 random quads at 1.6, all equal | `make delay-sweep`, `runs/root-walker.md` | b87c750, 0b76135 |
 | Host reading full-size frames at 20 MB/s | 125 frames/s, nothing dropped | a frame every 8.0 ms, none dropped; a 20 ms stall drops 2, flagged | `make top-host-rate`, `runs/top-cases.md` | 2aef9e8 |
-| Top-level cases: domain resets, slips, clock stops, hand-off cases | every case passes | 15 of 15 | `make test-top-cases`, `runs/top-cases.md` | b87c750 |
+| Top-level cases: domain resets, slips, clock stops, hand-off cases | every case passes | 15 of 15 | `make test-top-cases`, `runs/top-cases.md` | 0b76135 |
 | Hand-off protocol and built crossings | no property fails | all pass, 29 planted protocol bugs caught | `make model`, `runs/murphi.md`, `runs/murphi-crossings.md` | 2aef9e8 |
 | Units out of context, core clock at 67 MHz, walker clock at 133 MHz | about a third above 50 and 100 MHz | every unit on every seed run; core 89.7 MHz (scheduler) and walker 150.8 MHz (scheduler) at worst | `runs/ooc-units.md` | 7b94b1a, 6798966 |
 | Device logic cells | at most 83,640 | 67,901 (81 %), 60,348 flip-flops, 134 of 156 multipliers, 197 of 208 block RAMs | `make pack-check`, `runs/full-synth.md` | 7ade0db |
@@ -111,7 +111,7 @@ skipped.
    its first line-group pair before the first transmit quad, which the cycle
    model leaves out; the worst emission still meets the goal with 1,271
    clocks to spare.
-8. **CI time.** A run of `.ci/run` on a clean clone of commit 6798966 took
+8. **CI time.** A run of `.ci/run` on a clean clone of commit 0b76135 took
    10 minutes, most of them in `pack-check`.
 9. **Mixed reset styles.** The delay generators and the scheduler reset their
    datapath synchronously and the other core units asynchronously, from the

@@ -76,3 +76,13 @@ rings (126 cells fewer per delay generator, 74 more flip-flops per walker).
 - The non-restoring root takes 487 cells against 440 for the restoring one it
   replaced, because the sign of each remainder selects the next operand
   through one LUT per bit.
+
+## Runs on 0b76135
+
+After the narrower roots and the root FIFOs in block RAM (7ade0db) the
+full-size runs were repeated on 0b76135: `make beamformer-full` (worst
+emission 12,134 clocks, bit-exact), `make top-full` (every word equal,
+`WORST_CYCLES` 12,136) and `make delay-sweep` (2,359,296 committed-geometry
+quads at ratio 2 with 20 % stalls and again at full rate, 393,216 focus-line
+quads at 2.37, 3,072,000 random quads at 1.6, all equal to the model). A
+clean-clone `.ci/run` passed 35 of 35.
