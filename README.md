@@ -77,11 +77,12 @@ skipped.
    placer run has finished (`runs/pnr-attempts.md`). HeAP either stops on a
    gather capture flip-flop after 10,000 attempts or runs for an hour without
    reporting an iteration, because its attempt limit overflows at this size,
-   and the static placer stays in its strict legalisation. Only 23,133 of the
-   60,348 flip-flops pack with their driving LUT; the rest need flip-flop
-   places in slices of the same clock, reset and enable. Fewer stand-alone
-   flip-flops and control sets (capture registers without their own reset,
-   ring registers in distributed RAM) are the next step.
+   and the static placer stays in its strict legalisation. The packed design
+   has 784 distinct flip-flop reset nets, 512 of them the synchronous clears
+   of the gathers' capture registers, and flip-flops of one tile must share
+   their reset net; only 23,133 of the 60,348 flip-flops pack with their
+   driving LUT. Capture registers without their own clear, one reset style
+   per domain and fewer stand-alone flip-flops are the next step.
 2. **No routed figures.** Because of item 1 no clock has a routed figure for
    the whole design, no seed has been run at full size, the clock crossings
    (those of the walkers included) have no routed bounds and hold has not

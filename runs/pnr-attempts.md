@@ -17,8 +17,8 @@ finished placement.
 | 6f220ca | 71,814 (86 %) | heap; heap with `--placer-heap-beta 0.97`; heap without control-set awareness | 1 | no iteration reported after 64, 24 and 46 minutes, stopped |
 | 6f220ca | 71,814 (86 %) | sa | 1 | initial placement slowed to a halt near 115,500 of 134,951 cells after 20 minutes, stopped |
 | 7ade0db | 67,901 (81 %) | static | 1 | still legalising after 28 minutes, stopped |
-| 7ade0db | 67,901 (81 %) | heap | 1 | error: no legal place for a gather capture flip-flop after 10,001 attempts |
-| 7ade0db | 67,901 (81 %) | heap, `--placer-heap-cell-placement-timeout 0`, with and without control-set awareness | 1, 2 | no iteration reported after 30 minutes, still running when this record was written |
+| 7ade0db | 67,901 (81 %) | heap, also with `--placer-heap-cell-placement-timeout` 100000 and 10000 | 1 | error: no legal place for a gather capture flip-flop after 10,001 attempts |
+| 7ade0db | 67,901 (81 %) | heap, `--placer-heap-cell-placement-timeout 0`, with and without control-set awareness | 1, 2, 3 | no iteration reported after 20 to 60 minutes, stopped or still running when this record was written |
 
 ```
 Info: Running main analytical placer, max placement attempts per cell = 10000.
@@ -42,10 +42,26 @@ ERROR: Unable to find legal placement for cell 'slice.datapath.channels[1].fetch
   flip-flops with their own enable and reset each, 448 such sets in all, and
   these are the cells HeAP fails on.
 - Both legalisers spend their time there; neither reports its progress.
+- The reset nets are the likely limit. The packed netlist of 7ade0db has 784
+  distinct nets on flip-flop reset inputs (LSR), 512 of them the synchronous
+  clears of the gathers' capture registers, 128 in the delay generators and
+  72 in the lanes, beside the domain resets. In the source of an earlier
+  nextpnr-ecp5 version that was read (`slicesCompatible`), every flip-flop of
+  a tile must share one clock net, one reset net and one reset mode; the rule
+  of version 0.11 was not read. Either way a net with 12 flip-flops claims
+  whole tiles, and the mixed synchronous and asynchronous resets from the same
+  core reset (README known issue 9) split the tiles further.
+- With the limit set to several fixed values (100,000 and 10,000 as the
+  divisor), HeAP still printed 10,000 and failed on the same capture
+  flip-flop within two minutes, so the overflow happens before the division.
 
 ## Not done
 
 No placement, so no routed figure for any clock, no hold analysis and no
-check of the crossing bounds on routed delays. Reducing the stand-alone
-flip-flops (capture registers without their own reset, ring registers in
-distributed RAM) or the control sets is the next step.
+check of the crossing bounds on routed delays. The next step is to cut the
+reset nets: capture registers that select after the register instead of
+clearing (about 128 logic cells per gather for 10 control sets in place of
+32, measured out of context), one reset style per domain, and then fewer
+stand-alone flip-flops (the ring registers in distributed RAM take 600
+flip-flops out of each walker for about 240 logic cells). None of these has
+been through placement yet.
