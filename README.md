@@ -79,9 +79,9 @@ skipped.
    reporting an iteration, because its attempt limit overflows at this size,
    and the static placer stays in its strict legalisation. The packed design
    has 784 distinct flip-flop reset nets, 512 of them the synchronous clears
-   of the gathers' capture registers, and flip-flops of one tile must share
-   their reset net; only 23,133 of the 60,348 flip-flops pack with their
-   driving LUT. Capture registers without their own clear, one reset style
+   of the gathers' capture registers, while nextpnr puts only flip-flops of
+   one reset net into a tile (in the version whose source was read); only
+   23,133 of the 60,348 flip-flops pack with their driving LUT. Capture registers without their own clear, one reset style
    per domain and fewer stand-alone flip-flops are the next step.
 2. **No routed figures.** Because of item 1 no clock has a routed figure for
    the whole design, no seed has been run at full size, the clock crossings
@@ -117,7 +117,8 @@ skipped.
 9. **Mixed reset styles.** The delay generators and the scheduler reset their
    datapath synchronously and the other core units asynchronously, from the
    same synchronized reset; the lint waiver names it. The walker side of the
-   root walkers resets its control asynchronously.
+   root walkers resets its control asynchronously. The two styles cannot
+   share a tile, which adds to item 1.
 10. **Model frame sequencer.** `model.slice.FrameSequencer` takes a record's
     outcome together with its header, so a loss between the last header of a
     frame and its beamforming cannot be expressed there. The emission
