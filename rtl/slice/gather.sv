@@ -188,10 +188,9 @@ module gather
 
   // CAPTURE
   // A word arrives one clock after its grant, when the stage may already hold
-  // the next quad, so the route of every word is kept for that clock. A lane
-  // has one capture register per port that can return its word. The one on
-  // the route loads the word and the others are cleared, so the FIFO takes
-  // their OR.
+  // the next quad, so the route of every word is kept for that clock. Each
+  // lane has one capture register with the bank and port select in front and
+  // no clear. An inactive lane keeps a stale word, which the FIFO output masks.
   lanes_t [1:0]                                  capture_load, capture_high, capture_port;
   logic   [1:0][NUM_LANES-1:0][SAMPLE_BITS-1:0]  capture;
 
@@ -208,28 +207,21 @@ module gather
 
   for (genvar parity = 0; parity < 2; parity++) begin : capture_words
     for (genvar lane = 0; lane < NUM_LANES; lane++) begin : lanes
-      localparam int PORTS = lane == 0 ? 1 : 2;     // lane 0 always takes port A
-      logic [SAMPLE_BITS-1:0] from_port[2][PORTS];  // [bank div 2][port]
-      logic [SAMPLE_BITS-1:0] merged;
+      logic [SAMPLE_BITS-1:0] selected;
 
-      for (genvar high = 0; high < 2; high++) begin : banks
-        for (genvar port = 0; port < PORTS; port++) begin : ports
-          always_ff @(posedge clk)
-            if (capture_load[parity][lane])
-              from_port[high][port] <= capture_high[parity][lane] == 1'(high)
-                                       && capture_port[parity][lane] == 1'(port)
-                                       ? read_data[2 * high + parity][port] : '0;
-        end
+      // lane 0 always takes port A
+      if (lane == 0) begin : port_a
+        assign selected = capture_high[parity][lane] ? read_data[2 + parity][0] : read_data[parity][0];
+      end else begin : any_port
+        logic [1:0][SAMPLE_BITS-1:0] bank_data;     // [port]
+
+        assign bank_data = capture_high[parity][lane] ? read_data[2 + parity] : read_data[parity];
+        assign selected  = capture_port[parity][lane] ? bank_data[1] : bank_data[0];
       end
 
-      always_comb begin
-        merged = '0;
-        for (int high = 0; high < 2; high++)
-          for (int port = 0; port < PORTS; port++)
-            merged = merged | from_port[high][port];
-      end
-
-      assign capture[parity][lane] = merged;
+      always_ff @(posedge clk)
+        if (capture_load[parity][lane])
+          capture[parity][lane] <= selected;
     end
   end
 
