@@ -180,11 +180,11 @@ User I/O            259     132       51 %
   button and 8 LEDs.
 
 These are estimates, and nothing is padded or cut to match them. The whole
-design packs at 67,901 logic cells (81 % of the device), well above the
+design packs at 69,726 logic cells (83 % of the device), well above the
 estimate, mainly because exact square roots for 68 walker lanes cost far more
 than the plan allowed. The later dynamic receive F-number may add a tenth to
 the delay generators and the apodization, about 2,000 LUT4, which would take
-the design to about 84 %.
+the design to about 86 %.
 
 Two-way delay
 -------------

@@ -46,7 +46,7 @@ The slice and the FPGA top level are written at full size, every unit is
 tested against the bit-exact model, and the beamforming datapath and the FPGA
 top level match the model on a full frame at full size. Both delay walkers are
 rings of pipelined square roots on the memory clock (`runs/root-walker.md`),
-and the whole design packs at 81 % of the device's logic cells. It has not yet
+and the whole design packs at 83 % of the device's logic cells. It has not yet
 been placed: nextpnr's placers have not legalised it (`runs/pnr-attempts.md`).
 
 | Figure | Target | Result | Run | Commit |
@@ -61,8 +61,8 @@ been placed: nextpnr's placers have not legalised it (`runs/pnr-attempts.md`).
 | Top-level cases: domain resets, slips, clock stops, hand-off cases | every case passes | 15 of 15 | `make test-top-cases`, `runs/top-cases.md` | 0b76135 |
 | Hand-off protocol and built crossings | no property fails | all pass, 29 planted protocol bugs caught | `make model`, `runs/murphi.md`, `runs/murphi-crossings.md` | 2aef9e8 |
 | Units out of context, core clock at 67 MHz, walker clock at 133 MHz | about a third above 50 and 100 MHz | every unit on every seed run; core 89.7 MHz (scheduler) and walker 150.8 MHz (scheduler) at worst | `runs/ooc-units.md` | 7b94b1a, 6798966 |
-| Device logic cells | at most 83,640 | 67,901 (81 %), 60,348 flip-flops, 134 of 156 multipliers, 197 of 208 block RAMs | `make pack-check`, `runs/full-synth.md` | 7ade0db |
-| Placement and routing at full size | every clock met, hold too | not placed | `runs/pnr-attempts.md` | 7ade0db |
+| Device logic cells | at most 83,640 | 69,726 (83 %), 56,508 flip-flops, 134 of 156 multipliers, 197 of 208 block RAMs | `make pack-check`, `runs/full-synth.md` | 8dff229 |
+| Placement and routing at full size | every clock met, hold too | not placed | `runs/pnr-attempts.md` | 8dff229 |
 | Line coverage of the RTL by the CI testbenches | 90 % | 96.4 % | `make coverage`, `runs/coverage.md` | 6798966 |
 
 Each run record names the commit it was made on, and says where files were
@@ -73,16 +73,17 @@ added to it.
 Each entry is open, with its reason. CI runs every check named here; none is
 skipped.
 
-1. **Not placed.** The design packs at 67,901 logic cells (81 %), but no
+1. **Not placed.** The design packs at 69,726 logic cells (83 %), but no
    placer run has finished (`runs/pnr-attempts.md`). HeAP either stops on a
-   gather capture flip-flop after 10,000 attempts or runs for an hour without
-   reporting an iteration, because its attempt limit overflows at this size,
-   and the static placer stays in its strict legalisation. The packed design
-   has 784 distinct flip-flop reset nets, 512 of them the synchronous clears
-   of the gathers' capture registers, while nextpnr puts only flip-flops of
-   one reset net into a tile (in the version whose source was read); only
-   23,133 of the 60,348 flip-flops pack with their driving LUT. Capture registers without their own clear, one reset style
-   per domain and fewer stand-alone flip-flops are the next step.
+   flip-flop after 10,000 attempts or runs for an hour without reporting an
+   iteration, because its attempt limit overflows at this size, and the
+   static placer stays in its strict legalisation. Flip-flops of one tile
+   must share their reset net (in the nextpnr version whose source was read).
+   Taking the clears out of the gathers' capture registers cut the distinct
+   reset nets from 784 to 336 and moved HeAP's failure from the gathers to a
+   register of the SDRAM pins; only 24,669 of the 56,508 flip-flops pack with
+   their driving LUT. One reset style per domain and fewer stand-alone
+   flip-flops are the next step.
 2. **No routed figures.** Because of item 1 no clock has a routed figure for
    the whole design, no seed has been run at full size, the clock crossings
    (those of the walkers included) have no routed bounds and hold has not
@@ -104,7 +105,7 @@ skipped.
    run (`make fourstate`, in CI, `runs/fourstate.md`) and line coverage
    (`make coverage`, `runs/coverage.md`) pass.
 6. **Estimates exceeded elsewhere.** Out of context a gather channel takes
-   1,008 logic cells against 750 and the accumulator 2,347 against 1,400
+   1,119 logic cells against 750 and the accumulator 2,347 against 1,400
    (`runs/ooc-units.md`). The lanes form the interpolation product on a
    multiplier, so the design uses 134 of the 156 multipliers against 88
    estimated.

@@ -166,3 +166,8 @@ The 51 block RAMs added in 7ade0db hold the 17 root FIFOs, three each for
 that drives them; the others are fed by block RAMs, multipliers or other
 flip-flops (pipeline and ring registers) and need a free flip-flop place in a
 slice whose clock, reset and enable they share.
+
+After the capture registers lost their clears (`runs/pnr-attempts.md`), `make
+pack-check` on the working tree of 8dff229 gives 69,726 logic cells (83 %),
+56,508 flip-flops, 134 multipliers and 197 block RAMs; 24,669 flip-flops pack
+with their driving LUT.

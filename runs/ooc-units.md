@@ -95,3 +95,7 @@ FIFOs in block RAM (7ade0db):
 
 The delay generator's core clock now ends at the root FIFO's block RAM
 output, whose clock-to-output delay is longer than that of a flip-flop.
+
+`make ooc-gather` after the capture registers lost their clears (each lane
+selects its word in front of one register): `gather` and `chan_sram` 1,119
+logic cells, 245 flip-flops, 4 EBRs, 157.2, 154.9 and 157.4 MHz.

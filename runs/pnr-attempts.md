@@ -20,6 +20,9 @@ finished placement.
 | 7ade0db | 67,901 (81 %) | heap, also with `--placer-heap-cell-placement-timeout` 100000 and 10000 | 1 | error: no legal place for a gather capture flip-flop after 10,001 attempts |
 | 7ade0db | 67,901 (81 %) | heap, `--placer-heap-cell-placement-timeout 0`, with and without control-set awareness | 1, 2, 3 | no iteration reported after 20 to 60 minutes, stopped or still running when this record was written |
 
+| the capture change below (8dff229) | 69,726 (83 %) | heap | 1 | error: no legal place for the SDRAM controller's chip-select register after 10,001 attempts |
+| same | 69,726 (83 %) | static; heap with `--placer-heap-cell-placement-timeout 0` | 1; 1, 2 | still running when this record was written |
+
 ```
 Info: Running main analytical placer, max placement attempts per cell = 10000.
 ERROR: Unable to find legal placement for cell 'slice.datapath.channels[1].fetcher.capture_words[1].lanes[1].from_port[0]_TRELLIS_FF_Q_23' of type 'TRELLIS_FF' after 10001 attempts, check constraints and utilisation.
@@ -55,13 +58,28 @@ ERROR: Unable to find legal placement for cell 'slice.datapath.channels[1].fetch
   divisor), HeAP still printed 10,000 and failed on the same capture
   flip-flop within two minutes, so the overflow happens before the division.
 
+## Capture registers without a clear
+
+Each lane of a gather now captures its word in one register with the bank
+and port select in front of it and no clear; the FIFO output already zeroes
+the samples of an inactive lane. `make test-gather` passes its 71 cases clock
+by clock against the model, and out of context a gather with its SRAM takes
+1,119 logic cells and 245 flip-flops (was 994 and 485) at 154.9 to 157.4 MHz.
+The whole design then packs at 69,726 logic cells and 56,508 flip-flops, and
+its flip-flops use 336 distinct reset nets instead of 784. HeAP with its
+10,000 attempts now gets past every gather and stops on a register of the
+SDRAM controller's pins instead. Why that register has no legal place was not
+traced.
+
+```
+ERROR: Unable to find legal placement for cell 'slice.memory.sdram_cs_n_TRELLIS_FF_Q' of type 'TRELLIS_FF' after 10001 attempts
+```
+
 ## Not done
 
 No placement, so no routed figure for any clock, no hold analysis and no
-check of the crossing bounds on routed delays. The next step is to cut the
-reset nets: capture registers that select after the register instead of
-clearing (about 128 logic cells per gather for 10 control sets in place of
-32, measured out of context), one reset style per domain, and then fewer
-stand-alone flip-flops (the ring registers in distributed RAM take 600
-flip-flops out of each walker for about 240 logic cells). None of these has
-been through placement yet.
+check of the crossing bounds on routed delays. The next steps are the
+remaining 336 reset nets (one reset style per domain, the SDRAM pin
+registers) and fewer stand-alone flip-flops: the ring registers in
+distributed RAM take 600 flip-flops out of each walker for about 240 logic
+cells out of context, but that has not been through placement.
