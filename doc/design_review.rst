@@ -310,8 +310,10 @@ was written, and the findings below stand with their fixes.
      - The transmit walker moves to the same rings, the lanes form the
        interpolation product on a multiplier, and unread carry outputs are
        disconnected before packing.
-     - ``make pack-check``: 67,901 logic cells (81 %) at 7ade0db
-       (``runs/full-synth.md``). No placer has legalised it yet
+     - ``make pack-check``: 69,726 logic cells (83 %) at 8dff229
+       (``runs/full-synth.md``). Placed once at 8dff229 after the gathers'
+       capture registers lost their clears, but not yet routed and short of
+       every fabric clock in the estimate after placement
        (``runs/pnr-attempts.md``), so the finding stays open.
    * - Enable and reset
      - A depth counter outside the clock enable passes the last depth while

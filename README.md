@@ -46,8 +46,10 @@ The slice and the FPGA top level are written at full size, every unit is
 tested against the bit-exact model, and the beamforming datapath and the FPGA
 top level match the model on a full frame at full size. Both delay walkers are
 rings of pipelined square roots on the memory clock (`runs/root-walker.md`),
-and the whole design packs at 83 % of the device's logic cells. It has not yet
-been placed: nextpnr's placers have not legalised it (`runs/pnr-attempts.md`).
+and the whole design packs at 83 % of the device's logic cells. It has been
+placed once, with the static placer and the committed seed, but not yet
+routed, and nextpnr's timing estimate after placement misses every fabric
+clock (`runs/pnr-attempts.md`).
 
 | Figure | Target | Result | Run | Commit |
 |---|---|---|---|---|
@@ -62,7 +64,7 @@ been placed: nextpnr's placers have not legalised it (`runs/pnr-attempts.md`).
 | Hand-off protocol and built crossings | no property fails | all pass, 29 planted protocol bugs caught | `make model`, `runs/murphi.md`, `runs/murphi-crossings.md` | 2aef9e8 |
 | Units out of context, core clock at 67 MHz, walker clock at 133 MHz | about a third above 50 and 100 MHz | every unit on every seed run; core 89.7 MHz (scheduler) and walker 150.8 MHz (scheduler) at worst | `runs/ooc-units.md` | 7b94b1a, 6798966 |
 | Device logic cells | at most 83,640 | 69,726 (83 %), 56,508 flip-flops, 134 of 156 multipliers, 197 of 208 block RAMs | `make pack-check`, `runs/full-synth.md` | 8dff229 |
-| Placement and routing at full size | every clock met, hold too | not placed | `runs/pnr-attempts.md` | 8dff229 |
+| Placement and routing at full size | every clock met, hold too | placed (seed 1), routing not finished; estimate after placement: core 36.3, memory 63.9, link word 105.9, host 95.1 MHz | `runs/pnr-attempts.md` | 8dff229 |
 | Line coverage of the RTL by the CI testbenches | 90 % | 96.4 % | `make coverage`, `runs/coverage.md` | 6798966 |
 
 Each run record names the commit it was made on, and says where files were
@@ -73,19 +75,20 @@ added to it.
 Each entry is open, with its reason. CI runs every check named here; none is
 skipped.
 
-1. **Not placed.** The design packs at 69,726 logic cells (83 %), but no
-   placer run has finished (`runs/pnr-attempts.md`). HeAP either stops on a
-   flip-flop after 10,000 attempts or runs for an hour without reporting an
-   iteration, because its attempt limit overflows at this size, and the
-   static placer stays in its strict legalisation. Flip-flops of one tile
-   must share their reset net (in the nextpnr version whose source was read).
-   Taking the clears out of the gathers' capture registers cut the distinct
-   reset nets from 784 to 336 and moved HeAP's failure from the gathers to a
-   register of the SDRAM pins; only 24,669 of the 56,508 flip-flops pack with
-   their driving LUT. One reset style per domain and fewer stand-alone
-   flip-flops are the next step.
+1. **Clocks missed after placement, routing unfinished.** The design packs
+   at 69,726 logic cells (83 %). The static placer placed it once with seed 1
+   in about 17 minutes, and nextpnr's estimate after placement gives the core
+   clock 36.3 MHz against 50, the memory clock 63.9 against 100, the link word
+   clock 105.9 against 120 and the host clock 95.1 against 100
+   (`runs/pnr-attempts.md`). Routing ran for 17 minutes without finishing before
+   this was committed. Placement only became possible
+   after the gathers' capture registers lost their synchronous clears, which
+   took the distinct flip-flop reset nets from 784 to 336: nextpnr puts only
+   flip-flops of one reset net into a tile (in the version whose source was
+   read), and HeAP's attempt limit overflows at this size. The paths that set
+   the estimates have not been read yet.
 2. **No routed figures.** Because of item 1 no clock has a routed figure for
-   the whole design, no seed has been run at full size, the clock crossings
+   the whole design, no other seed has been run at full size, the clock crossings
    (those of the walkers included) have no routed bounds and hold has not
    been analysed. The units meet their clocks out of context only.
 3. **External timing rests on assumed figures.** The USB FIFO bridge and SDRAM

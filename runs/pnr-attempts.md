@@ -3,8 +3,10 @@
 With the walkers on the memory clock the whole design packs into the device
 (`runs/full-synth.md`), so it was given to nextpnr-ecp5 0.11 for the first
 time, with the flow's constraints (`fpga/pins.lpf`, `scripts/flow/clocks.py`,
-`scripts/flow/carry.py`) and no option that allows a failure. No run has yet
-finished placement.
+`scripts/flow/carry.py`) and no option that allows a failure. Every run
+failed or stalled in legalisation until 8dff229 took the synchronous clears
+out of the gathers' capture registers. That netlist was then placed three
+times, but no routing finished before this record was committed.
 
 ## Runs
 
@@ -21,7 +23,8 @@ finished placement.
 | 7ade0db | 67,901 (81 %) | heap, `--placer-heap-cell-placement-timeout 0`, with and without control-set awareness | 1, 2, 3 | no iteration reported after 20 to 60 minutes, stopped or still running when this record was written |
 
 | the capture change below (8dff229) | 69,726 (83 %) | heap | 1 | error: no legal place for the SDRAM controller's chip-select register after 10,001 attempts |
-| same | 69,726 (83 %) | static; heap with `--placer-heap-cell-placement-timeout 0` | 1; 1, 2 | still running when this record was written |
+| same | 69,726 (83 %) | static | 1 | placed in about 17 minutes, of them 702 s of annealing refinement; routing had 238,130 of 326,721 arcs left after 1,006 s and was still running when this record was committed |
+| same | 69,726 (83 %) | heap with `--placer-heap-cell-placement-timeout 0` | 1, 2 | placed (HeAP 957 s and 778 s, then 843 s and 822 s of annealing); routing still running when this record was committed |
 
 ```
 Info: Running main analytical placer, max placement attempts per cell = 10000.
@@ -75,10 +78,40 @@ traced.
 ERROR: Unable to find legal placement for cell 'slice.memory.sdram_cs_n_TRELLIS_FF_Q' of type 'TRELLIS_FF' after 10001 attempts
 ```
 
+## First placement
+
+The static placer placed the netlist of 8dff229 with seed 1, the flow's
+committed seed, in about 17 minutes. The timing that nextpnr estimates after
+placement, before routing, misses every fabric clock but the oscillator's:
+
+| Clock | Target (MHz) | Estimate after placement (MHz) |
+|---|---:|---:|
+| `clk_core` | 50 | 36.3 |
+| `clk_mem` | 100 | 63.9 |
+| `clk_link_word` | 120 | 105.9 |
+| `usb_clk` | 100 | 95.1 |
+| `osc_clk` | 25 | 108.2 |
+
+```
+Info: SA placement time 702.24s
+Info: Max frequency for clock              '$glbnet$clk_core': 36.33 MHz (FAIL at 50.00 MHz)
+Info: Routing 326721 arcs.
+```
+
+HeAP with no attempt limit placed the same netlist with seeds 1 and 2, with
+estimates of 35.5 and 36.7 MHz for the core clock, 61.8 and 48.2 MHz for the
+memory clock, 94.9 and 99.6 MHz for the link word clock and 61.7 and 68.5 MHz
+for the host clock.
+
+Out of context every unit closed its clock with a third to spare, so the
+whole device takes back far more than that third here; which paths set these
+figures was not read, because the run was started with `--quiet` and its
+critical-path report had not been written when this record was made.
+
 ## Not done
 
-No placement, so no routed figure for any clock, no hold analysis and no
-check of the crossing bounds on routed delays. The next steps are the
+No routed design, so no routed figure for any clock, no hold analysis, no
+placement picture and no check of the crossing bounds on routed delays. The next steps are the
 remaining 336 reset nets (one reset style per domain, the SDRAM pin
 registers) and fewer stand-alone flip-flops: the ring registers in
 distributed RAM take 600 flip-flops out of each walker for about 240 logic
