@@ -1,4 +1,4 @@
-// Receive walker of one delay generator: two rings of four walkers with a square root each, on the walker clock.
+// Delay walker on the walker clock: two rings of four walkers with a square root each, for a delay generator or the scheduler.
 module root_walker
   import slice_pkg::*;
 (
