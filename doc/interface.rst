@@ -608,8 +608,9 @@ testbench must accept either order there, and each order has a fixed outcome.
        back, with the same frame number. The frame is not counted as dropped.
        Frames that close before the restarted push finishes are dropped.
    * - Two commands back to back
-     - Carried out in order, the second after the first has completed (a read
-       once its packet has been sent). A read
+     - Carried out in order, each with its register access. A read's packet
+       goes out ahead of any packet not yet started, so a write behind a read
+       can take effect before that packet has been sent. A read
        after a write to the same address returns the written value (for a
        refused preset write, the old one). A second commit while pending has
        no effect, and a cancel right after a commit clears it unless the set

@@ -1024,9 +1024,10 @@ and counted in the host error counter. A register read returns its packet
 after any packet already started, so packets are never interleaved.
 
 The slice takes up to eight command words ahead into a receive buffer and
-carries the commands out one at a time in the order received, each after the
-previous one has completed. A write completes with its register access, and a
-read when its packet has been sent. Taking a word therefore says nothing about
+carries the commands out one at a time in the order received. A command is
+carried out with its register access, and a read's packet then goes out ahead
+of any packet not yet started, so a write behind a read can take effect before
+the read's packet has been sent. Taking a word therefore says nothing about
 when an earlier command takes effect, but back-to-back commands never overtake
 each other.
 
@@ -1038,8 +1039,9 @@ frames after it. A host-domain reset
 cuts the packet in flight without padding, and the first word sent after it is
 a packet header. The host finds that header by its content, because no pixel
 word can carry 0xA5 in bits 31:24 (bits 31:17 of a sign-extended S18 pixel are
-equal). A host-domain reset loses the command it cuts and every command still
-in the receive buffer, and the host repeats them.
+equal). A host-domain reset loses the command it cuts, every command still
+in the receive buffer and the answer of a read whose packet has not been sent,
+and the host repeats them.
 
 Register commit
 ---------------
@@ -1275,7 +1277,8 @@ Clocks
 - The slice gates no clock at present. Its clock-gate wrapper
   (``slice_clock_gate``) takes ``enable`` or ``test_enable`` at each falling
   edge of ``clk_in`` and passes the next high phase when either was set, so both
-  must be stable from a rising edge of ``clk_in`` to the next falling edge.
+  may change only while ``clk_in`` is high and must settle before its falling
+  edge, where a library gate takes the same value.
   Until the first falling edge its output is undefined.
 
 Crossings
@@ -1477,7 +1480,8 @@ clock block samples them on the 25 MHz oscillator clock.
    * - host
      - ``RESET`` bit 3
      - Command parser and packet framer restart, and the bridge pins go idle.
-       Every command word still in the receive buffer is lost.
+       Every command word still in the receive buffer is lost, and so is the
+       answer of a read whose packet has not been sent.
      - The push in flight restarts at its frame's status word once the host
        domain is back, keeping its frame number. A readback in flight is
        abandoned and the readback-cut bit set. A command whose last word was
