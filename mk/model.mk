@@ -16,7 +16,7 @@ define expect_fail
 endef
 
 UNIT_FAULTS := lane-floor crc-init pair-order walker-digit unit-norm geometry-stale \
-               index-split status-sizes no-saturation
+               index-split status-sizes no-saturation loss-after-close
 DELAY_FAULTS := unit-norm sigma-late walker-digit
 IMAGE_FAULTS := fraction-four-bits
 

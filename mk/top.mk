@@ -82,7 +82,7 @@ top-planted: $(TOP_DIR)/obj/top_tb $(TOP_STIMULUS)
 TOP_CASES := link_reset core_reset memory_reset host_reset slips_low slips_middle slips_high \
              slip_in_record slip_in_record_early clock_stop waiting_header fifo_depth \
              taken_report handoff long_emission refused_behind_waiting loss_behind_waiting \
-             back_to_back crc_loss double_close gearing
+             back_to_back crc_loss crc_loss_last double_close gearing
 
 define top_cases_run
 	@for case in $(1); do \

@@ -88,7 +88,8 @@ class FrameSequencer:
     """Frame boundaries, flags and delivery, in record order.
 
     Every header that the link receiver sees goes to header() with its outcome
-    ("beamformed" with its lane outputs, "refused" or "crc_error"). Closed
+    ("beamformed" with its lane outputs, "refused" or "crc_error"), and
+    declares_loss when the record's own failure declares a link loss. Closed
     frames come back from header() and close(), and go to deliver() with the
     host's state at the swap.
     """
@@ -120,7 +121,7 @@ class FrameSequencer:
             self.pending_loss = False
         self.open = frame
 
-    def header(self, counter, index, sequence_start, outcome, lanes=None):
+    def header(self, counter, index, sequence_start, outcome, lanes=None, declares_loss=False):
         sources = int(self.geom.reg["sources"])
         closed = []
         frame = self.open
@@ -147,8 +148,20 @@ class FrameSequencer:
         else:
             raise ValueError(f"unknown outcome {outcome}")
 
+        # An admitted record that declares the loss takes the flag into its
+        # own frame, even as the frame's last record. A refused one leaves the
+        # loss to the open frame or to the next one opened.
+        if declares_loss and outcome == "crc_error":
+            frame.flags.add("link_loss")
+            closed.append(self._close())
+            return closed
+        if declares_loss and outcome != "refused":
+            raise ValueError("only a failed record declares a loss")
+
         if (counter - frame.first_counter) % COUNTER_MODULUS == sources - 1:
             closed.append(self._close())
+        if declares_loss:
+            closed += self.link_loss()
         return closed
 
     def link_loss(self):

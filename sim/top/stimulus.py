@@ -232,15 +232,22 @@ class Scenario:
         return [records.pixel_target(geom, p, min(j, geom.lines - 1), max(0, min(i, geom.depths - 1)))
                 for p, j, i in picks]
 
-    def record(self, index, sequence_start=True, fault=None, idle=None, samples=None):
+    def record(self, index, sequence_start=True, fault=None, idle=None, samples=None,
+               declares_loss=False):
         """One emission on the link, with the outcome that fault gives it.
 
         'crc' corrupts a sample after the CRC, 'length' announces one sample
         more than the record length register, 'refused' is refused for a reason
         the caller arranges, 'abandon' is cut by a loss that the caller
         declares while the record lands, and 'lost' has its header period made
-        illegal, so the receiver never sees the record.
+        illegal, so the receiver never sees the record. 'cut' sends half of the
+        samples and then a header period where the next sample is due.
+        declares_loss makes the failure of a 'crc' or 'cut' record the second
+        in a row. A cut is modelled only as the second, because only then does
+        its header start no record.
         """
+        if fault == "cut" and not declares_loss:
+            raise ValueError("a cut record must be the second failure in a row")
         length = int(self.active.reg["record_length"])
         sent = length + 1 if fault == "length" else length
         if samples is None:
@@ -251,6 +258,11 @@ class Scenario:
             pairs = list(pairs)
             pairs[3] ^= 1 << 7
             periods[1 + length // 2] = (frame, pairs)
+        elif fault == "cut":
+            following = (self.counter + 1) % slice_model.COUNTER_MODULUS
+            cutting = records.header_slots(0, False, length, following)
+            periods = periods[:1 + length // 2] + [(records.HEADER_FRAME,
+                                                    records.pair_values(cutting))]
 
         first = len(self.periods)
         self.periods += periods
@@ -271,13 +283,16 @@ class Scenario:
                 lanes = slice_model.beamform_emission(self.active, index, samples)
                 outcome = "beamformed"
                 self.counts["emissions"] += 1
-            elif fault == "crc":
+            elif fault in ("crc", "cut"):
                 lanes, outcome = None, "crc_error"
                 self.counts["crc"] += 1
+                self.counts["illegal"] += int(fault == "cut")
             else:
                 lanes, outcome = None, "refused"
                 self.counts["refused"] += 1
-            closed = self.sequencer.header(self.counter, index, sequence_start, outcome, lanes)
+            closed = self.sequencer.header(self.counter, index, sequence_start, outcome, lanes,
+                                           declares_loss)
+            self.counts["losses"] += int(declares_loss)
             sent_record["lanes"] = lanes
         for frame in closed:
             self.deliver(frame)
@@ -576,7 +591,7 @@ def host_rate_scenario(args):
 # CASES
 # Each case scenario starts like the short one and ends with the counters.
 
-def case_start(args):
+def case_start(args, clean_frame=True):
     base = geometry.load_geometry().with_sizes(lines=args.lines, depths=args.depths,
                                                sources=args.sources,
                                                record_length=args.record_length)
@@ -585,8 +600,9 @@ def case_start(args):
     start(s, base, (-100_000, 50_000, 37_000))
     record_ns = (args.record_length + 2 + args.idle) * PERIOD_NS
     s.frame_us = (args.sources * record_ns) // 1000 + 200
-    s.frame()
-    s.settle(s.frame_us)
+    if clean_frame:
+        s.frame()
+        s.settle(s.frame_us)
     return s
 
 
@@ -598,11 +614,11 @@ def partial_frame(s):
     s.until(LANDING, 1, s.frame_us, note="second record lands")
 
 
-def resume(s):
+def resume(s, index=1):
     """Retrain, refuse a record without a sequence start, then a whole frame."""
     s.trained()
     s.read(LINK_STATUS, 0x7, 0x7)
-    s.record(1, False, fault="refused")
+    s.record(index, False, fault="refused")
     s.frame()
     s.settle(s.frame_us)
 
@@ -1275,8 +1291,7 @@ def crc_loss_scenario(args):
     retired(s)
     s.record(1, False, fault="crc", idle=1)
     retired(s, beamformed=False)
-    s.record(2, False, fault="crc", idle=1)
-    s.loss()
+    s.record(2, False, fault="crc", idle=1, declares_loss=True)
     s.op("drain")
     s.poll(LINK_LOSSES, s.counts["losses"], ALL, 20)
     s.read(CRC_ERRORS, s.counts["crc"])
@@ -1288,12 +1303,40 @@ def crc_loss_scenario(args):
     retired(s)
     spoil_crc(s, s.record(1, False, fault="length", idle=1))
     retired(s, beamformed=False)
-    s.record(0, fault="crc", idle=1)
-    s.loss()
+    s.record(0, fault="crc", idle=1, declares_loss=True)
     s.op("drain")
     s.poll(LINK_LOSSES, s.counts["losses"], ALL, 20)
     s.read(CRC_ERRORS, s.counts["crc"])
     resume(s)
+    s.counters()
+    return s
+
+
+def crc_loss_last_scenario(args):
+    """Three sources per frame: the failure that declares the loss is that of
+    the frame's last record, a CRC failure and then a cut by a header
+    pattern. The case starts without a clean frame."""
+    s = case_start(sized(args, sources=3), clean_frame=False)
+
+    # a CRC failure between good records, then two in a row ending the frame
+    s.frame(faults={1: "crc"})
+    s.record(0)
+    s.record(1, False, fault="crc")
+    s.record(2, False, fault="crc", declares_loss=True)
+    s.op("drain")
+    s.poll(LINK_LOSSES, s.counts["losses"], ALL, 20)
+    s.read(CRC_ERRORS, s.counts["crc"])
+    resume(s, index=0)
+
+    # a CRC failure, then the last record cut by a header pattern
+    s.record(0)
+    s.record(1, False, fault="crc")
+    s.record(2, False, fault="cut", declares_loss=True)
+    s.op("drain")
+    s.poll(LINK_LOSSES, s.counts["losses"], ALL, 20)
+    s.read(CRC_ERRORS, s.counts["crc"])
+    s.read(ILLEGAL_PERIODS, s.counts["illegal"])
+    resume(s, index=0)
     s.counters()
     return s
 
@@ -1494,6 +1537,7 @@ SCENARIOS = {
     "loss_behind_waiting": loss_behind_waiting_scenario,
     "back_to_back": back_to_back_scenario,
     "crc_loss": crc_loss_scenario,
+    "crc_loss_last": crc_loss_last_scenario,
     "double_close": double_close_scenario,
     "gearing": gearing_scenario,
     "skew_spread_1": lambda args: skew_scenario(args, spread_skews(1, 0.94)),

@@ -252,7 +252,26 @@ def check_frames():
     closed = sequencer.header(109, 0, True, "beamformed", ones)
     closed += sequencer.header(109, 0, True, "beamformed", ones)
     assert len(closed) == 1 and closed[0].mask == 0x1, "every sequence start opens a frame"
-    return "frame close, status words, packet header, drop and flag carry"
+
+    # a CRC failure that declares the loss as the last record of its frame
+    sequencer = slice_model.FrameSequencer(geom, config=3)
+    sequencer.header(200, 0, True, "beamformed", ones)
+    sequencer.header(201, 1, False, "beamformed", ones)
+    sequencer.header(202, 2, False, "crc_error")
+    closed = sequencer.header(203, 3, False, "crc_error", declares_loss=True)
+    assert len(closed) == 1 and closed[0].flags == {"crc_error", "link_loss"}, \
+        "the declaring record's frame takes the loss"
+    closed = sequencer.header(204, 0, False, "refused")
+    assert not closed and "link_loss" not in sequencer.open.flags, "the loss flags one frame"
+
+    # a refused record that declares it leaves the flag to the next frame
+    sequencer.header(205, 1, False, "refused")
+    sequencer.header(206, 2, False, "crc_error")
+    closed = sequencer.header(207, 3, False, "refused", declares_loss=True)
+    assert len(closed) == 1 and "link_loss" not in closed[0].flags, "refused declaring record"
+    sequencer.header(208, 0, True, "beamformed", ones)
+    assert sequencer.open.flags == {"link_loss"}, "loss of a refused record on the next frame"
+    return "frame close, status words, packet header, drop and flag carry, declared losses"
 
 
 def check_lane_saturation():

@@ -51,6 +51,12 @@ def no_saturation(value, bits):
     return value
 
 
+class LossAfterClose(importlib.import_module("model.slice").FrameSequencer):
+    def header(self, counter, index, sequence_start, outcome, lanes=None, declares_loss=False):
+        closed = super().header(counter, index, sequence_start, outcome, lanes)
+        return closed + self.link_loss() if declares_loss else closed
+
+
 # Each fault replaces model functions by a plausible wrong one. A check run
 # with a fault must fail.
 FAULTS = {
@@ -66,6 +72,7 @@ FAULTS = {
     "index-split": [("model.delays", "sample_index", index_from_five_bits)],
     "status-sizes": [("model.slice", "frame_status", swapped_size_status)],
     "no-saturation": [("model.slice", "saturate", no_saturation)],
+    "loss-after-close": [("model.slice", "FrameSequencer", LossAfterClose)],
 }
 
 ORIGINALS = {}
