@@ -20,7 +20,7 @@ Target                   What it checks
                          Yosys ``read_slang``
 ``lint-fpga``            the FPGA top level with the ECP5 cell models
 ``test-model``           model units, reduced delay and image checks, and
-                         13 planted model faults
+                         14 planted model faults
 ``test-rate``            cycle model against hand-derived clock counts
 ``test-link``,           link receiver and speed bridge: landing, CRC,
 ``test-link-x``          refusal, loss, slips, clock stops, drift; no
@@ -251,6 +251,12 @@ Scenario            Cases
 ``handoff``         H1, R1, R2, P1 and P4 with a held host, H4
 ``long_emission``   H2, H3, P3 and P5 on 48 lines by 48 depths, where an
                     emission (96 µs) outlasts the landing of a record
+``crc_loss_last``   three sources per frame and no clean frame first: a
+                    frame's last record declares the loss by a second CRC
+                    failure in a row, then by a cut at a header pattern
+                    after a CRC failure. Its frame must carry the CRC and
+                    link-loss flags, and the next frame, opened by a refused
+                    record, no link-loss flag
 ``skew_spread_N``   every pair 0.94 ns (0.45 bit) early or late at random, the
                     frame pair too, one fixed draw for each N from 1 to 5
 ``skew_one_late``   data pair 5 alone 1.0 ns late

@@ -158,3 +158,12 @@ skipped.
     The domain resets that the host requests alone must reach the slice on
     an edge of their own clock, which the FPGA's clock block does and an
     ASIC reset generator must do too (specification, Resets).
+14. **Link-loss flag of a frame's last record.** When an admitted record
+    whose own failure declares the loss is the last record of its frame, the
+    RTL closes the frame at the record's end, and the link-loss flag goes to
+    the next frame that opens instead of the record's own (specification,
+    Loss). `crc_loss_last` fails on that, once after a second CRC failure in
+    a row and once after a cut by a header pattern: status word 1 reads
+    0x00020001 for 0x00060001, and the next frame's 0x00150000 for
+    0x00110000. `test-top-cases` fails until the RTL is mended, and its
+    other 21 cases pass.
