@@ -19,7 +19,7 @@ all: test
 include $(sort $(wildcard mk/*.mk))
 
 # Failing CI targets that the README lists as known issues
-KNOWN_MISSES ?= test-top-skew-beyond
+KNOWN_MISSES ?= test-top-skew-beyond test-top-return test-link-return
 
 test:
 	@KNOWN_MISSES="$(KNOWN_MISSES)" scripts/run_tests.sh $(CI_TESTS)

@@ -11,7 +11,8 @@ LINK_SIM := $(LINK_RTL) fpga/link_phy.sv $(LINK_ECP5) sim/models/link_tx.sv sim/
 LINK_VERILATOR := verilator --binary --timing --sched-zero-delay --timescale 1ns/1ps \
                   -j 0 --top-module link_tb sim/link/lint.vlt
 
-.PHONY: lint-link test-link test-link-x test-link-cells link-full link-planted link-timing
+.PHONY: lint-link test-link test-link-x test-link-cells test-link-return link-full link-planted \
+        link-timing
 
 # LINT
 lint-link:
@@ -56,6 +57,13 @@ test-link: $(LINK_DIR)/obj/link_tb
 	$(LINK_DIR)/obj/link_tb +length=64 +long=384 +limit_us=3000 > $(LINK_DIR)/test.log 2>&1; \
 	  status=$$?; tail -n 8 $(LINK_DIR)/test.log; [ $$status -eq 0 ]
 	@grep -q '^link_tb PASSED' $(LINK_DIR)/test.log
+
+# Clock stops with the clock block's gearing start after each return
+test-link-return: $(LINK_DIR)/obj/link_tb
+	$(LINK_DIR)/obj/link_tb +length=64 +clock_return +limit_us=3000 > $(LINK_DIR)/clock_return.log 2>&1; \
+	  status=$$?; grep -E '^(ERROR|clock stopped|link_tb)' $(LINK_DIR)/clock_return.log | tail -n 60; \
+	  [ $$status -eq 0 ]
+	@grep -q '^link_tb PASSED' $(LINK_DIR)/clock_return.log
 
 # Four-state run in Icarus: no unknown control output after any reset
 test-link-x:
@@ -115,5 +123,5 @@ test-link-cells: $(LINK_DIR)/cells/link_cells_tb
 link-planted:
 	sim/link/planted.sh $(LINK_DIR)/planted
 
-CI_TESTS += lint-link test-link test-link-x test-link-cells
+CI_TESTS += lint-link test-link test-link-x test-link-cells test-link-return
 FULL_TARGETS += link-full link-timing

@@ -16,7 +16,7 @@ TOP_RUN        = $(1) +folder=$(2) $(TOP_SEED)$(3) +limit_us=$(4) > $(5) 2>&1; \
                  && grep -q '^top_tb PASSED' $(5)
 
 .PHONY: test-top top-full top-smoke top-planted test-top-cases top-cases-planted top-host-rate \
-        test-top-skew test-top-skew-beyond
+        test-top-skew test-top-skew-beyond test-top-return
 
 # STIMULUS
 $(TOP_DIR)/%/script.hex: $(TOP_STIMULUS)
@@ -99,6 +99,13 @@ endef
 test-top-cases: $(TOP_DIR)/obj/top_tb $(foreach case,$(TOP_CASES),$(TOP_DIR)/$(case)/script.hex)
 	$(call top_cases_run,$(TOP_CASES))
 
+# Forwarded-clock stops at points through the retraining after a loss, each
+# followed by the gearing start that the clock's return triggers.
+TOP_RETURN_CASES := stop_in_retraining
+
+test-top-return: $(TOP_DIR)/obj/top_tb $(foreach case,$(TOP_RETURN_CASES),$(TOP_DIR)/$(case)/script.hex)
+	$(call top_cases_run,$(TOP_RETURN_CASES))
+
 # PAIR SKEW
 # Three runs at a time. The fixed sampling point serves every pair within
 # 0.72 ns of the clock (doc/interface.rst), so test-top-skew keeps to that:
@@ -134,14 +141,14 @@ test-top-skew-beyond: $(TOP_DIR)/obj/top_tb \
 # run must show that word itself, because a case that fails on the RTL
 # already differs elsewhere.
 top-cases-planted: $(TOP_DIR)/obj/top_tb $(TOP_STIMULUS)
-	@for case in $(TOP_CASES); do \
+	@for case in $(TOP_CASES) $(TOP_RETURN_CASES); do \
 	  $(PYTHON) sim/top/stimulus.py --scenario $$case --plant -3 \
 	    --out $(TOP_DIR)/planted_$$case | grep '^planted' > $(TOP_DIR)/planted_$$case.word \
 	    || exit 1; \
 	  ( $(call TOP_RUN,$<,$(TOP_DIR)/planted_$$case,1,20000,$(TOP_DIR)/planted_$$case.log) ) \
 	    > /dev/null 2>&1 & \
 	done; wait; \
-	failed=0; for case in $(TOP_CASES); do \
+	failed=0; for case in $(TOP_CASES) $(TOP_RETURN_CASES); do \
 	  log=$(TOP_DIR)/planted_$$case.log; \
 	  set -- $$(sed 's/.*frame packet \([0-9]*\), expected \([0-9a-f]*\)/\1 \2/' \
 	              $(TOP_DIR)/planted_$$case.word); \
@@ -152,5 +159,5 @@ top-cases-planted: $(TOP_DIR)/obj/top_tb $(TOP_STIMULUS)
 	done; \
 	[ $$failed -eq 0 ]
 
-CI_TESTS += test-top test-top-cases test-top-skew test-top-skew-beyond
+CI_TESTS += test-top test-top-cases test-top-skew test-top-skew-beyond test-top-return
 FULL_TARGETS += top-full top-host-rate top-cases-planted

@@ -7,6 +7,7 @@ module link_tb;
   int  length;                                      // samples per record
   int  long_length;                                 // drift records
   bit  every_slip;
+  bit  clock_return;                                // the clock return cases alone
   bit  verbose;
   int  landed;
   int  errors;
@@ -175,14 +176,55 @@ module link_tb;
 
   // LINK STATUS AND COUNTS
   int clock_stops = 0;
+  int losses = 0;
   int illegal_periods = 0;
   bit header_waited = 1'b0;
 
   always @(posedge clk_core)
     if (core_rst_n) begin
       if (clock_stop_pulse) clock_stops++;
+      if (loss) losses++;
       illegal_periods += int'(new_illegal_periods);
       if (header_waiting) header_waited = 1'b1;
+    end
+
+  // CLOCK BLOCK
+  // Gearing start after the return of a stopped clock, in the clock block's
+  // 40 ns steps, begun at the end of the 0.3 us that the specification allows
+  // after clock_running rises. Only the clock return cases turn it on, so the
+  // other clock stop cases run without a start.
+  bit      clock_block = 1'b0;
+  bit      stop_pending = 1'b0;
+  bit      holding = 1'b0;                          // from a detected stop to the end of the start
+  int      gearing_starts = 0;
+  realtime up_while_holding = -1.0;
+  int      admitted_while_holding = 0;
+
+  always @(posedge clk_core) begin
+    if (holding) begin
+      if (link_up && up_while_holding < 0.0) up_while_holding = $realtime;
+      if (header_seen && header_admitted) admitted_while_holding++;
+    end
+    if (clock_block && core_rst_n && clock_stop_pulse) begin
+      holding      = 1'b1;
+      stop_pending = 1'b1;
+    end
+  end
+
+  always @(posedge clock_running)
+    if (stop_pending && core_rst_n) begin
+      stop_pending = 1'b0;
+      #300.0;
+      gearing_stop  = 1'b1;                         // step 1
+      gearing_reset = 1'b1;
+      #40.0 link_reset_n = 1'b0;                    // step 2
+      #240.0 gearing_reset = 1'b0;                  // step 8
+      #320.0;
+      gearing_stop = 1'b0;                          // step 16
+      link_reset_n = 1'b1;
+      @(posedge link_rst_n);
+      holding = 1'b0;
+      gearing_starts++;
     end
 
   // FIFO FILL AND WORD SLIPS
@@ -946,6 +988,77 @@ module link_tb;
     record_length = 13'(saved);
   endtask
 
+  // CLOCK RETURN
+  // Points of the retraining after a loss at which the clock stops, in ns
+  // after the loss. Without a stop the link comes up again 620 to 660 ns
+  // after the loss.
+  real retraining_stops [] = '{0.0, 70.0, 140.0, 210.0, 280.0, 350.0, 420.0, 490.0};
+
+  // Idle periods with frame bit 5 inverted, each one illegal
+  task automatic push_illegal(int periods);
+    tx.push_idle(periods);
+    for (int p = periods; p > 0; p--)
+      tx.stream[tx.stream.size() - 24 * p + 5][8] = !tx.stream[tx.stream.size() - 24 * p + 5][8];
+  endtask
+
+  // The link must stay down and admit nothing until the gearing start after
+  // the return has ended, and then land the sequence start sent as soon as
+  // it comes up, with no further loss.
+  task automatic after_return(int losses_expected, int stops_expected, int starts_expected);
+    wait_link_up(10000.0);
+    send(1'b1, 4'd0);
+    expect_header(counter - 1, 1'b1, 5000.0);
+    expect_done(1'b1, 1'b1, record_ns(length) + 5000.0);
+    tx.drain();
+    #(beamform_ns + 200.0);
+    check(gearing_starts == starts_expected,
+          $sformatf("%0d gearing starts after the clock's return, one expected",
+                    gearing_starts - starts_expected + 1));
+    check(up_while_holding < 0.0,
+          $sformatf("link up at %0.0f ns, before the gearing start after the clock's return ended",
+                    up_while_holding));
+    check(admitted_while_holding == 0,
+          $sformatf("%0d headers admitted before the gearing start after the clock's return ended",
+                    admitted_while_holding));
+    check(losses == losses_expected,
+          $sformatf("%0d losses counted, %0d expected", losses, losses_expected));
+    check(clock_stops == stops_expected,
+          $sformatf("%0d clock stops counted, %0d expected", clock_stops, stops_expected));
+    check(events.size() == 0, $sformatf("%0d unexpected events", events.size()));
+    events.delete();
+    up_while_holding       = -1.0;
+    admitted_while_holding = 0;
+  endtask
+
+  task automatic stop_in_retraining(real after_loss_ns);
+    int losses_before = losses;
+    int stops_before = clock_stops;
+    int starts_before = gearing_starts;
+    $display("clock stopped for 2 us, %0.0f ns after a loss", after_loss_ns);
+    send(1'b1, 4'd0);
+    push_illegal(2);
+    expect_header(counter - 1, 1'b1);
+    expect_done(1'b1, 1'b1);
+    expect_loss(1'b0, 20000.0, loss_at);
+    if (loss_at + after_loss_ns > $realtime) #(loss_at + after_loss_ns - $realtime);
+    tx.stop_clock(2000.0);
+    after_return(losses_before + 1, stops_before + 1, starts_before + 1);
+  endtask
+
+  // Begun 0 to 7 word clocks after an idle period, so that the stop meets
+  // the clock toggle at each of its phases
+  task automatic stop_of_idle_link(int word_clocks);
+    int losses_before = losses;
+    int stops_before = clock_stops;
+    int starts_before = gearing_starts;
+    $display("clock stopped for 2 us on an idle link, %0d word clocks into a period", word_clocks);
+    tx.drain();
+    #(word_clocks * 25.0 / 3.0);
+    tx.stop_clock(2000.0);
+    expect_loss(1'b0, 1000.0, loss_at);
+    after_return(losses_before + 1, stops_before + 1, starts_before + 1);
+  endtask
+
   // CRC CHECK VALUE
   task automatic crc_check_value();
     logic [31:0] crc;
@@ -963,6 +1076,7 @@ module link_tb;
     if (!$value$plusargs("length=%d", length)) length = 64;
     if (!$value$plusargs("long=%d", long_length)) long_length = 1024;
     every_slip = $test$plusargs("every_slip");
+    clock_return = $test$plusargs("clock_return");
     verbose    = $test$plusargs("verbose");
     landed     = 0;
     most_entries = 0;
@@ -979,38 +1093,46 @@ module link_tb;
     power_n = 1'b1;
     wait_link_up();
 
-    normal_records();
-    late_release(6000.0, length);
-    late_release(11500.0, long_length);
-    refusal();
-    faster_than_beamforming(40, 12, 20000.0);
-    faster_than_beamforming(1, 120, 20000.0);
-    loss_while_beamforming();
-    wrong_length();
-    accept_set_again();
-    refused_start_after_loss();
-    single_errors();
-    two_crc_failures();
-    refused_crc_failure();
-    cut_after_crc_failure();
-    two_framing_errors();
-    if (every_slip) for (int bits = 1; bits < 24; bits++) slip_in_record(bits);
-    else foreach (slips[i]) slip_in_record(slips[i]);
-    slip_early_in_record();
-    clock_stop(500.0, 0, 1'b0);
-    clock_stop(500.0, 7, 1'b1);
-    clock_stop(2000.0, 0, 1'b1);
-    link_reset_alone();
-    gearing_restart();
-    loss_while_header_waits(1'b0);
-    loss_while_header_waits(1'b1);
-    core_reset_alone();
-    drift(300.0, 200.0);
-    drift(-300.0, 200.0);
+    if (clock_return) begin
+      clock_block = 1'b1;
+      foreach (retraining_stops[i]) stop_in_retraining(retraining_stops[i]);
+      for (int k = 0; k < 8; k++) stop_of_idle_link(k);
+    end else begin
+      normal_records();
+      late_release(6000.0, length);
+      late_release(11500.0, long_length);
+      refusal();
+      faster_than_beamforming(40, 12, 20000.0);
+      faster_than_beamforming(1, 120, 20000.0);
+      loss_while_beamforming();
+      wrong_length();
+      accept_set_again();
+      refused_start_after_loss();
+      single_errors();
+      two_crc_failures();
+      refused_crc_failure();
+      cut_after_crc_failure();
+      two_framing_errors();
+      if (every_slip) for (int bits = 1; bits < 24; bits++) slip_in_record(bits);
+      else foreach (slips[i]) slip_in_record(slips[i]);
+      slip_early_in_record();
+      clock_stop(500.0, 0, 1'b0);
+      clock_stop(500.0, 7, 1'b1);
+      clock_stop(2000.0, 0, 1'b1);
+      link_reset_alone();
+      gearing_restart();
+      loss_while_header_waits(1'b0);
+      loss_while_header_waits(1'b1);
+      core_reset_alone();
+      drift(300.0, 200.0);
+      drift(-300.0, 200.0);
+    end
 
     expect_quiet(1000.0);
-    check(slip_pulses > 0, "training never slipped the word clock");
-    check(clock_stops == 2, $sformatf("%0d clock stops counted, two expected", clock_stops));
+    if (!clock_return) begin
+      check(slip_pulses > 0, "training never slipped the word clock");
+      check(clock_stops == 2, $sformatf("%0d clock stops counted, two expected", clock_stops));
+    end
     $display("link_tb: %0d word clock slips, at most %0d FIFO entries, retrain within %0.0f ns",
              slip_pulses, most_entries, longest_retrain);
     $display("link_tb: %0d illegal periods, %0d clock stops", illegal_periods, clock_stops);

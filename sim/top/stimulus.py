@@ -59,7 +59,8 @@ OPS = {
     "send_as": 0x15,      # first period, count, emission counter
     "until": 0x16,        # signal, level, timeout us
     "hold_before": 0x17,  # words, timeout us: the host holds with that many of a frame packet left
-    "gearing": 0x18,      # timeout us, 1 from now (else from the clock's return)
+    "gearing": 0x18,      # timeout us, 1 from now (else from the clock's return),
+                          # 1 with LED 1 dark until the start's link reset is released
     "skew": 0x19,         # pair, ps late (signed): at the head of a script only
 }
 COMPARE_EQUAL, COMPARE_AT_MOST, COMPARE_PRINT = 0, 1, 2
@@ -1441,6 +1442,48 @@ def gearing_scenario(args):
     return s
 
 
+# Points of the retraining after a loss at which the forwarded clock stops, in
+# ns after LED 1 goes dark. Without a stop LED 1 lights again 640 to 660 ns
+# after it went dark, and the receiver trains some 60 ns before that, so the
+# last point stops it more than a period before its training ends.
+RETRAINING_STOPS_NS = [0, 70, 140, 210, 280, 350, 420, 490]
+
+
+def illegal_pair(s):
+    """Two idle periods in a row with illegal framing, which declare a loss."""
+    first = len(s.periods)
+    s.periods += records.idle_periods(2)
+    s.op("send", 0, first, 1, 1, note="illegal period")
+    s.op("send", 0, first + 1, 1, 1, note="illegal period")
+    s.loss()
+    s.counts["illegal"] += 2
+
+
+def stop_in_retraining_scenario(args):
+    """A loss by two illegal periods, then a 2 us stop of the forwarded clock
+    at a point of the retraining. After the return the link must train once,
+    from the gearing start on, and land the frame sent as soon as LED 1
+    lights."""
+    s = case_start(args)
+    for after_ns in RETRAINING_STOPS_NS:
+        s.op("drain")
+        illegal_pair(s)
+        s.until(LINK_UP, 0, 5, note="loss")
+        s.op("wait", 0, after_ns)
+        s.op("clock_stop", 0, 2000, 0, note=f"clock stopped {after_ns} ns into the retraining")
+        s.counts["stops"] += 1
+        s.until(LINK_UP, 1, 20, note="LED 1 lit", show=True)
+        s.frame()
+        s.op("gearing", 0, GEARING_US, 0, 1)
+        s.op("wait", 0, 2000, note="sequence start admitted")
+        s.read(LINK_STATUS, 0x3, 0xF)
+        s.read(LINK_LOSSES, s.counts["losses"])
+        s.read(CLOCK_STOPS, s.counts["stops"])
+        s.settle(s.frame_us)
+    s.counters()
+    return s
+
+
 # PAIR SKEW
 # Each pair's transitions move from the middle between clock edges by its own
 # skew, positive when late. Pairs 0 to 7 carry data and pair 8 the frame. The
@@ -1540,6 +1583,7 @@ SCENARIOS = {
     "crc_loss_last": crc_loss_last_scenario,
     "double_close": double_close_scenario,
     "gearing": gearing_scenario,
+    "stop_in_retraining": stop_in_retraining_scenario,
     "skew_spread_1": lambda args: skew_scenario(args, spread_skews(1, 0.94)),
     "skew_spread_2": lambda args: skew_scenario(args, spread_skews(2, 0.94)),
     "skew_spread_3": lambda args: skew_scenario(args, spread_skews(3, 0.94)),

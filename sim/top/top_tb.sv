@@ -638,6 +638,12 @@ module top_tb;
   always @(posedge dut.link.gearing_reset) gearing_reset_rise = $realtime;
   always @(negedge dut.link.gearing_reset) gearing_reset_fall = $realtime;
 
+  // Last rise of LED 1 and last release of the link reset
+  realtime link_up_rise = -1.0, link_release = -1.0;
+
+  always @(posedge led[1])         link_up_rise = $realtime;
+  always @(posedge dut.rst_link_n) link_release = $realtime;
+
   // SCRIPT
   real stall_us;
 
@@ -801,7 +807,9 @@ module top_tb;
 
         // A gearing start after the forwarded clock came back (b 0) or from now
         // (b 1): the reset released after that time and the stop after the
-        // reset, the stop asserted for as long as the reset was.
+        // reset, the stop asserted for as long as the reset was. With c 1,
+        // LED 1 must also stay dark from that time until the link reset of
+        // the start is released.
         OP_GEARING: begin
           since = b[0] ? $realtime : clock_back;
           limit = since + real'(a) * 1000.0;
@@ -817,6 +825,16 @@ module top_tb;
           $display("%0.3f us: gearing stop %0.3f to %0.3f us, reset %0.3f to %0.3f us",
                    $realtime / 1000.0, gearing_stop_rise / 1000.0, gearing_stop_fall / 1000.0,
                    gearing_reset_rise / 1000.0, gearing_reset_fall / 1000.0);
+          if (c[0]) begin
+            while (!(link_release > gearing_stop_fall && gearing_stop_fall > since) &&
+                   $realtime < limit)
+              #10.0;
+            check(link_release > gearing_stop_fall && gearing_stop_fall > since,
+                  $sformatf("step %0d: link reset not released after the gearing start", step));
+            check(!(link_up_rise > since && link_up_rise < link_release),
+                  $sformatf("step %0d: LED 1 lit at %0.3f us, after %0.3f us and before the link reset of the gearing start was released at %0.3f us",
+                            step, link_up_rise / 1000.0, since / 1000.0, link_release / 1000.0));
+          end
         end
 
         OP_SKEW: give_up($sformatf("step %0d: pair skews are set at the head of the script only",
