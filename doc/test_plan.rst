@@ -25,6 +25,9 @@ Target                   What it checks
 ``test-link``,           link receiver and speed bridge: landing, CRC,
 ``test-link-x``          refusal, loss, slips, clock stops, drift; no
                          unknown control output after reset (Icarus)
+``test-link-return``     link receiver and speed bridge with a model of the
+                         clock block's gearing start after each return of a
+                         stopped clock, a listed miss (see Clock return)
 ``test-infra``           crossing FIFOs, handshakes and synchronizers with
                          each domain reset alone in mid-traffic
 ``test-host``            host bridge and control registers with the USB
@@ -50,6 +53,9 @@ Target                   What it checks
 ``test-top-cases``       the FPGA design at its ports: each domain reset
                          alone, slips, clock stops and hand-off cases (see
                          Top-level cases)
+``test-top-return``      the FPGA design at its ports: clock stops through
+                         the retraining after a loss, a listed miss (see
+                         Clock return)
 ``reset-check``,         asynchronous clears under registers of another reset
 ``test-reset-check``     in ``slice_top`` (see Asynchronous clears), and the
                          check itself on a small design, bad netlists and bad
@@ -307,6 +313,54 @@ period. That period reads as 24 ones and the next as a header where a sample
 is due, so the loss must follow the second of them with two illegal periods.
 The link testbench has the same slip as ``slip_early_in_record``, with 64-sample
 records.
+
+Clock return
+------------
+
+After a detected stop of the forwarded clock the clock block starts the
+gearing within 0.3 µs of the clock's return, which the slice shows by the rise
+of ``link_clock_running``, and holds the link word domain in reset until the
+start ends. From the detected stop until that start has ended the link must
+not train, show up or admit a record, for any delay of the clock block within
+the bound. After the start it trains once and counts no further loss. Both
+targets below are listed misses in the README's known issues.
+
+``test-link-return`` runs the link testbench with ``+clock_return``. A model of
+the clock block begins the gearing start at the end of the allowed time, 0.3 µs
+after the bridge's ``clock_running`` rises, and then takes the clock block's
+steps of 40 ns:
+
+- step 1: edge clock stopped and divider reset,
+- step 2: link reset asserted,
+- step 8: divider released,
+- step 16: edge clock released and the link reset released on the word clock.
+
+The testbench stops the clock for 2 µs at eight points 0 to 490 ns after a
+loss by two illegal idle periods. Without a stop the link comes up again 620
+to 660 ns after the loss. Eight more stops hit an idle, trained link, begun 0
+to 7 word clocks into an idle period so that they meet the clock toggle at
+each of its phases. After every return the testbench checks the loss and stop
+counts, that ``link_up`` stays low and no header is admitted from the detected
+stop until the start's link reset is released, and that the sequence start
+sent as soon as ``link_up`` rises is admitted and lands with every sample. The
+other clock stop cases of the link testbench run without the model.
+
+``test-top-return`` runs the scenario ``stop_in_retraining`` on the short
+sizes. Eight times, two illegal idle periods after a frame declare a loss and
+the forwarded clock stops for 2 µs, 0 to 490 ns after LED 1 goes dark. Without
+a stop LED 1 lights again 640 to 660 ns after it went dark. The next frame is
+sent as soon as LED 1 lights. The testbench then requires
+
+- a gearing start after the return, with LED 1 dark from the return until the
+  start's link reset is released,
+- ``LINK_STATUS`` at 0x3 2 µs later (clock running, trained, no wait for a
+  sequence start),
+- ``LINK_LOSSES`` and ``CLOCK_STOPS`` as the model counts them, one loss and
+  one stop per point,
+- every word of every frame packet as the model gives it.
+
+``top-cases-planted`` also plants a word in the last packet of
+``stop_in_retraining``.
 
 Planned
 -------

@@ -167,3 +167,16 @@ skipped.
     0x00020001 for 0x00060001, and the next frame's 0x00150000 for
     0x00110000. `test-top-cases` fails until the RTL is mended, and its
     other 21 cases pass.
+15. **Link up before the gearing start after a clock's return.** Nothing
+    holds the receiver from a detected stop of the forwarded clock until the
+    gearing start that the clock's return triggers, which the specification
+    lets begin up to 0.3 µs after `link_clock_running` rises. A receiver
+    stopped late in its retraining after a loss trains within a few periods
+    of the return, LED 1 lights, and the start's link reset then counts as a
+    second loss and cuts the sequence start sent when LED 1 lit.
+    `test-top-return` fails at three of its eight stops and `test-link-return`
+    at five of its eight stops in the retraining. Both are listed in
+    `KNOWN_MISSES` (`runs/clock-return.md`). While the case fails,
+    `top-cases-planted` (outside CI) cannot find its planted word in
+    `stop_in_retraining`, because that packet already differs from the model
+    in more words than the testbench prints.
