@@ -814,10 +814,33 @@ stop shorter than 1 µs is caught only if it breaks the framing or the CRC.
 
 The clock counts as back at the first toggle change that the core sees after a
 detected stop. The slice passes the monitor's state to the clock block
-(``link_clock_running``), which starts the gearing within 0.3 µs of that change
-and holds the link word domain in reset until the start ends. A core reset sets the state to running,
-and this does not start the gearing. A start holds the word clock for 600 ns,
-less than the 1 µs that declares a stop, so it is never counted as one.
+(``link_clock_running``), which then starts the gearing and holds the link word
+domain in reset until the start ends, within the bounds given in Assertion on a
+clock edge. A core reset sets the state to running, and this does not start
+the gearing. A start holds the word clock for 600 ns, less than the 1 µs that
+declares a stop, so it is never counted as one.
+
+From a detected stop until that start has ended, the link neither trains nor
+shows trained. It trains once after the return, from the start on, and the
+start counts no loss.
+
+- At every detected stop the bridge sets a hold and goes to its flush states,
+  through a loss if the link is up or a record is in hand. It stays there
+  while the hold is set, so ``LINK_STATUS`` bit 1 reads 0 and no header is
+  admitted.
+- The receiver takes the hold through a two-flop synchronizer on the word
+  clock, which reads set while the link word domain is in reset, and stays in
+  its settle state from the second word clock after the return. In those two
+  word clocks a receiver that was one word clock short of trained at the stop
+  can show trained for one word clock, which the bridge ignores.
+- The bridge takes ``rst_link_n`` through a two-flop synchronizer and clears
+  the hold once it has seen the reset asserted and then released, looking only
+  from 18 core clocks (0.36 µs) after the return. A link reset that a link
+  restart asserts during the stop is released by the first word clocks of the
+  return, before that point.
+- When the hold clears, the bridge flushes the FIFO again and reopens as after
+  a loss.
+- A core reset clears the hold.
 
 A loss has these effects, in this order:
 
@@ -826,9 +849,10 @@ A loss has these effects, in this order:
    owns it, the beamformer keeps it and finishes its emission.
 2. ``LINK_LOSSES`` increments, and the link-loss flag goes to the open frame,
    or to the next frame opened if none is open.
-3. The link-to-core FIFO is flushed by handshake (see Clocks and resets) with
-   the link word domain held in reset. While the clock is stopped the flush
-   waits for it, and the rest of the core runs on.
+3. The link-to-core FIFO is flushed by handshake (see Clocks and resets),
+   which closes its write port and so holds the receiver in its settle state.
+   While the clock is stopped the flush waits for it, and the rest of the core
+   runs on.
 4. The receiver trains again.
 5. The bridge admits records again from the next sequence start. Headers
    before it are refused.
@@ -1315,9 +1339,15 @@ Crossings
    * - link word, core
      - illegal period count
      - three-bit gray count outside the link reset, two-flop synchronizer
+   * - link word, core
+     - link reset, which ends the hold after a clock stop
+     - two-flop synchronizer
    * - core, link word
      - core clock count for the arrival of headers
      - ten-bit gray count, two-flop synchronizer
+   * - core, link word
+     - receiver hold after a clock stop
+     - two-flop synchronizer, set by the link reset
    * - core, link word
      - link restart, FIFO flush
      - reset synchronizer, flush handshake
@@ -1453,11 +1483,13 @@ clock block samples them on the 25 MHz oscillator clock.
        word domain is always reset with it.
      - as for the link word domain
    * - link word
-     - loss, link restart
+     - link restart, return of a stopped clock
      - Receiver, trainer and FIFO write side restart, and the record in flight
-       is abandoned. The clock toggle keeps running.
-     - The core handles a loss as in Link training and loss. Memory and host
-       see nothing.
+       is abandoned. The clock toggle and the illegal-period count keep
+       running.
+     - The FIFO's write port closes, which the bridge takes as a loss while
+       the link is up or a record is in hand. After a clock stop the reset
+       ends the bridge's hold instead (Loss). Memory and host see nothing.
    * - core
      - ``RESET`` bit 1
      - Every register returns to its reset value (presets, counters,
@@ -1561,6 +1593,31 @@ FPGA and for the reset generator of the ASIC.
    * - ``rst_mem_board_n``, ``rst_link_board_n``
      - never
      - on an edge of its clock
+
+After every rise of ``link_clock_running`` the clock block or reset generator
+must hold ``rst_link_n`` asserted from 0.3 µs after the rise at the latest
+until 0.4 µs after it at the earliest, and release it once the gearing start
+has ended. What it does before 0.3 µs is free. The bridge looks for it from 18
+core clocks after the rise (Loss), 15 for the 0.3 µs and three for its
+two-flop synchronizer, one of them for a first stage that misses the change,
+so it sees the reset asserted there and takes the next release as the end of
+the start.
+
+The FPGA clock block asserts the reset 220 to 300 ns after the rise. At most
+it takes
+
+- 20 ns, one core clock to find the rise on ``clk_core`` and flip the toggle
+  of the return pulse,
+- 80 ns, two oscillator clocks until the first synchronizer stage takes the
+  toggle, one of them for a metastable sample,
+- 200 ns, five oscillator clocks for the second stage, the pulse, steps 1 and
+  2 of the start and the registered hold.
+
+This leaves no margin in whole clocks. A reset that arrives a few nanoseconds
+after 300 ns is sampled cleanly by the bridge's first stage at the next core
+clock, which is the clock that the allowance keeps for a metastable sample.
+The reset is held for 14 oscillator clocks (560 ns), so it is released 0.78 µs
+after the rise at the earliest.
 
 The board reset asserts all six inputs at once, at any time. An assertion on
 an edge is a timed path. The reset tree and the clear-to-output delay of every

@@ -21,6 +21,7 @@ module link_rx #(
   input  logic                  fifo_full,
   input  logic                  fifo_active,
   input  logic [TIME_BITS-1:0]  time_gray,          // core clock count
+  input  logic                  hold,               // core clock, set through a clock stop and its gearing start
 
   // STATUS
   output logic                  trained,
@@ -96,7 +97,18 @@ module link_rx #(
   logic         run;
   logic         lose;                               // loss rule fired this clock
 
-  assign run = fifo_active;
+  // The hold reads set in reset, so the receiver stays in SETTLE from the link
+  // reset until the hold is seen low.
+  logic hold_seen;
+
+  cdc_sync #(.RESET_VALUE(1'b1)) hold_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (hold),
+    .q     (hold_seen)
+  );
+
+  assign run = fifo_active && !hold_seen;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin

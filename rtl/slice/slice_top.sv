@@ -73,7 +73,7 @@ module slice_top
   logic                       link_entry_write, link_fifo_full, link_fifo_write_active;
   logic [LINK_ENTRY_BITS-1:0] link_entry, core_entry;
   logic                       core_entry_empty, core_entry_read, core_fifo_active, core_fifo_flush;
-  logic                       link_trained, link_lost, link_toggle;
+  logic                       link_trained, link_lost, link_toggle, link_receiver_hold;
   logic [2:0]                 link_illegal_gray;
   logic [9:0]                 link_time_gray;
 
@@ -89,6 +89,7 @@ module slice_top
     .fifo_full     (link_fifo_full),
     .fifo_active   (link_fifo_write_active),
     .time_gray     (link_time_gray),
+    .hold          (link_receiver_hold),
     .trained       (link_trained),
     .lost          (link_lost),
     .clock_toggle  (link_toggle),
@@ -158,7 +159,9 @@ module slice_top
     .link_lost             (link_lost),
     .link_toggle           (link_toggle),
     .link_illegal_gray     (link_illegal_gray),
+    .link_reset_n          (rst_link_n),
     .time_gray             (link_time_gray),
+    .receiver_hold         (link_receiver_hold),
     .accept                (accept_records),
     .record_length         (active_record_length),
     .commit_pending        (commit_pending),

@@ -2,10 +2,11 @@
 module speed_bridge
   import slice_pkg::*;
 #(
-  parameter  int WAIT_CLOCKS = 620,                 // 12.4 us at 50 MHz, from the header's arrival
-  parameter  int STOP_CLOCKS = 50,                  // 1 us at 50 MHz
-  localparam int ENTRY_BITS  = 99,
-  localparam int TIME_BITS   = 10
+  parameter  int WAIT_CLOCKS  = 620,                // 12.4 us at 50 MHz, from the header's arrival
+  parameter  int STOP_CLOCKS  = 50,                 // 1 us at 50 MHz
+  parameter  int START_CLOCKS = 18,                 // 0.3 us to the return's link reset, and a synchronizer
+  localparam int ENTRY_BITS   = 99,
+  localparam int TIME_BITS    = 10
 ) (
   input  logic                                    clk,
   input  logic                                    rst_n,
@@ -22,7 +23,9 @@ module speed_bridge
   input  logic                                    link_lost,
   input  logic                                    link_toggle,
   input  logic [2:0]                              link_illegal_gray,
+  input  logic                                    link_reset_n,     // link word domain
   output logic [TIME_BITS-1:0]                    time_gray,        // core clock count for arrival stamps
+  output logic                                    receiver_hold,    // keeps the receiver settling
 
   // REGISTERS
   input  logic                                    accept,
@@ -119,6 +122,48 @@ module speed_bridge
     else        clock_stop <= toggle_seen == toggle_last &&
                               still_count == ($clog2(STOP_CLOCKS+1))'(STOP_CLOCKS - 1);
 
+  // STOP HOLD
+  // A detected stop keeps the link down until the gearing start after the
+  // return has reset the link word domain. The reset counts only from
+  // START_CLOCKS after the return, because a link reset asserted during the
+  // stop is released by the first word clocks of the return, ahead of that
+  // start.
+  logic                              link_reset_seen;
+  logic                              stop_hold;
+  logic                              start_reset;   // the return's link reset seen asserted
+  logic                              hold_end;
+  logic [$clog2(START_CLOCKS+1)-1:0] return_count;
+  logic                              start_window;
+
+  cdc_sync link_reset_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (link_reset_n),
+    .q     (link_reset_seen)
+  );
+
+  assign start_window  = return_count == ($clog2(START_CLOCKS+1))'(START_CLOCKS);
+  assign hold_end      = stop_hold && start_window && start_reset && link_reset_seen;
+  assign receiver_hold = stop_hold;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      stop_hold    <= 1'b0;
+      start_reset  <= 1'b0;
+      return_count <= '0;
+    end else begin
+      if (!clock_running)     return_count <= '0;
+      else if (!start_window) return_count <= return_count + 1'b1;
+
+      if (clock_stop) begin
+        stop_hold   <= 1'b1;
+        start_reset <= 1'b0;
+      end else if (hold_end) begin
+        stop_hold   <= 1'b0;
+        start_reset <= 1'b0;
+      end else if (stop_hold && start_window && !link_reset_seen) start_reset <= 1'b1;
+    end
+
   // ILLEGAL PERIODS
   // The link keeps its gray count through link and core resets. Its reset
   // takes effect on the word clock, which may start after the core runs, so
@@ -174,6 +219,7 @@ module speed_bridge
   logic        running;
   logic        in_record;
   logic        lose;
+  logic        halt;                                // a loss, or a stop while the link trains
   logic        need_start;                          // accept only a sequence start
   logic        pass_pending;                        // waiting for the owner to drop
   logic        owner_free;
@@ -192,6 +238,7 @@ module speed_bridge
   assign in_record  = state == WAIT_OWNER || state == LAND || state == DRAIN;
   assign lose       = running && (loss_taken || lost_seen || (link_up || in_record) &&
                                   (!trained_seen || clock_stopped || !fifo_active));
+  assign halt       = lose || running && clock_stop;
   assign owner_free = sram_owned && !pass_pending;
   assign admissible = link_up && accept && length_match && (!need_start || entry_sequence_start);
   assign fifo_flush = state == FLUSH_START;
@@ -210,7 +257,7 @@ module speed_bridge
     refuse     = 1'b0;
     finish     = 1'b0;
     entry_read = 1'b0;
-    if (!lose && !entry_empty)
+    if (!halt && !entry_empty)
       case (state)
         IDLE:
           if (entry_kind != KIND_HEADER) entry_read = 1'b1;
@@ -250,7 +297,7 @@ module speed_bridge
 
       if (running && !link_up && trained_seen && !lost_seen && fifo_active) link_up <= 1'b1;
 
-      if (lose) begin
+      if (halt) begin
         if (fifo_active) state <= FLUSH_START;
         else             state <= FLUSH_WAIT;
         link_up    <= 1'b0;
@@ -262,8 +309,11 @@ module speed_bridge
 
           // After a loss carried in an entry the receiver shows trained until the
           // flush resets it, so the bridge waits to see it low before it reopens.
+          // The end of a stop hold flushes again, so the bridge reopens only
+          // after a flush that follows the return's link reset.
           FLUSH_WAIT:
-            if (fifo_active && !trained_seen) state <= IDLE;
+            if (hold_end)                                        state <= FLUSH_START;
+            else if (fifo_active && !trained_seen && !stop_hold) state <= IDLE;
 
           IDLE, WAIT_OWNER: begin
             // a refused sequence start ends the wait too, so the rest of its frame can land

@@ -78,6 +78,7 @@ module link_tb;
   logic        link_trained, link_lost, link_toggle;
   logic [2:0]  link_illegal_gray;
   logic [9:0]  time_gray;
+  logic        receiver_hold;
 
   link_rx rx (
     .clk           (clk_word),
@@ -91,6 +92,7 @@ module link_tb;
     .fifo_full     (fifo_full),
     .fifo_active   (fifo_write_active),
     .time_gray     (time_gray),
+    .hold          (receiver_hold),
     .trained       (link_trained),
     .lost          (link_lost),
     .clock_toggle  (link_toggle),
@@ -144,7 +146,9 @@ module link_tb;
     .link_lost             (link_lost),
     .link_toggle           (link_toggle),
     .link_illegal_gray     (link_illegal_gray),
+    .link_reset_n          (link_rst_n),
     .time_gray             (time_gray),
+    .receiver_hold         (receiver_hold),
     .accept                (accept),
     .record_length         (record_length),
     .commit_pending        (1'b0),

@@ -35,12 +35,14 @@ module link_timing_top (
   logic [98:0] entry_in, entry_out;
   logic [2:0]  illegal_gray;
   logic [9:0]  time_gray;
+  logic        receiver_hold;
   logic        entry_empty, entry_read, fifo_read_active, fifo_flush;
 
   link_rx rx (
     .clk (clk_word), .rst_n (link_rst_n), .monitor_rst_n (link_rst_n),
     .frame_word, .data_word, .slip,
     .entry_write, .entry (entry_in), .fifo_full, .fifo_active (fifo_write_active), .time_gray,
+    .hold (receiver_hold),
     .trained, .lost, .clock_toggle (toggle), .illegal_gray
   );
 
@@ -67,7 +69,7 @@ module link_timing_top (
     .clk (clk_core), .rst_n (core_rst_n),
     .entry (entry_out), .entry_empty, .entry_read, .fifo_active (fifo_read_active), .fifo_flush,
     .link_trained (trained), .link_lost (lost), .link_toggle (toggle),
-    .link_illegal_gray (illegal_gray), .time_gray,
+    .link_illegal_gray (illegal_gray), .link_reset_n (link_rst_n), .time_gray, .receiver_hold,
     .accept, .record_length (13'd4096), .sram_owned,
     .commit_pending (1'b0), .committed_record_length (13'd0),
     .sram_write, .sram_bank, .sram_address, .sram_data,

@@ -38,12 +38,14 @@ module reset_x_tb;
   logic [98:0] entry_in, entry_out;
   logic [2:0]  illegal_gray;
   logic [9:0]  time_gray;
+  logic        receiver_hold;
   logic        entry_empty, entry_read, fifo_read_active, fifo_flush;
 
   link_rx rx (
     .clk (clk_word), .rst_n (link_rst_n), .monitor_rst_n (power_n),
     .frame_word, .data_word, .slip,
     .entry_write, .entry (entry_in), .fifo_full, .fifo_active (fifo_write_active), .time_gray,
+    .hold (receiver_hold),
     .trained, .lost, .clock_toggle (toggle), .illegal_gray
   );
 
@@ -70,7 +72,7 @@ module reset_x_tb;
     .clk (clk_core), .rst_n (core_rst_n),
     .entry (entry_out), .entry_empty, .entry_read, .fifo_active (fifo_read_active), .fifo_flush,
     .link_trained (trained), .link_lost (lost), .link_toggle (toggle),
-    .link_illegal_gray (illegal_gray), .time_gray,
+    .link_illegal_gray (illegal_gray), .link_reset_n (link_rst_n), .time_gray, .receiver_hold,
     .accept (1'b1), .record_length (13'd64), .sram_owned (1'b1),
     .commit_pending (1'b0), .committed_record_length (13'd0),
     .sram_write, .sram_bank, .sram_address, .sram_data,
@@ -97,7 +99,8 @@ module reset_x_tb;
   always @(posedge clk_core) begin
     if (core_rst_n && ^{entry_read, fifo_flush, entry_empty, fifo_read_active, sram_write,
                         header_seen, record_done, loss, link_up, refused_count, clock_running,
-                        waiting_start, header_waiting, clock_stop, new_illegal_periods} === 1'bx) begin
+                        receiver_hold, waiting_start, header_waiting, clock_stop,
+                        new_illegal_periods} === 1'bx) begin
       if (unknown < 4) $display("ERROR %0.0f ns: unknown core control output", $realtime);
       unknown++;
     end
