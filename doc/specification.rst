@@ -820,9 +820,9 @@ clock edge. A core reset sets the state to running, and this does not start
 the gearing. A start holds the word clock for 600 ns, less than the 1 µs that
 declares a stop, so it is never counted as one.
 
-From a detected stop until that start has ended, the link neither trains nor
-shows trained. It trains once after the return, from the start on, and the
-start counts no loss.
+From a detected stop until that start has ended, the link does not show
+trained and admits nothing. It trains once after the return, from the start
+on, and the start counts no loss.
 
 - At every detected stop the bridge sets a hold and goes to its flush states,
   through a loss if the link is up or a record is in hand. It stays there
@@ -835,9 +835,9 @@ start counts no loss.
   can show trained for one word clock, which the bridge ignores.
 - The bridge takes ``rst_link_n`` through a two-flop synchronizer and clears
   the hold once it has seen the reset asserted and then released, looking only
-  from 18 core clocks (0.36 µs) after the return. A link reset that a link
-  restart asserts during the stop is released by the first word clocks of the
-  return, before that point.
+  from 18 core clocks (0.36 µs) after ``link_clock_running`` rises. A link
+  reset that a start asserted while the clock was stopped is released by the
+  first word clocks of the return, before that point.
 - When the hold clears, the bridge flushes the FIFO again and reopens as after
   a loss.
 - A core reset clears the hold.
@@ -1595,13 +1595,10 @@ FPGA and for the reset generator of the ASIC.
      - on an edge of its clock
 
 After every rise of ``link_clock_running`` the clock block or reset generator
-must hold ``rst_link_n`` asserted from 0.3 µs after the rise at the latest
-until 0.4 µs after it at the earliest, and release it once the gearing start
-has ended. What it does before 0.3 µs is free. The bridge looks for it from 18
-core clocks after the rise (Loss), 15 for the 0.3 µs and three for its
-two-flop synchronizer, one of them for a first stage that misses the change,
-so it sees the reset asserted there and takes the next release as the end of
-the start.
+must start the gearing within 0.3 µs, have ``rst_link_n`` asserted at 0.4 µs
+after the rise, and release it once the start has ended. The bridge looks for
+the assertion from 18 core clocks (0.36 µs) after the rise (Loss) and takes
+the release that follows as the end of the start.
 
 The FPGA clock block asserts the reset 220 to 300 ns after the rise. At most
 it takes
@@ -1613,11 +1610,8 @@ it takes
 - 200 ns, five oscillator clocks for the second stage, the pulse, steps 1 and
   2 of the start and the registered hold.
 
-This leaves no margin in whole clocks. A reset that arrives a few nanoseconds
-after 300 ns is sampled cleanly by the bridge's first stage at the next core
-clock, which is the clock that the allowance keeps for a metastable sample.
-The reset is held for 14 oscillator clocks (560 ns), so it is released 0.78 µs
-after the rise at the earliest.
+It holds the reset for 14 oscillator clocks (560 ns), so it releases it
+0.78 µs after the rise at the earliest.
 
 The board reset asserts all six inputs at once, at any time. An assertion on
 an edge is a timed path. The reset tree and the clear-to-output delay of every

@@ -4,7 +4,7 @@ module speed_bridge
 #(
   parameter  int WAIT_CLOCKS  = 620,                // 12.4 us at 50 MHz, from the header's arrival
   parameter  int STOP_CLOCKS  = 50,                 // 1 us at 50 MHz
-  parameter  int START_CLOCKS = 18,                 // 0.3 us to the return's link reset, and a synchronizer
+  parameter  int START_CLOCKS = 18,                 // 0.36 us, before the return's link reset must show
   localparam int ENTRY_BITS   = 99,
   localparam int TIME_BITS    = 10
 ) (
