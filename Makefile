@@ -19,7 +19,7 @@ all: test
 include $(sort $(wildcard mk/*.mk))
 
 # Failing CI targets that the README lists as known issues
-KNOWN_MISSES ?= test-top-skew-beyond test-top-return test-link-return
+KNOWN_MISSES ?= test-top-skew-beyond
 
 test:
 	@KNOWN_MISSES="$(KNOWN_MISSES)" scripts/run_tests.sh $(CI_TESTS)

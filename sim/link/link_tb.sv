@@ -195,9 +195,7 @@ module link_tb;
   // CLOCK BLOCK
   // Gearing start after the return of a stopped clock, in the clock block's
   // 40 ns steps, begun at the end of the 0.3 us that the specification allows
-  // after clock_running rises. Only the clock return cases turn it on, so the
-  // other clock stop cases run without a start.
-  bit      clock_block = 1'b0;
+  // after clock_running rises.
   bit      stop_pending = 1'b0;
   bit      holding = 1'b0;                          // from a detected stop to the end of the start
   int      gearing_starts = 0;
@@ -209,7 +207,7 @@ module link_tb;
       if (link_up && up_while_holding < 0.0) up_while_holding = $realtime;
       if (header_seen && header_admitted) admitted_while_holding++;
     end
-    if (clock_block && core_rst_n && clock_stop_pulse) begin
+    if (core_rst_n && clock_stop_pulse) begin
       holding      = 1'b1;
       stop_pending = 1'b1;
     end
@@ -1098,7 +1096,6 @@ module link_tb;
     wait_link_up();
 
     if (clock_return) begin
-      clock_block = 1'b1;
       foreach (retraining_stops[i]) stop_in_retraining(retraining_stops[i]);
       for (int k = 0; k < 8; k++) stop_of_idle_link(k);
     end else begin
