@@ -376,6 +376,51 @@
     expect_no_push();
   endtask
 
+  // The second CRC failure in a row ends its record and declares the loss in the next clock.
+  // The loss belongs to that record's frame, also when the record is its frame's last.
+  task automatic case_declared_loss();
+    begin_case("loss declared by a failed record", 3, 8, 4);
+    add_record(0, 0);
+    add_record(1, 1, .crc_ok(1'b0));
+    add_record(2, 2);
+    add_record(3, 0);
+    add_record(4, 1, .crc_ok(1'b0));
+    add_record(5, 2, .crc_ok(1'b0), .declares_loss(1'b1));
+    add_record(6, 0, .start(0), .gap(40));
+    add_record(7, 0);
+    add_record(8, 1);
+    add_record(9, 2);
+
+    // not the last record of its frame
+    add_item(ITEM_WAIT_IDLE);
+    add_record(10, 0, .crc_ok(1'b0));
+    add_record(11, 1, .crc_ok(1'b0), .declares_loss(1'b1));
+    add_record(12, 2, .gap(40));
+    add_record(13, 0);
+    add_record(14, 1);
+    add_record(15, 2);
+
+    // a refused last record requests the close at its refusal, so the loss goes on
+    add_item(ITEM_WAIT_IDLE);
+    add_record(16, 0);
+    add_record(17, 1, .crc_ok(1'b0));
+    add_record(18, 2, .crc_ok(1'b0), .refuse(1'b1), .declares_loss(1'b1));
+    add_record(19, 0, .gap(40));
+    add_record(20, 1);
+    add_record(21, 2);
+    wait_quiet();
+    expect_push(0, 16'h0005, CRC, 0, 0);
+    expect_push(1, 16'h0001, CRC | LOSS, 0, 3);
+    expect_push(2, 16'h0000, REFUSED | MISSING, 0, 6);
+    expect_push(3, 16'h0007, NO_FLAG, 0, 7);
+    expect_push(4, 16'h0000, CRC | LOSS, 0, 10);
+    expect_push(5, 16'h0000, REFUSED | MISSING, 0, 10);
+    expect_push(6, 16'h0007, NO_FLAG, 0, 13);
+    expect_push(7, 16'h0001, CRC | REFUSED, 0, 16);
+    expect_push(8, 16'h0007, LOSS, 0, 19);
+    expect_no_push();
+  endtask
+
   task automatic case_drop_behind_waiting();
     begin_case("frame closed while the frame ahead waits");
     add_record(0, 0);
@@ -524,6 +569,7 @@
     case_sixteen();
     case_index_beyond();
     case_loss_after_last();
+    case_declared_loss();
     case_drop_behind_waiting();
     case_commit_timing();
     case_commit_sizes();

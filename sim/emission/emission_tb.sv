@@ -51,6 +51,7 @@ module emission_tb;
   logic             header_admitted = 1'b0;
   logic             landed_valid = 1'b0;
   logic             landed_crc_ok = 1'b0;
+  logic             landed_loss = 1'b0;
   logic             link_loss = 1'b0;
   logic             sram_bridge;
   logic             beamform_start, beamform_first, beamform_buffer;
@@ -128,7 +129,8 @@ module emission_tb;
     COVER_PUSH_DONE_AT_CLOSE, COVER_ACTIVATE_BEAMFORMING, COVER_ACTIVATE_IDLE, COVER_RESET,
     COVER_FIRST_CLOCK_EVENT, COVER_EMPTY_PUSH, COVER_COUNTER_RESTART, COVER_COUNTER_WRAP,
     COVER_SPURIOUS, COVER_MISSING_START, COVER_COUNTER_GAP, COVER_CARRIED_FLAGS,
-    COVER_INDEX_BEYOND, COVER_LAST_REFUSED, COVER_LOSS_AFTER_REQUEST, COVER_HEADERS,
+    COVER_INDEX_BEYOND, COVER_LAST_REFUSED, COVER_LOSS_AFTER_REQUEST, COVER_DECLARED_LAST,
+    COVER_DECLARED_OPEN, COVER_DECLARED_REFUSED, COVER_HEADERS,
     COVER_PUSHES, COVER_COUNT
   } cover_e;
 
@@ -139,9 +141,11 @@ module emission_tb;
   // the timing that the record-order model leaves out. The record with counter - F0 =
   // N_src - 1 requests the close when it starts to be beamformed, is refused or fails its
   // CRC, and the frame takes its status words there, so a later flag goes to the next frame.
-  // The close takes effect when the frame's admitted records have retired. The header that
-  // takes a commit is judged with the committed sources per frame, and a frame carries the
-  // sizes of the configuration it names.
+  // The close takes effect when the frame's admitted records have retired. An admitted record
+  // whose CRC failure declares the loss flags its own frame with the loss as well, and the
+  // loss that follows it flags no later frame. The header that takes a commit is judged with
+  // the committed sources per frame, and a frame carries the sizes of the configuration it
+  // names.
   typedef enum int {RECORD_NONE, RECORD_LANDING, RECORD_BEAMFORMING} record_e;
 
   typedef struct {
@@ -172,6 +176,7 @@ module emission_tb;
     bit          admitted;
     bit          landed_valid;
     bit          crc_ok;
+    bit          declared;                        // the failed record declares the loss
     bit          link_loss;
     bit          commit_pending;
     int          sources;
@@ -193,6 +198,7 @@ module emission_tb;
   Frame        model_open;
   Frame        model_closing;
   bit          model_next_loss;
+  bit          model_loss_flagged;                // the next loss is already in its record's frame
   bit          model_previous_valid;
   logic [23:0] model_previous;
   logic [5:0]  model_carry;
@@ -220,6 +226,7 @@ module emission_tb;
     model_open            = null;
     model_closing         = null;
     model_next_loss       = 1'b0;
+    model_loss_flagged    = 1'b0;
     model_previous_valid  = 1'b0;
     model_previous        = '0;
     model_carry           = '0;
@@ -376,7 +383,7 @@ module emission_tb;
     end
   endfunction
 
-  function automatic void model_landed(bit crc_ok);
+  function automatic void model_landed(bit crc_ok, bit declared);
     if (model_record != RECORD_LANDING) return;
     if (model_record_frame != model_open) error("testbench: a landing record belongs to no open frame");
     if (crc_ok) begin
@@ -392,6 +399,10 @@ module emission_tb;
     end else begin
       model_record_frame.flags |= CRC;
       model_record = RECORD_NONE;
+      if (declared) begin
+        model_record_frame.flags |= LOSS;
+        model_loss_flagged = 1'b1;
+      end
     end
     if (model_record_last && model_open != null) model_request_close();
   endfunction
@@ -402,7 +413,15 @@ module emission_tb;
       reached[COVER_LOSS_LANDING]++;
       model_record = RECORD_NONE;
     end
-    if (model_open == null) begin
+    if (model_loss_flagged) begin
+      model_loss_flagged = 1'b0;
+      if (model_open == null) begin
+        reached[COVER_DECLARED_LAST]++;
+        return;
+      end
+      reached[COVER_DECLARED_OPEN]++;
+      model_request_close();
+    end else if (model_open == null) begin
       reached[COVER_LOSS_NO_FRAME]++;
       if (model_closing != null) reached[COVER_LOSS_AFTER_REQUEST]++;
       model_next_loss = 1'b1;
@@ -425,7 +444,7 @@ module emission_tb;
     if (e.push_done) model_push_busy = 1'b0;
     if (e.beamform_done) model_retire();
     if (e.header_valid) model_header(e);
-    else if (e.landed_valid) model_landed(e.crc_ok);
+    else if (e.landed_valid) model_landed(e.crc_ok, e.declared);
     else if (e.link_loss) model_loss();
 
     expected.sram_bridge   = !model_sram_beamformer;
@@ -541,6 +560,7 @@ module emission_tb;
     int          beamform;
     int          loss_after;                      // clocks after the header, -1 for none
     bit          report_cut;                      // a waiting header cut by the loss is refused
+    bit          declares_loss;                   // the loss follows the end of the failed record
     int          wait_limit;
     int          sources;
     int          lines;
@@ -551,7 +571,9 @@ module emission_tb;
     string       name;
   } item_t;
 
-  typedef enum int {BRIDGE_IDLE, BRIDGE_GAP, BRIDGE_WAITING, BRIDGE_LANDING, BRIDGE_LOSS_NEXT} bridge_e;
+  typedef enum int {
+    BRIDGE_IDLE, BRIDGE_GAP, BRIDGE_WAITING, BRIDGE_LANDING, BRIDGE_DRAINING, BRIDGE_LOSS_NEXT
+  } bridge_e;
 
   item_t   items[$];
   item_t   item;
@@ -582,6 +604,7 @@ module emission_tb;
     result.beamform   = -1;
     result.loss_after = -1;
     result.report_cut = 1'b0;
+    result.declares_loss = 1'b0;
     result.wait_limit = -1;
     result.sources    = 0;
     result.lines      = 0;
@@ -596,7 +619,8 @@ module emission_tb;
   function automatic void add_record(int counter, int index, int gap = 10, bit crc_ok = 1'b1,
                                      bit seen = 1'b1, bit refuse = 1'b0, int start = -1,
                                      int beamform = -1, int loss_after = -1,
-                                     bit report_cut = 1'b0, int limit = -1, int landing = -1);
+                                     bit report_cut = 1'b0, int limit = -1, int landing = -1,
+                                     bit declares_loss = 1'b0);
     item_t record = blank_item(ITEM_RECORD, gap);
     record.counter    = 24'(counter);
     record.index      = 4'(index);
@@ -609,6 +633,7 @@ module emission_tb;
     record.report_cut = report_cut;
     record.wait_limit = limit;
     record.landing    = landing;
+    record.declares_loss = declares_loss && !crc_ok;
     items.push_back(record);
   endfunction
 
@@ -815,6 +840,9 @@ module emission_tb;
       bridge_state = BRIDGE_LANDING;
       landing_left = (item.landing >= 0) ? item.landing : pick(landing_low, landing_high);
       if (!sram_bridge) reached[COVER_SAME_CLOCK_ADMIT]++;
+    end else if (item.declares_loss) begin
+      bridge_state = BRIDGE_DRAINING;
+      landing_left = (item.landing >= 0) ? item.landing : pick(landing_low, landing_high);
     end else begin
       bridge_state = BRIDGE_IDLE;
     end
@@ -966,13 +994,23 @@ module emission_tb;
         end else if (landing_left <= 0) begin
           landed_valid     = 1'b1;
           landed_crc_ok    = item.crc_ok;
+          landed_loss      = item.declares_loss;
           now.landed_valid = 1'b1;
           now.crc_ok       = item.crc_ok;
+          now.declared     = item.declares_loss;
           if (item.crc_ok) begin
             landed_serial = item_serial;
             next_beamform = item.beamform;
           end
-          bridge_state = BRIDGE_IDLE;
+          bridge_state = item.declares_loss ? BRIDGE_LOSS_NEXT : BRIDGE_IDLE;
+        end
+      end
+      // a refused record that declares the loss drains, and no landing is reported
+      BRIDGE_DRAINING: begin
+        landing_left--;
+        if (landing_left <= 0) begin
+          reached[COVER_DECLARED_REFUSED]++;
+          bridge_state = BRIDGE_LOSS_NEXT;
         end
       end
       BRIDGE_LOSS_NEXT: drive_loss();
@@ -997,6 +1035,7 @@ module emission_tb;
     header_valid  = 1'b0;
     landed_valid  = 1'b0;
     landed_crc_ok = 1'b0;
+    landed_loss   = 1'b0;
     link_loss     = 1'b0;
     beamform_done = 1'b0;
     push_done     = 1'b0;
@@ -1048,9 +1087,10 @@ module emission_tb;
 
     landed_last        = now.landed_valid && now.crc_ok && model_record == RECORD_LANDING;
     if (verbose && (header_valid || landed_valid || link_loss || beamform_done || push_done))
-      $display("%0d %s: header %b %06h/%0d start %b admitted %b landed %b crc %b loss %b done %b push_done %b sources %0d lines %0d",
+      $display("%0d %s: header %b %06h/%0d start %b admitted %b landed %b crc %b declared %b loss %b done %b push_done %b sources %0d lines %0d",
                cycle, case_name, header_valid, header_counter, header_index, header_start, header_admitted,
-               landed_valid, landed_crc_ok, link_loss, beamform_done, push_done, sources_per_frame, lines_per_plane);
+               landed_valid, landed_crc_ok, landed_loss, link_loss, beamform_done, push_done,
+               sources_per_frame, lines_per_plane);
     commit_pending     = register_pending;
     committed_sources  = 5'(shadow_sources);
     committed_lines    = 6'(shadow_lines);
@@ -1119,6 +1159,7 @@ module emission_tb;
     dropped_reported = '1;
     header_valid  = 1'b0;
     landed_valid  = 1'b0;
+    landed_loss   = 1'b0;
     link_loss     = 1'b0;
     beamform_done = 1'b0;
     push_done     = 1'b0;
@@ -1170,6 +1211,9 @@ module emission_tb;
   function automatic void random_items();
     int start;
     int first_gap;
+    bit crc_ok;
+    bit seen;
+    bit declares;
 
     if (phase_left == 0) random_phase();
     phase_left--;
@@ -1203,14 +1247,17 @@ module emission_tb;
       tx_counter = tx_counter - 24'(tx_index);
       tx_index   = 0;
     end
-    start = (tx_index == 0) ? (chance(15) ? 0 : 1) : (chance(5) ? 1 : 0);
+    start    = (tx_index == 0) ? (chance(15) ? 0 : 1) : (chance(5) ? 1 : 0);
+    crc_ok   = !chance(50);
+    seen     = !chance(25);
+    declares = !crc_ok && seen && chance(300);
     add_record(int'(tx_counter), chance(10) ? pick(0, 15) : tx_index,
                (first_gap >= 0) ? first_gap : pick(gap_low, gap_high),
-               !chance(50), !chance(25), chance(40), start, -1,
-               chance(15) ? pick(1, 40) : -1, chance(500), -1, -1);
+               crc_ok, seen, chance(40), start, -1,
+               chance(15) ? pick(1, 40) : -1, chance(500), -1, -1, declares);
 
-    if (chance(15)) begin
-      add_item(ITEM_LOSS, pick(0, 80));
+    if (declares || chance(15)) begin
+      if (!declares) add_item(ITEM_LOSS, pick(0, 80));
       case (pick(0, 3))
         0: ;
         1: begin
