@@ -20,6 +20,7 @@ module emission_ctrl (
   input  logic              header_admitted,
   input  logic              landed_valid,
   input  logic              landed_crc_ok,
+  input  logic              landed_loss,          // its failure declared the loss
   input  logic              link_loss,
   output logic              sram_bridge,          // bridge owns the channel SRAM
 
@@ -88,6 +89,7 @@ module emission_ctrl (
     logic [8:0]    frame_depths;
     logic          last_seen;
     logic          next_loss;                    // loss while no frame was open
+    logic          loss_flagged;                 // the coming loss is in its record's frame
     logic [23:0]   previous;
     logic          previous_valid;
 
@@ -237,7 +239,7 @@ module emission_ctrl (
     return close_if_complete(c);
   endfunction
 
-  function automatic control_t take_landed(control_t c, logic crc_ok);
+  function automatic control_t take_landed(control_t c, logic crc_ok, logic declared);
     if (c.record != RECORD_LANDING)
       return c;
     if (crc_ok) begin
@@ -252,20 +254,29 @@ module emission_ctrl (
     end else begin
       c.flags.crc = 1'b1;
       c.record    = RECORD_NONE;
+      if (declared) begin
+        c.flags.loss   = 1'b1;
+        c.loss_flagged = 1'b1;
+      end
     end
     return close_if_complete(c);
   endfunction
 
   // The counter may restart across a loss, so the partial frame closes here. A record still
-  // landing is abandoned, and the SRAM stays with its owner.
+  // landing is abandoned, and the SRAM stays with its owner. A loss that a failed record
+  // declared is already flagged in that record's frame, which has closed if the record was its
+  // last, so that loss leaves the next frame's flag alone.
   function automatic control_t take_loss(control_t c);
     if (c.record == RECORD_LANDING)
       c.record = RECORD_NONE;
     if (!c.open) begin
-      c.next_loss = 1'b1;
+      if (!c.loss_flagged)
+        c.next_loss = 1'b1;
+      c.loss_flagged = 1'b0;
       return c;
     end
-    c.flags.loss = 1'b1;
+    c.flags.loss   = 1'b1;
+    c.loss_flagged = 1'b0;
     return request_close(c);
   endfunction
 
@@ -325,7 +336,7 @@ module emission_ctrl (
       next = take_header(next, header_counter, header_index, header_start, header_admitted,
                          commit_pending, header_sources, header_lines, header_depths);
     else if (landed_valid)
-      next = take_landed(next, landed_crc_ok);
+      next = take_landed(next, landed_crc_ok, landed_loss);
     else if (link_loss)
       next = take_loss(next);
   end

@@ -132,6 +132,7 @@ module slice_top
   logic [3:0]                               header_index;
   logic [23:0]                              header_counter;
   logic                                     record_done, record_admitted, record_crc_ok;
+  logic                                     record_loss;
   logic                                     loss, link_up;
   logic                                     link_waiting_start, link_header_waiting;
   logic                                     link_clock_stop;
@@ -180,6 +181,7 @@ module slice_top
     .record_done           (record_done),
     .record_admitted       (record_admitted),
     .record_crc_ok         (record_crc_ok),
+    .record_loss           (record_loss),
     .loss                  (loss),
     .loss_landing          (),
     .link_up               (link_up),
@@ -220,6 +222,7 @@ module slice_top
     .header_admitted   (header_admitted),
     .landed_valid      (record_done && record_admitted),
     .landed_crc_ok     (record_crc_ok),
+    .landed_loss       (record_loss),
     .link_loss         (loss),
     .sram_bridge       (sram_owned),
     .beamform_start    (emission_start),

@@ -50,6 +50,7 @@ module speed_bridge
   output logic                                    record_done,
   output logic                                    record_admitted,
   output logic                                    record_crc_ok,
+  output logic                                    record_loss,      // its end entry declared the loss
   output logic                                    loss,
   output logic                                    loss_landing,     // an admitted record was cut
 
@@ -374,6 +375,7 @@ module speed_bridge
       record_done           <= 1'b0;
       record_admitted       <= 1'b0;
       record_crc_ok         <= 1'b0;
+      record_loss           <= 1'b0;
       loss                  <= 1'b0;
       loss_landing          <= 1'b0;
       loss_delayed          <= 1'b0;
@@ -397,6 +399,7 @@ module speed_bridge
       if (finish) begin
         record_admitted <= state == LAND;
         record_crc_ok   <= entry_kind == KIND_END && entry_crc_ok;
+        record_loss     <= entry_kind == KIND_END && entry_loss;
       end
       if (lose) loss_landing <= state == LAND;
     end

@@ -27,6 +27,8 @@ bugs=(
   "s/if (start \\&\\& commit) begin/if (commit) begin/@any header takes a pending commit"
   "s/    c.frame_dropped = 1'b1;/    c.frame_dropped = c.dropped != '1;/@no drop pulse once the drop count saturates"
   "s/c.last_seen \\&\\& c.record != RECORD_LANDING/c.last_seen \\&\\& c.record == RECORD_NONE/@the last record requests the close only when nothing is in flight"
+  "s/        c.flags.loss   = 1'b1;/        c.flags.loss   = c.flags.loss;/@a failed record that declares the loss leaves its frame's loss flag clear"
+  "s/      if (!c.loss_flagged)$/      if (1'b1)/@a loss declared by a frame's last record also flags the next frame"
 )
 
 build() {

@@ -128,7 +128,7 @@ module link_tb;
   logic        header_seen, header_admitted, header_sequence_start;
   logic [3:0]  header_index;
   logic [23:0] header_counter;
-  logic        record_done, record_admitted, record_crc_ok;
+  logic        record_done, record_admitted, record_crc_ok, record_loss;
   logic        loss, loss_landing, link_up;
   logic [31:0] refused_count;
   logic        clock_running, waiting_start, header_waiting, clock_stop_pulse;
@@ -167,6 +167,7 @@ module link_tb;
     .record_done           (record_done),
     .record_admitted       (record_admitted),
     .record_crc_ok         (record_crc_ok),
+    .record_loss           (record_loss),
     .loss                  (loss),
     .loss_landing          (loss_landing),
     .link_up               (link_up),
@@ -315,6 +316,7 @@ module link_tb;
     bit          sequence_start;
     bit          admitted;
     bit          crc_ok;
+    bit          declared;                          // the record's end declared the loss
     bit          landing;
     bit          sram_free;                         // in the clock of the bridge's decision
     real         at;
@@ -329,15 +331,16 @@ module link_tb;
         check(1'b0, "two bridge events in one clock");
       if (header_seen) begin
         events.push_back('{HEADER, header_counter, header_index, header_sequence_start,
-                           header_admitted, 1'b0, 1'b0, bridge.owner_free, $realtime});
+                           header_admitted, 1'b0, 1'b0, 1'b0, bridge.owner_free, $realtime});
         if (header_admitted) landing_counter = header_counter;
       end
       if (record_done) begin
-        events.push_back('{DONE, '0, '0, 1'b0, record_admitted, record_crc_ok, 1'b0, 1'b0,
-                           $realtime});
+        events.push_back('{DONE, '0, '0, 1'b0, record_admitted, record_crc_ok, record_loss, 1'b0,
+                           1'b0, $realtime});
         if (record_admitted && record_crc_ok) compare_landed(landing_counter);
       end
-      if (loss) events.push_back('{LOSS, '0, '0, 1'b0, 1'b0, 1'b0, loss_landing, 1'b0, $realtime});
+      if (loss) events.push_back('{LOSS, '0, '0, 1'b0, 1'b0, 1'b0, 1'b0, loss_landing, 1'b0,
+                                   $realtime});
       if (verbose && (header_seen || record_done || loss))
         $display("  %0.0f ns: %s counter %0d admitted %0d crc %0d landing %0d", $realtime,
                  events[$].kind.name(), events[$].counter, events[$].admitted, events[$].crc_ok,
@@ -387,12 +390,15 @@ module link_tb;
                     which, admitted, found.kind.name(), found.counter, found.admitted));
   endtask
 
-  task automatic expect_done(bit crc_ok, bit admitted, real timeout_ns = 400000.0);
+  task automatic expect_done(bit crc_ok, bit admitted, real timeout_ns = 400000.0,
+                            bit declared = 1'b0);
     event_t found;
     next_event(found, timeout_ns);
-    check(found.kind == DONE && found.crc_ok == crc_ok && found.admitted == admitted,
-          $sformatf("expected record end crc %0d admitted %0d, got %s crc %0d admitted %0d",
-                    crc_ok, admitted, found.kind.name(), found.crc_ok, found.admitted));
+    check(found.kind == DONE && found.crc_ok == crc_ok && found.admitted == admitted &&
+          found.declared == declared,
+          $sformatf("expected record end crc %0d admitted %0d loss %0d, got %s crc %0d admitted %0d loss %0d",
+                    crc_ok, admitted, declared, found.kind.name(), found.crc_ok, found.admitted,
+                    found.declared));
   endtask
 
   task automatic expect_loss(bit landing, real timeout_ns = 20000.0, output real at);
@@ -742,7 +748,7 @@ module link_tb;
   // follows in the next clock
   task automatic failure_then_loss(bit admitted, real timeout_ns);
     real done_at;
-    expect_done(1'b0, admitted, timeout_ns);
+    expect_done(1'b0, admitted, timeout_ns, 1'b1);
     done_at = event_at;
     expect_loss(1'b0, 1000.0, loss_at);
     check(loss_at - done_at < 50.0,

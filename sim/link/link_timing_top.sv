@@ -60,7 +60,8 @@ module link_timing_top (
   logic              header_seen, header_admitted, header_sequence_start;
   logic [3:0]        header_index;
   logic [23:0]       header_counter;
-  logic              record_done, record_admitted, record_crc_ok, loss, loss_landing, link_up;
+  logic              record_done, record_admitted, record_crc_ok, record_loss, loss, loss_landing;
+  logic              link_up;
   logic [31:0]       refused_count;
   logic [2:0]        new_illegal_periods;
   logic              clock_running, waiting_start, header_waiting, clock_stop;
@@ -75,7 +76,7 @@ module link_timing_top (
     .sram_write, .sram_bank, .sram_address, .sram_data,
     .header_seen, .header_admitted, .header_sequence_start, .header_commit (),
     .header_index, .header_counter,
-    .record_done, .record_admitted, .record_crc_ok, .loss, .loss_landing,
+    .record_done, .record_admitted, .record_crc_ok, .record_loss, .loss, .loss_landing,
     .link_up, .refused_count,
     .clock_running, .waiting_start, .header_waiting, .clock_stop, .new_illegal_periods
   );
@@ -84,7 +85,7 @@ module link_timing_top (
   always_ff @(posedge clk_core) begin
     observe[0] <= ^{sram_write, sram_bank, sram_address, sram_data};
     observe[1] <= ^{header_seen, header_admitted, header_sequence_start, header_index,
-                    header_counter, record_done, record_admitted, record_crc_ok, loss,
+                    header_counter, record_done, record_admitted, record_crc_ok, record_loss, loss,
                     loss_landing, link_up, refused_count, clock_running, waiting_start,
                     header_waiting, clock_stop, new_illegal_periods};
   end

@@ -24,6 +24,7 @@ bugs=(
   "$receiver|s/else if (align_state == TRAINED \&\& loss_in_entry)   loss_queued <= 1'b1;/else if (1'b0) loss_queued <= 1'b1;/|a loss overtakes the end of the failed record that declared it"
   "$receiver|s/(!lose .. loss_in_entry)/(!lose)/|the failed record that declares a loss sends no end entry"
   "$bridge|s/loss_taken <= entry_read \&\& entry_kind == KIND_END \&\& entry_loss;/loss_taken <= 1'b0;/|a loss in an end entry is never taken"
+  "$bridge|s/record_loss     <= entry_kind == KIND_END \&\& entry_loss;/record_loss     <= 1'b0;/|the end of the failed record that declares the loss does not say so"
 )
 
 sources="rtl/slice/slice_pkg.sv rtl/slice/cdc_sync.sv rtl/slice/reset_sync.sv rtl/slice/cdc_fifo.sv

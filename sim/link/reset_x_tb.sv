@@ -63,7 +63,8 @@ module reset_x_tb;
   logic              header_seen, header_admitted, header_sequence_start;
   logic [3:0]        header_index;
   logic [23:0]       header_counter;
-  logic              record_done, record_admitted, record_crc_ok, loss, loss_landing, link_up;
+  logic              record_done, record_admitted, record_crc_ok, record_loss, loss, loss_landing;
+  logic              link_up;
   logic [31:0]       refused_count;
   logic [2:0]        new_illegal_periods;
   logic              clock_running, waiting_start, header_waiting, clock_stop;
@@ -78,7 +79,7 @@ module reset_x_tb;
     .sram_write, .sram_bank, .sram_address, .sram_data,
     .header_seen, .header_admitted, .header_sequence_start, .header_commit (),
     .header_index, .header_counter,
-    .record_done, .record_admitted, .record_crc_ok, .loss, .loss_landing,
+    .record_done, .record_admitted, .record_crc_ok, .record_loss, .loss, .loss_landing,
     .link_up, .refused_count,
     .clock_running, .waiting_start, .header_waiting, .clock_stop, .new_illegal_periods
   );
