@@ -41,10 +41,12 @@ LINK_YOSYS_PHY += select -assert-count 10 t:TRELLIS_IO
 
 # TESTBENCH
 # CI builds without C++ optimisation, which halves the build and costs seconds
-# of run time. The full-length run builds its own optimised copy.
+# of run time. The full-length run builds its own optimised copy. The build
+# takes a lock because test-link and test-link-return share it and CI may run
+# them side by side.
 $(LINK_DIR)/obj/link_tb: $(LINK_SIM) sim/link/lint.vlt mk/link.mk
 	@mkdir -p $(LINK_DIR)
-	$(LINK_VERILATOR) -Mdir $(LINK_DIR)/obj -o link_tb \
+	flock $(LINK_DIR)/obj.lock $(LINK_VERILATOR) -Mdir $(LINK_DIR)/obj -o link_tb \
 	  -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" $(LINK_SIM) \
 	  > $(LINK_DIR)/build.log 2>&1 || { tail -n 40 $(LINK_DIR)/build.log; exit 1; }
 
