@@ -69,7 +69,7 @@ type
   end;
 
   SramHolder  : enum { AT_BRIDGE, AT_BEAMFORMER };
-  BridgeState : enum { BR_DOWN, BR_IDLE, BR_WAITING, BR_LANDING };
+  BridgeState : enum { BR_DOWN, BR_IDLE, BR_WAITING, BR_LANDING, BR_LOSING };
   RecordState : enum { REC_NONE, REC_LANDING, REC_BEAMFORMING };
   PushState   : enum { PUSH_IDLE, PUSH_WRITING, PUSH_WAITING };
   Fault       : enum { NO_FAULT, START_WHILE_BUSY, DONE_WITHOUT_RECORD,
@@ -107,6 +107,8 @@ var
   last_seen      : boolean;
   open_events    : Events;            -- ghost
   next_loss      : boolean;           -- loss while no frame was open
+  loss_flagged   : boolean;           -- the coming loss is in its record's frame
+  loss_owed      : boolean;           -- ghost, loss for the next frame opened
   record_state   : RecordState;
   record_closing : boolean;           -- record belongs to the closing frame
   record_index   : Index;
@@ -363,8 +365,9 @@ begin
   clear_events(frame_flags);
   clear_events(open_events);
   frame_flags.loss := next_loss;
-  open_events.loss := next_loss;
+  open_events.loss := loss_owed;
   next_loss    := false;
+  loss_owed    := false;
   frame_config := config_number;
   last_seen    := false;
 end;
@@ -405,7 +408,7 @@ begin
   check_last_outcome();
 end;
 
-procedure take_landed(crc_ok : boolean);
+procedure take_landed(crc_ok : boolean; declared : boolean);
 var j : Job;
 begin
   if record_state != REC_LANDING then
@@ -430,6 +433,10 @@ begin
   else
     frame_flags.crc := true;
     open_events.crc := true;
+    if declared then
+      frame_flags.loss := true;
+      loss_flagged := true;
+    endif;
     record_state := REC_NONE;
     undefine record_index;
     undefine record_window;
@@ -452,11 +459,11 @@ begin
   -- the counter may restart across a loss, so the partial frame closes here
   if open then
     frame_flags.loss := true;
-    open_events.loss := true;
     request_close();
-  else
+  elsif !loss_flagged then
     next_loss := true;
   endif;
+  loss_flagged := false;
 end;
 
 procedure take_done();
@@ -663,6 +670,8 @@ begin
   undefine last_seen;
   undefine open_events;
   next_loss := false;
+  loss_flagged := false;
+  loss_owed := false;
   record_state := REC_NONE;
   undefine record_closing;
   undefine record_index;
@@ -758,22 +767,32 @@ begin
   normalize();
 end;
 
-ruleset crc_ok : boolean do
+-- A failed record may declare the loss, as the second failure in a row. It has ended, so its
+-- frame must show the loss, and the loss follows before any other link event.
+ruleset crc_ok : boolean; declares : boolean do
   rule "record lands"
-    bridge = BR_LANDING
+    bridge = BR_LANDING & !(crc_ok & declares)
   ==>
   begin
-    bridge := BR_IDLE;
     undefine bridge_record;
-    take_landed(crc_ok);
+    if declares then
+      bridge := BR_LOSING;
+      if open then open_events.loss := true; endif;
+    else
+      bridge := BR_IDLE;
+    endif;
+    take_landed(crc_ok, declares);
     normalize();
   end;
 end;
 
 rule "link lost"
-  bridge = BR_IDLE | bridge = BR_LANDING
+  bridge = BR_IDLE | bridge = BR_LANDING | bridge = BR_LOSING
 ==>
 begin
+  if bridge != BR_LOSING then
+    if open then open_events.loss := true; else loss_owed := true; endif;
+  endif;
   bridge := BR_DOWN;
   undefine bridge_record;
   clean_start := false;

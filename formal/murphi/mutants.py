@@ -6,8 +6,8 @@ MUTANTS = [
         expect="frame pixels",
         old="""  if !open | h.start | distance(h.counter, f0) >= SOURCES then""",
         new="""  if !open | (h.start & h.counter != f0) | distance(h.counter, f0) >= SOURCES then""",
-        extra=[("""    open_events.loss := true;
-    request_close();""", """    open_events.loss := true;""")],
+        extra=[("""    frame_flags.loss := true;
+    request_close();""", """    frame_flags.loss := true;""")],
     ),
     dict(
         name="loss_releases_sram",
@@ -94,6 +94,26 @@ procedure take_push_done();""")],
   if push_busy then""",
         new="""  first_pending := true;
   if false then""",
+    ),
+    dict(
+        name="declared_loss_to_next_frame",
+        model="handoff.m",
+        expect="status flags differ",
+        old="""    if declared then
+      frame_flags.loss := true;
+      loss_flagged := true;
+    endif;
+""",
+        new="",
+    ),
+    dict(
+        name="declared_loss_flags_next_frame",
+        model="handoff.m",
+        expect="status flags differ",
+        old="""  elsif !loss_flagged then
+    next_loss := true;""",
+        new="""  else
+    next_loss := true;""",
     ),
     dict(
         name="sram_kept_at_close",
