@@ -51,7 +51,10 @@ is admitted or refused, and whatever the CRC of its record turns out to be.
 The close of a frame is requested when a header opens the next frame, when a
 link loss is declared, or when its record with ``counter - F0 = N_src - 1`` has
 been beamformed, refused or has failed its CRC. A loss while no frame is open
-sets the loss flag of the next frame opened.
+sets the loss flag of the next frame opened. A loss that an admitted record
+declares by its own CRC failure is the exception. The record's landing flags
+its frame with both the CRC and the loss flag, also when the record is the
+frame's last and closes it, and the loss that follows flags no later frame.
 
 Close and delivery
 ~~~~~~~~~~~~~~~~~~
@@ -152,6 +155,7 @@ Port                   Dir    Bits   Meaning
 ``header_admitted``    in     1      admitted (1) or refused (0)
 ``landed_valid``       in     1      admitted record landed (pulse)
 ``landed_crc_ok``      in     1      its CRC matched
+``landed_loss``        in     1      its failure declared the loss
 ``link_loss``          in     1      loss declared (pulse)
 ``sram_bridge``        out    1      the bridge owns the SRAM
 ``beamform_start``     out    1      start an emission (pulse)
@@ -178,7 +182,9 @@ in the next clock. Every other frame keeps the active sizes of the clock in
 which it opens.
 
 The bridge issues at most one of ``header_valid``, ``landed_valid`` and
-``link_loss`` per clock. A ``landed_valid`` without a landing record and a
+``link_loss`` per clock. A ``landed_valid`` with ``landed_loss`` is followed by
+``link_loss`` in the next clock, and the controller takes that loss as
+already flagged. A ``landed_valid`` without a landing record and a
 ``beamform_done`` without a started emission are ignored. The model shows that
 neither occurs.
 
@@ -198,8 +204,10 @@ and the host domain, with two sources per frame. Any agent that receives a
 message its state does not expect sets a fault, and an invariant asserts that
 no fault is reachable. The transmitter misses up to two headers in a row
 without a loss, and resumes at any counter and index after a loss, which covers
-a restarted counter. A waiting header is admitted or refused in either order
-with the SRAM's return.
+a restarted counter. A record that fails its CRC may declare the loss, which
+then follows before any other link event, and the ghost status of the record's
+frame expects the loss flag. A waiting header is admitted or refused in either
+order with the SRAM's return.
 
 ==============================================  ===============================
 Property                                        Kind

@@ -601,11 +601,17 @@ testbench must accept either order there, and each order has a fixed outcome.
    * - Counter read in the clock in which the counter increments
      - The read returns the old value. The increment shows at the next read.
    * - Loss and landing complete in the same clock
-     - The landing completes first. A record with a good CRC passes to the
-       beamformer, which keeps the SRAM and beamforms it, and the link-loss
-       flag goes to its frame. A record whose CRC failure declares the loss is
-       counted in ``CRC_ERRORS``, and its frame gets both the CRC flag and the
-       link-loss flag.
+     - The bridge takes one of them per clock. A loss that it sees before it
+       has read the record's end entry abandons the record, which is neither
+       counted nor beamformed, and the link-loss flag goes to the record's
+       frame. Otherwise the landing completes first, and
+       a record with a good CRC passes to the beamformer, which keeps the SRAM
+       and beamforms it. The link-loss flag then goes to the record's frame if
+       that frame is still open. If the record was its frame's last, the
+       frame's close was requested when the record completed, so the flag goes
+       to the next frame opened. A record whose CRC failure declares the loss
+       is counted in ``CRC_ERRORS``, and its frame gets both the CRC flag and
+       the link-loss flag, also when it is the frame's last record.
    * - Host reset during a frame push
      - The push restarts at the frame's status word when the host domain is
        back, with the same frame number. The frame is not counted as dropped.

@@ -848,7 +848,8 @@ A loss has these effects, in this order:
    landing is discarded and the SRAM stays with the bridge. If the beamformer
    owns it, the beamformer keeps it and finishes its emission.
 2. ``LINK_LOSSES`` increments, and the link-loss flag goes to the open frame,
-   or to the next frame opened if none is open.
+   or to the next frame opened if none is open. A loss that an admitted
+   record declares goes to that record's frame instead (below).
 3. The link-to-core FIFO is flushed by handshake (see Clocks and resets),
    which closes its write port and so holds the receiver in its settle state.
    While the clock is stopped the flush waits for it, and the rest of the core
@@ -859,12 +860,15 @@ A loss has these effects, in this order:
 
 When a record's own failure declares the loss (the second CRC failure in a
 row, or a cut by a header pattern that is the second failure in a row), that
-record has ended and is not abandoned. It is judged like any failed record, so
-an admitted one counts in ``CRC_ERRORS`` and flags its frame, and the loss
-follows it. The receiver sends such a loss in the record's end entry, behind
-its samples, and shows the link trained until the flush, so the bridge takes
-the loss in record order, also when the record's header still waits for the
-SRAM.
+record has ended and is not abandoned. It is judged like any failed record, and
+the loss follows it. An admitted one counts in ``CRC_ERRORS``, and its frame
+gets both the CRC flag and the link-loss flag, also when it is the frame's last
+record. The frame opened after the loss does not get the link-loss flag from
+it. A refused last record has had its frame's close requested at the refusal,
+so the loss it declares goes to the next frame opened. The receiver sends such
+a loss in the record's end entry, behind its samples, and shows the link
+trained until the flush, so the bridge takes the loss in record order, also
+when the record's header still waits for the SRAM.
 
 The frame that was open at the loss lacks the abandoned record and every record
 refused until the sequence start. Its close is requested at the loss, and it is
@@ -962,12 +966,12 @@ in record order:
 A frame's close is requested when a header opens the next frame, when a link
 loss is declared, or when its record with ``counter - F0 = N_src - 1`` has been
 beamformed, refused or has failed its CRC. A loss while no frame is open sets
-the link-loss flag of the next frame opened. At the close request the frame
-takes its number and status words, including the flags carried from frames
-dropped before it. The close takes effect after the beamformer has retired
-every admitted record of the frame, so the buffer swap never cuts an emission.
-A frame whose close is requested while an earlier frame still waits for its
-record is dropped at once.
+the link-loss flag of the next frame opened, unless an admitted record declared
+it (Loss). At the close request the frame takes its number and status words,
+including the flags carried from frames dropped before it. The close takes
+effect after the beamformer has retired every admitted record of the frame, so
+the buffer swap never cuts an emission. A frame whose close is requested while
+an earlier frame still waits for its record is dropped at once.
 
 Frame delivery
 --------------
