@@ -78,3 +78,31 @@ All 29 mutants failed their named property, the new one on its own assertion:
 ```
 close_requested_at_retire: 114 states, 323 rules fired, 0 s wall, exit 1, caught: Assertion failed: ...: close not requested at the outcome of the last record
 ```
+
+## Loss declared by a failed record
+
+A landed record that fails its CRC may now declare the loss, and the loss
+then follows before any other link event. The ghost status takes the loss
+from the rules instead of copying the tracker's `next_loss`, which had let a
+loss put on the wrong frame pass the status check. The runs were made on
+commit d3c60a5 with `formal/murphi/check.py` copied outside the tree and
+its thread count set to 4 (rumur `--threads 4`, also for `sram_kept_at_close`,
+which the table runs on every thread), so the wall times are not comparable
+with the runs above.
+
+| Run | States before (cc4aa92) | States after | Wall after | Result |
+|---|---|---|---|---|
+| `handoff.m`, `PROGRESS=false` | 6,738,126 | 6,741,102 | 48 s | no error |
+| `handoff.m`, `COMMITS=false` (liveness) | 1,283,223 | 1,284,711 | 34 s | no error |
+
+All 51 mutants failed their named property, in 8 minutes 25 seconds. The two
+new ones are the controller as it was and a flagged loss that flags the next
+frame too:
+
+```
+declared_loss_to_next_frame: 118 states, 330 rules fired, 0 s wall, exit 1, caught: Assertion failed: ...: status flags differ from the link events
+declared_loss_flags_next_frame: 34415 states, 137507 rules fired, 0 s wall, exit 1, caught: Assertion failed: ...: status flags differ from the link events
+```
+
+`accumulator.m`, `fifo_flush.m` and the models of the built crossings did not
+change and were not run again.
