@@ -1,8 +1,10 @@
 # Link held down from a clock stop to the gearing start after it
 
-The runs below were made on the tree of commit 98a0e98 in one working clone,
-with at most four jobs at a time. The "before" figures come from an export of
-cc4aa92, with the link testbench of a42528f (its clock-block model) where a
+The runs below were made on a branch from cc4aa92 that held only this
+change, with at most four jobs at a time. In the history the mend is f5fdd84,
+whose tree also carries the clock-return and declared-loss cases, which these
+runs did not have. The "before" figures come from an export of cc4aa92, with
+a clock-block model in the link testbench, like the one now in it, where a
 link run needed it.
 
 ## Cause

@@ -1,11 +1,13 @@
 # Loss declared by a frame's last record
 
-The failing run of the emission testbench was made on b5ef2ae (new
-testbench, controller of cc4aa92). The emission and link runs were made on the
-working tree that became 3db31fd, and the emission runs were repeated on
-05e9f07 with the same results. The top-level, reset, four-state and model runs
-were made on d3c60a5. The RTL is the same in all three commits, and 05e9f07
-adds only documents.
+The runs were made on a branch from cc4aa92 that held only this change, whose
+commits are 8313fd5 (new testbench, controller of cc4aa92), 289b1b7 (the
+mend), 197c936 (hand-off model) and 4ad971a (documents) in the history. There
+the trees also carry the clock-stop hold (f5fdd84), which the runs below did
+not have. The failing run of the emission testbench was made on the first of
+them, the emission and link runs on the second, repeated on the fourth with
+the same results, and the top-level, reset, four-state and model runs on the
+third. The RTL is the same in the last three.
 
 ## Cause
 

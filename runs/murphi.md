@@ -85,7 +85,8 @@ A landed record that fails its CRC may now declare the loss, and the loss
 then follows before any other link event. The ghost status takes the loss
 from the rules instead of copying the tracker's `next_loss`, which had let a
 loss put on the wrong frame pass the status check. The runs were made on
-commit d3c60a5 with `formal/murphi/check.py` copied outside the tree and
+the tree of 197c936 without the clock-stop hold (a branch from cc4aa92) with
+`formal/murphi/check.py` copied outside the tree and
 its thread count set to 4 (rumur `--threads 4`, also for `sram_kept_at_close`,
 which the table runs on every thread), so the wall times are not comparable
 with the runs above.
