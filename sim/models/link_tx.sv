@@ -9,6 +9,11 @@ module link_tx (
   output logic [7:0] data_n
 );
 
+  // Line coverage is taken of the RTL only. Instrumented, the tasks of this
+  // model put more branch lambdas into a testbench's initial block than GCC
+  // numbers apart.
+  /* verilator coverage_off */
+
   localparam real NOMINAL_BIT_NS = 1000.0 / 480.0;
   localparam real PI             = 3.14159265358979;
 
@@ -212,4 +217,5 @@ module link_tx (
   assign frame_n = !frame_p;
   assign data_n  = ~data_p;
 
+  /* verilator coverage_on */
 endmodule
