@@ -25,9 +25,9 @@ Target                   What it checks
 ``test-link``,           link receiver and speed bridge: landing, CRC,
 ``test-link-x``          refusal, loss, slips, clock stops, drift; no
                          unknown control output after reset (Icarus)
-``test-link-return``     link receiver and speed bridge with a model of the
-                         clock block's gearing start after each return of a
-                         stopped clock, a listed miss (see Clock return)
+``test-link-return``     link receiver and speed bridge: clock stops
+                         through the retraining after a loss and of an idle
+                         link (see Clock return)
 ``test-infra``           crossing FIFOs, handshakes and synchronizers with
                          each domain reset alone in mid-traffic
 ``test-host``            host bridge and control registers with the USB
@@ -54,8 +54,7 @@ Target                   What it checks
                          alone, slips, clock stops and hand-off cases (see
                          Top-level cases)
 ``test-top-return``      the FPGA design at its ports: clock stops through
-                         the retraining after a loss, a listed miss (see
-                         Clock return)
+                         the retraining after a loss (see Clock return)
 ``reset-check``,         asynchronous clears under registers of another reset
 ``test-reset-check``     in ``slice_top`` (see Asynchronous clears), and the
                          check itself on a small design, bad netlists and bad
@@ -222,57 +221,72 @@ cut by a loss after its header (frame boundaries and counter gap only), and a
 fresh sequencer after a core reset, because every register and the open frame
 return to reset.
 
-==================  ==========================================================
-Scenario            Cases
-==================  ==========================================================
-``link_reset``      link restart while the second record of a frame lands,
-                    register access at the release, refusal until the next
-                    sequence start, then a restart between frames
-``core_reset``      core reset during beamforming with commands waiting in
-                    the bridge, which must read reset values; core reset with
-                    a held frame packet, which is padded (F1)
-``memory_reset``    memory reset during a ring capture with records flowing,
-                    readback of the kept words, a new capture, memory reset
-                    during a readback
-``host_reset``      host reset in the middle of a held push, the frame sent
-                    again whole, the next frame carrying the drop (H5)
-``slips_low``,      slips of 1 to 8, 9 to 15 and 16 to 23 bits while a record
-``slips_middle``,   lands, two illegal periods each, and a slip of 12 bits
-``slips_high``      between records, read as a false header
-``slip_in_record``  slips of 12 bits while a record lands, placed after 0, 13,
-                    18 and 23 bits of a period, on samples that read 12 bits
-                    late as a sequence start of the right length, two illegal
-                    periods each
-``clock_stop``      0.5 µs stop keeping the framing, 0.5 µs stop coming back
-                    5 bits late, 1.5 µs stops while a record lands and while
-                    the beamformer owns the SRAM
-``waiting_header``  a header waiting for the SRAM when the link restarts or
-                    the clock stops (F2)
-``fifo_depth``      a header that waits 11 to 12 µs for the SRAM, with the
-                    link-to-core FIFO filled behind it, and is admitted (F3)
-``taken_report``    core reset while the last two words of frame 0 wait in
-                    the slice with the bridge full, then a new frame 0 written
-                    whole into the core-to-host FIFO before the bridge takes
-                    words again (H6, steps 1 to 3)
-``handoff``         H1, R1, R2, P1 and P4 with a held host, H4
-``long_emission``   H2, H3, P3 and P5 on 48 lines by 48 depths, where an
-                    emission (96 µs) outlasts the landing of a record
-``crc_loss_last``   three sources per frame and no clean frame first: a
-                    frame's last record declares the loss by a second CRC
-                    failure in a row, then by a cut at a header pattern
-                    after a CRC failure. Its frame must carry the CRC and
-                    link-loss flags, and the next frame, opened by a refused
-                    record, no link-loss flag
-``skew_spread_N``   every pair 0.94 ns (0.45 bit) early or late at random, the
-                    frame pair too, one fixed draw for each N from 1 to 5
-``skew_one_late``   data pair 5 alone 1.0 ns late
-``skew_one_early``  data pair 2 alone 0.9 ns early
-``skew_within``     every pair within 0.52 ns (0.25 bit) of the middle at
-                    random
-``skew_edge_late``  every pair 0.70 ns late
-``skew_edge_both``  pairs alternating 0.70 ns late and early, the frame pair
-                    late
-==================  ==========================================================
+============================  ==========================================================
+Scenario                      Cases
+============================  ==========================================================
+``link_reset``                link restart while the second record of a frame lands,
+                              register access at the release, refusal until the next
+                              sequence start, then a restart between frames
+``core_reset``                core reset during beamforming with commands waiting in
+                              the bridge, which must read reset values; core reset with
+                              a held frame packet, which is padded (F1)
+``memory_reset``              memory reset during a ring capture with records flowing,
+                              readback of the kept words, a new capture, memory reset
+                              during a readback
+``host_reset``                host reset in the middle of a held push, the frame sent
+                              again whole, the next frame carrying the drop (H5)
+``slips_low``,                slips of 1 to 8, 9 to 15 and 16 to 23 bits while a record
+``slips_middle``,             lands, two illegal periods each, and a slip of 12 bits
+``slips_high``                between records, read as a false header
+``slip_in_record``            slips of 12 bits while a record lands, placed after 0, 13,
+                              18 and 23 bits of a period, on samples that read 12 bits
+                              late as a sequence start of the right length, two illegal
+                              periods each
+``clock_stop``                0.5 µs stop keeping the framing, 0.5 µs stop coming back
+                              5 bits late, 1.5 µs stops while a record lands and while
+                              the beamformer owns the SRAM
+``waiting_header``            a header waiting for the SRAM when the link restarts or
+                              the clock stops (F2)
+``fifo_depth``                a header that waits 11 to 12 µs for the SRAM, with the
+                              link-to-core FIFO filled behind it, and is admitted (F3)
+``taken_report``              core reset while the last two words of frame 0 wait in
+                              the slice with the bridge full, then a new frame 0 written
+                              whole into the core-to-host FIFO before the bridge takes
+                              words again (H6, steps 1 to 3)
+``handoff``                   H1, R1, R2, P1 and P4 with a held host, H4
+``long_emission``             H2, H3, P3 and P5 on 48 lines by 48 depths, where an
+                              emission (96 µs) outlasts the landing of a record
+``refused_behind_waiting``    one source per frame: a sequence start waits for the SRAM
+                              past its limit while the frame ahead waits for its record,
+                              and is refused, its frame dropped at once
+``loss_behind_waiting``       a loss refuses a sequence start that waits for the SRAM
+                              while the last record of the frame ahead is beamformed
+``back_to_back``              twelve records of 40 samples 2.1 µs apart while an
+                              emission takes about 20 µs, headers refused after 12.4 µs
+``crc_loss``                  four sources per frame: the second of two failing records
+                              declares the loss, after a landed and after a refused
+                              record
+``double_close``              one refused header closes the open frame and its own
+                              frame in one clock, with and without a held push
+``gearing``                   1.5 µs stops of the forwarded clock in each state of the
+                              link, each followed by a gearing start and the next
+                              sequence start, with no register write
+``crc_loss_last``             three sources per frame and no clean frame first: a
+                              frame's last record declares the loss by a second CRC
+                              failure in a row, then by a cut at a header pattern
+                              after a CRC failure. Its frame must carry the CRC and
+                              link-loss flags, and the next frame, opened by a refused
+                              record, no link-loss flag
+``skew_spread_N``             every pair 0.94 ns (0.45 bit) early or late at random, the
+                              frame pair too, one fixed draw for each N from 1 to 5
+``skew_one_late``             data pair 5 alone 1.0 ns late
+``skew_one_early``            data pair 2 alone 0.9 ns early
+``skew_within``               every pair within 0.52 ns (0.25 bit) of the middle at
+                              random
+``skew_edge_late``            every pair 0.70 ns late
+``skew_edge_both``            pairs alternating 0.70 ns late and early, the frame pair
+                              late
+============================  ==========================================================
 
 Every register access that follows a reset is sent at the clock edge on which
 the reset ends or, for the core, is already waiting in the bridge. The access
@@ -322,8 +336,7 @@ gearing within 0.3 µs of the clock's return, which the slice shows by the rise
 of ``link_clock_running``, and holds the link word domain in reset until the
 start ends. From the detected stop until that start has ended the link must
 not train, show up or admit a record, for any delay of the clock block within
-the bound. After the start it trains once and counts no further loss. Both
-targets below are listed misses in the README's known issues.
+the bound. After the start it trains once and counts no further loss.
 
 ``test-link-return`` runs the link testbench with ``+clock_return``. A model of
 the clock block begins the gearing start at the end of the allowed time, 0.3 µs
@@ -343,7 +356,8 @@ each of its phases. After every return the testbench checks the loss and stop
 counts, that ``link_up`` stays low and no header is admitted from the detected
 stop until the start's link reset is released, and that the sequence start
 sent as soon as ``link_up`` rises is admitted and lands with every sample. The
-other clock stop cases of the link testbench run without the model.
+model runs in every link testbench run, so the other clock stop cases also get
+a gearing start after each return.
 
 ``test-top-return`` runs the scenario ``stop_in_retraining`` on the short
 sizes. Eight times, two illegal idle periods after a frame declare a loss and

@@ -60,15 +60,15 @@ after placement misses every fabric clock (`runs/pnr-attempts.md`).
 | Full-size frame through the FPGA top level | every word equal to the model | every word equal, `WORST_CYCLES` 12,137 | `make top-full`, `runs/root-walker.md` | 6f220ca, 0b76135, c3bd507 |
 | RTL walkers against the model, full sweep | every root equal | 2,359,296 committed-geometry quads twice (20 % stalls, full rate), 393,216 focus-line quads at a clock ratio of 2.37, 3,072,000 random quads at 1.6, all equal | `make delay-sweep`, `runs/root-walker.md` | b87c750, 0b76135, f6f0fff |
 | Host reading full-size frames at 20 MB/s | 125 frames/s, nothing dropped | a frame every 8.0 ms, none dropped; a 20 ms stall drops 2, flagged | `make top-host-rate`, `runs/top-cases.md` | 2aef9e8 |
-| Top-level cases: domain resets, slips, clock stops, gearing starts, hand-off, waiting-header, CRC-loss and double-close cases | every case passes | 21 of 21 | `make test-top-cases`, `runs/top-cases.md` | c3bd507 |
+| Top-level cases: domain resets, slips, clock stops, gearing starts, hand-off, waiting-header, CRC-loss, double-close and declared-loss cases; clock stops through the retraining after a loss | every case passes | 22 of 22; clock stops at 8 of 8 points | `make test-top-cases`, `make test-top-return`, `runs/top-cases.md`, `runs/clock-return.md` | ebf884a |
 | Link pair skew at the pins | records admitted for any skew below a bit | every pair within 0.72 ns of the clock: 3 of 3; skews beyond it (0.9 to 1.0 ns): 0 of 7 | `make test-top-skew`, `make test-top-skew-beyond`, `runs/link-skew.md` | c3bd507 |
-| Registers sampling an asynchronous clear of a reset they do not take | none | none of the 1,756 registers with a reset; 3 lines waived with their reasons | `make reset-check`, `runs/domain-reset-assertion.md` | c3bd507 |
+| Registers sampling an asynchronous clear of a reset they do not take | none | none of the 1,765 registers with a reset; 3 lines waived with their reasons | `make reset-check`, `runs/domain-reset-assertion.md` | ebf884a |
 | Drawn planted faults | every live fault caught by its check after the copy compiles | 4 of 4 caught, fault 3 equivalent and listed | `make test-planted` | c3bd507 |
-| Hand-off protocol and built crossings | no property fails | all pass, 49 planted protocol bugs caught | `make model`, `runs/murphi.md`, `runs/murphi-crossings.md` | ccfc7b1 |
+| Hand-off protocol and built crossings | no property fails | all pass, 51 planted protocol bugs caught | `make model`, `runs/murphi.md`, `runs/murphi-crossings.md` | ebf884a |
 | Units out of context, core clock at 67 MHz, walker clock at 133 MHz | about a third above 50 and 100 MHz | every unit on every seed run; core 83.4 MHz (accumulator) and walker 161.3 MHz (scheduler) at worst | `runs/ooc-units.md` | 7b94b1a, f6f0fff |
-| Device logic cells | at most 83,640 | 70,239 (84.0 %), 56,678 flip-flops, 134 of 156 multipliers, 197 of 208 block RAMs | `make pack-check`, `runs/full-synth.md` | c3bd507 |
+| Device logic cells | at most 83,640 | 70,124 (83.8 %), 56,691 flip-flops, 134 of 156 multipliers, 197 of 208 block RAMs | `make pack-check`, `runs/full-synth.md` | ebf884a |
 | Placement and routing at full size | every clock met, hold too | placed (seed 1), not routed by either router; estimate after placement: core 36.3, memory 63.9, link word 105.9, host 95.1 MHz | `runs/pnr-attempts.md` | 8dff229, 5a2e1e7 |
-| Line coverage of the RTL by the CI testbenches | 90 % | 96.4 % | `make coverage`, `runs/coverage.md` | 6798966, c3bd507 |
+| Line coverage of the RTL by the CI testbenches | 90 % | 96.4 % | `make coverage`, `runs/coverage.md` | 6798966, c3bd507, c34973c |
 
 Each run record names the commit it was made on, and says where files were
 added to it.
@@ -158,25 +158,23 @@ skipped.
     The domain resets that the host requests alone must reach the slice on
     an edge of their own clock, which the FPGA's clock block does and an
     ASIC reset generator must do too (specification, Resets).
-14. **Link-loss flag of a frame's last record.** When an admitted record
-    whose own failure declares the loss is the last record of its frame, the
-    RTL closes the frame at the record's end, and the link-loss flag goes to
-    the next frame that opens instead of the record's own (specification,
-    Loss). `crc_loss_last` fails on that, once after a second CRC failure in
-    a row and once after a cut by a header pattern: status word 1 reads
-    0x00020001 for 0x00060001, and the next frame's 0x00150000 for
-    0x00110000. `test-top-cases` fails until the RTL is mended, and its
-    other 21 cases pass.
-15. **Link up before the gearing start after a clock's return.** Nothing
-    holds the receiver from a detected stop of the forwarded clock until the
-    gearing start that the clock's return triggers, which the specification
-    lets begin up to 0.3 µs after `link_clock_running` rises. A receiver
-    stopped late in its retraining after a loss trains within a few periods
-    of the return, LED 1 lights, and the start's link reset then counts as a
-    second loss and cuts the sequence start sent when LED 1 lit.
-    `test-top-return` fails at three of its eight stops and `test-link-return`
-    at five of its eight stops in the retraining. Both are listed in
-    `KNOWN_MISSES` (`runs/clock-return.md`). While the case fails,
-    `top-cases-planted` (outside CI) cannot find its planted word in
-    `stop_in_retraining`, because that packet already differs from the model
-    in more words than the testbench prints.
+14. **Limits of the clock-return hold.** After a detected stop the bridge
+    holds the link down until it has seen the link reset of the gearing start
+    that follows the return (specification, Loss). The receiver learns of the
+    hold two word clocks after the return, so a receiver one word short of
+    trained at the stop can show trained for a word clock, which the bridge
+    ignores and no run has reached. A clock block that never asserts the link
+    reset after a return leaves the link down until a link restart or a core
+    reset. No run shows that the bridge's 18-clock wait before it looks for
+    the reset matters, and no case puts a core reset between a return and its
+    gearing start. Out of context the link word clock reaches 125.9 MHz on
+    seed 1 against 133.3 before the hold (`runs/clock-return-hold.md`), short
+    of a third above its 120 MHz, as it was before.
+15. **Declared losses without a top-level case.** A refused record that is the
+    last of its frame and declares a loss passes the loss flag to the next
+    frame opened, because its frame's close was requested at the refusal
+    (specification, Loss). Only the model's unit check and the emission
+    controller's testbench run that case. The controller marks a loss that a
+    landed record declared as flagged and relies on the bridge sending that
+    loss in the next clock, which the bridge's RTL does and the hand-off
+    model assumes, but the mark has no time limit.

@@ -108,3 +108,20 @@ the two files below 90 % are still `line_setup.sv` (79.1 %) and
 Total                                2820   2925   96.4%
 PASS, total 96.4% against the goal of 90%
 ```
+
+## After the declared-loss rule and the clock-stop hold
+
+`make coverage` on ebf884a stopped: the coverage build of the link testbench
+failed in the assembler (`symbol ... is already defined`), because the
+transmitter model's tasks, inlined at every call, put about 90,000 branch
+lambdas into the testbench's initial block. With the model left out of the
+instrumentation (c34973c) the build holds 248 of them, every CI test with
+coverage passes, including `test-link-return` and `test-top-return`, and
+the report reads as before. The checks that a missing testbench, a missing
+unit and a corrupted line fail the report passed. Wall time 8 minutes
+51 seconds.
+
+```
+Total                                2825   2930   96.4%
+PASS, total 96.4% against the goal of 90%
+```

@@ -107,3 +107,8 @@ declared_loss_flags_next_frame: 34415 states, 137507 rules fired, 0 s wall, exit
 
 `accumulator.m`, `fifo_flush.m` and the models of the built crossings did not
 change and were not run again.
+
+`make model` was run whole on ebf884a, the tree with the declared-loss rule
+and the clock-stop hold: every model and setting passes, and all 51 mutants
+of the table are caught, in 20 minutes 28 seconds of wall time with rumur on
+every thread.

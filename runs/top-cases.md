@@ -215,3 +215,23 @@ What was not checked:
   frame, so the record whose CRC failure declares the loss is not counted.
   `crc_loss` shows the same fault.
 - `top-cases-planted` does not cover the new scenarios.
+
+## Declared losses and clock returns
+
+`make test` was run on ebf884a, which adds `crc_loss_last` to the cases,
+`stop_in_retraining` as `test-top-return`, the controller's rule for a loss
+that a frame's last record declares, and the bridge's hold from a detected
+clock stop to the gearing start after the return. Both new scenarios failed
+before their mends (`runs/declared-loss.md`, `runs/clock-return.md`).
+
+| Target | Result | Wall time |
+|---|---|---|
+| `test-top-cases` | 22 of 22 passed | 42 s after the build |
+| `test-top-return` | passed, 8 stops | 15 s |
+| `test-top` | passed | 29 s |
+| `test-link`, `test-link-return` | passed, 789 and 204 checks | 10 s and 2 s |
+| whole `make test` | 41 passed, 0 failed, 1 listed miss (`test-top-skew-beyond`) | |
+
+A `make test` on 289b1b7, before the lock of 2a6d67f, failed `test-link` at
+the link stage of its Verilator build, because `test-link-return` rebuilt the
+same object folder beside it.
