@@ -182,6 +182,7 @@ module link_tb;
   // LINK STATUS AND COUNTS
   int clock_stops = 0;
   int losses = 0;
+  int link_ups = 0;
   int illegal_periods = 0;
   bit header_waited = 1'b0;
 
@@ -192,6 +193,8 @@ module link_tb;
       illegal_periods += int'(new_illegal_periods);
       if (header_waiting) header_waited = 1'b1;
     end
+
+  always @(posedge link_up) link_ups++;
 
   // CLOCK BLOCK
   // Gearing start after the return of a stopped clock, in the clock block's
@@ -214,17 +217,21 @@ module link_tb;
     end
   end
 
+  task automatic clock_block_start();
+    gearing_stop  = 1'b1;                           // step 1
+    gearing_reset = 1'b1;
+    #40.0 link_reset_n = 1'b0;                      // step 2
+    #240.0 gearing_reset = 1'b0;                    // step 8
+    #320.0;
+    gearing_stop = 1'b0;                            // step 16
+    link_reset_n = 1'b1;
+  endtask
+
   always @(posedge clock_running)
     if (stop_pending && core_rst_n) begin
       stop_pending = 1'b0;
       #300.0;
-      gearing_stop  = 1'b1;                         // step 1
-      gearing_reset = 1'b1;
-      #40.0 link_reset_n = 1'b0;                    // step 2
-      #240.0 gearing_reset = 1'b0;                  // step 8
-      #320.0;
-      gearing_stop = 1'b0;                          // step 16
-      link_reset_n = 1'b1;
+      clock_block_start();
       @(posedge link_rst_n);
       holding = 1'b0;
       gearing_starts++;
@@ -1067,6 +1074,73 @@ module link_tb;
     after_return(losses_before + 1, stops_before + 1, starts_before + 1);
   endtask
 
+  // Points, in ns after clock_running rises, at which a core reset alone is
+  // asserted ahead of the gearing start. The FPGA clock block drops a return
+  // whose rise shares its core clock edge with the reset, so the points begin
+  // one clock after the rise.
+  int reset_points [] = '{20, 100, 200, 280};
+
+  task automatic core_reset_before_start(int after_rise_ns);
+    int losses_before = losses;
+    int stops_before = clock_stops;
+    int starts_before = gearing_starts;
+    int ups_before;
+    $display("clock stopped for 2 us, core reset %0d ns after its return", after_rise_ns);
+    tx.drain();
+    tx.stop_clock(2000.0);
+    expect_loss(1'b0, 1000.0, loss_at);
+    ups_before = link_ups;
+    check(!clock_running, "clock_running high at the end of the stop");
+    @(posedge clock_running);
+
+    // The reset synchronizer adds two core clocks at the release, so the
+    // bridge sees the clock block's 640 ns.
+    #(after_rise_ns + 1.0);
+    check(!gearing_stop, $sformatf("gearing start begun before a core reset %0d ns after the rise",
+                                   after_rise_ns));
+    core_reset_n = 1'b0;
+    #600.0 core_reset_n = 1'b1;
+    @(posedge core_rst_n);
+    check(!receiver_hold, "the core reset left the stop hold set");
+
+    after_return(losses_before + 1, stops_before + 1, starts_before + 1);
+    check(link_ups == ups_before + 1,
+          $sformatf("link came up %0d times after the core reset", link_ups - ups_before));
+  endtask
+
+  // Points of a link restart, in ns after its step 1, at which the forwarded
+  // clock stops: before the link reset, at the divider's release and in the
+  // last step
+  real restart_stops [] = '{20.0, 280.0, 580.0};
+
+  // The restart releases the link reset while the clock is stopped, so its
+  // synchronizer holds it until the first word clocks of the return, ahead
+  // of the return's own start.
+  task automatic stop_in_restart(real after_start_ns);
+    int  losses_before = losses;
+    int  stops_before = clock_stops;
+    int  starts_before = gearing_starts;
+    real returned_at;
+    $display("clock stopped for 2 us, %0.0f ns into a link restart", after_start_ns);
+    tx.drain();
+    fork
+      clock_block_start();
+      begin
+        #(after_start_ns);
+        tx.stop_clock(2000.0);
+      end
+    join
+    returned_at = $realtime;
+    expect_loss(1'b0, 1000.0, loss_at);
+    check(!link_rst_n, "link reset released while the clock was stopped");
+
+    @(posedge link_rst_n);
+    check($realtime - returned_at < 300.0,
+          $sformatf("the restart's link reset released %0.0f ns after the return",
+                    $realtime - returned_at));
+    after_return(losses_before + 1, stops_before + 1, starts_before + 1);
+  endtask
+
   // CRC CHECK VALUE
   task automatic crc_check_value();
     logic [31:0] crc;
@@ -1104,6 +1178,8 @@ module link_tb;
     if (clock_return) begin
       foreach (retraining_stops[i]) stop_in_retraining(retraining_stops[i]);
       for (int k = 0; k < 8; k++) stop_of_idle_link(k);
+      foreach (reset_points[i]) core_reset_before_start(reset_points[i]);
+      foreach (restart_stops[i]) stop_in_restart(restart_stops[i]);
     end else begin
       normal_records();
       late_release(6000.0, length);
