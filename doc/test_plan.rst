@@ -27,7 +27,8 @@ Target                   What it checks
                          unknown control output after reset (Icarus)
 ``test-link-return``     link receiver and speed bridge: clock stops
                          through the retraining after a loss and of an idle
-                         link (see Clock return)
+                         link, a core reset before the gearing start and a
+                         stop inside a link restart (see Clock return)
 ``test-infra``           crossing FIFOs, handshakes and synchronizers with
                          each domain reset alone in mid-traffic
 ``test-host``            host bridge and control registers with the USB
@@ -358,6 +359,32 @@ stop until the start's link reset is released, and that the sequence start
 sent as soon as ``link_up`` rises is admitted and lands with every sample. The
 model runs in every link testbench run, so the other clock stop cases also get
 a gearing start after each return.
+
+Two further cases meet a return with a reset of their own. Each ends with the
+checks above and counts one loss and one stop.
+
+- A core reset alone is asserted 20, 100, 200 or 280 ns after
+  ``clock_running`` rises on an idle link stopped for 2 µs, ahead of the
+  gearing start. It is asserted just after a core clock edge and the bridge
+  sees it for 640 ns, as from the FPGA clock block. The reset clears the
+  bridge's hold, and the model still runs the start of that return. The
+  testbench also requires that ``link_up`` rises once after the reset. We
+  begin at 20 ns because the FPGA clock block takes no return whose rise falls
+  on the core clock edge that asserts the reset, so that return gets no start.
+- A link restart, which is the clock block's gearing start with its link
+  reset, meets a 2 µs stop of the forwarded clock 20, 280 or 580 ns after its
+  step 1. The restart releases the link reset while the clock is stopped, so
+  the reset synchronizer still holds it at the return. The testbench requires
+  that the first word clocks release it within 300 ns of the return, before
+  the return's own start.
+
+With the 640 ns length the bridge is still in reset when the start asserts
+the link reset, 0.4 µs after the rise at the latest, so the first case does
+not depend on how fast the receiver trains. Note that the second case does not
+show whether the bridge ignores the early release. A bridge that took it as
+the end of the start would clear the hold about 0.4 µs before the start's link
+reset, but the receiver needs about 0.57 µs to train once the hold is clear,
+so the link would still come up only once.
 
 ``test-top-return`` runs the scenario ``stop_in_retraining`` on the short
 sizes. Eight times, two illegal idle periods after a frame declare a loss and
