@@ -167,10 +167,15 @@ skipped.
     ignores and no run has reached. A clock block that never asserts the link
     reset after a return leaves the link down until a link restart or a core
     reset. No run shows that the bridge's 18-clock wait before it looks for
-    the reset matters, and no case puts a core reset between a return and its
-    gearing start. Out of context the link word clock reaches 125.9 MHz on
-    seed 1 against 133.3 before the hold (`runs/clock-return-hold.md`), short
-    of a third above its 120 MHz, as it was before.
+    the reset matters: with the wait removed, a stop inside a link restart
+    still passes, because the receiver needs longer to train than the time
+    from the stale reset's release to the return's start. A core reset on the
+    core clock edge of the return sends the FPGA's clock block no return, so
+    that return gets no gearing start while the reset clears the hold, which
+    the specification allows and no case runs. Out of context the link word
+    clock reaches 125.9 MHz on seed 1 against 133.3 before the hold
+    (`runs/clock-return-hold.md`), short of a third above its 120 MHz, as it
+    was before.
 15. **Declared losses without a top-level case.** A refused record that is the
     last of its frame and declares a loss passes the loss flag to the next
     frame opened, because its frame's close was requested at the refusal
