@@ -1016,10 +1016,23 @@ module link_tb;
       tx.stream[tx.stream.size() - 24 * p + 5][8] = !tx.stream[tx.stream.size() - 24 * p + 5][8];
   endtask
 
+  int losses_before, stops_before, starts_before;
+
+  // Counts before a clock-return case, each of which adds one loss, one stop
+  // and one gearing start
+  task automatic note_counts();
+    losses_before = losses;
+    stops_before  = clock_stops;
+    starts_before = gearing_starts;
+  endtask
+
   // The link must stay down and admit nothing until the gearing start after
   // the return has ended, and then land the sequence start sent as soon as
   // it comes up, with no further loss.
-  task automatic after_return(int losses_expected, int stops_expected, int starts_expected);
+  task automatic after_return();
+    int losses_expected = losses_before + 1;
+    int stops_expected  = stops_before + 1;
+    int starts_expected = starts_before + 1;
     wait_link_up(10000.0);
     send(1'b1, 4'd0);
     expect_header(counter - 1, 1'b1, 5000.0);
@@ -1046,9 +1059,7 @@ module link_tb;
   endtask
 
   task automatic stop_in_retraining(real after_loss_ns);
-    int losses_before = losses;
-    int stops_before = clock_stops;
-    int starts_before = gearing_starts;
+    note_counts();
     $display("clock stopped for 2 us, %0.0f ns after a loss", after_loss_ns);
     send(1'b1, 4'd0);
     push_illegal(2);
@@ -1057,21 +1068,19 @@ module link_tb;
     expect_loss(1'b0, 20000.0, loss_at);
     if (loss_at + after_loss_ns > $realtime) #(loss_at + after_loss_ns - $realtime);
     tx.stop_clock(2000.0);
-    after_return(losses_before + 1, stops_before + 1, starts_before + 1);
+    after_return();
   endtask
 
   // Begun 0 to 7 word clocks after an idle period, so that the stop meets
   // the clock toggle at each of its phases
   task automatic stop_of_idle_link(int word_clocks);
-    int losses_before = losses;
-    int stops_before = clock_stops;
-    int starts_before = gearing_starts;
+    note_counts();
     $display("clock stopped for 2 us on an idle link, %0d word clocks into a period", word_clocks);
     tx.drain();
     #(word_clocks * 25.0 / 3.0);
     tx.stop_clock(2000.0);
     expect_loss(1'b0, 1000.0, loss_at);
-    after_return(losses_before + 1, stops_before + 1, starts_before + 1);
+    after_return();
   endtask
 
   // Points, in ns after clock_running rises, at which a core reset alone is
@@ -1081,10 +1090,8 @@ module link_tb;
   int reset_points [] = '{20, 100, 200, 280};
 
   task automatic core_reset_before_start(int after_rise_ns);
-    int losses_before = losses;
-    int stops_before = clock_stops;
-    int starts_before = gearing_starts;
     int ups_before;
+    note_counts();
     $display("clock stopped for 2 us, core reset %0d ns after its return", after_rise_ns);
     tx.drain();
     tx.stop_clock(2000.0);
@@ -1103,7 +1110,7 @@ module link_tb;
     @(posedge core_rst_n);
     check(!receiver_hold, "the core reset left the stop hold set");
 
-    after_return(losses_before + 1, stops_before + 1, starts_before + 1);
+    after_return();
     check(link_ups == ups_before + 1,
           $sformatf("link came up %0d times after the core reset", link_ups - ups_before));
   endtask
@@ -1117,10 +1124,8 @@ module link_tb;
   // synchronizer holds it until the first word clocks of the return, ahead
   // of the return's own start.
   task automatic stop_in_restart(real after_start_ns);
-    int  losses_before = losses;
-    int  stops_before = clock_stops;
-    int  starts_before = gearing_starts;
     real returned_at;
+    note_counts();
     $display("clock stopped for 2 us, %0.0f ns into a link restart", after_start_ns);
     tx.drain();
     fork
@@ -1138,7 +1143,7 @@ module link_tb;
     check($realtime - returned_at < 300.0,
           $sformatf("the restart's link reset released %0.0f ns after the return",
                     $realtime - returned_at));
-    after_return(losses_before + 1, stops_before + 1, starts_before + 1);
+    after_return();
   endtask
 
   // CRC CHECK VALUE
