@@ -388,19 +388,19 @@ Control and status
      - 0
      - no function
 
-Counters are 32 bits, saturate, and clear only at a core reset.
-``LAST_CYCLES`` counts from the clock in which the beamformer takes the SRAM to
-the clock in which it returns it, both included, which equals the number of
-trace words with bit 27 set for that emission. A link restart through
-``RESET`` is handled as a loss and counted in ``LINK_LOSSES``. A clock stop
-while the link is not trained counts in ``CLOCK_STOPS`` only. After a detected
-stop ``LINK_STATUS`` bit 1 reads 0 until the link has trained after the gearing
-start that follows the clock's return, and that start counts no loss.
-``ILLEGAL_PERIODS`` counts every illegal period of the specification's
-legal-period rules that the receiver sees while trained, the period that
-declares a loss included. A ``RESET``
-write acts on the bits set in it, and one with bits 3:0 clear has no effect.
-``LINK_STATUS`` bit 1 is the same as ``STATUS`` bit 2.
+Counters are 32 bits, saturate, and clear only at a core reset. ``LAST_CYCLES``
+counts from the clock in which the beamformer takes the SRAM to the clock in
+which it returns it, both included, which equals the number of trace words with
+bit 27 set for that emission. A link restart through ``RESET`` while the link
+is up or a record is in hand is handled as a loss and counted in
+``LINK_LOSSES``. A clock stop while the link is not trained counts in
+``CLOCK_STOPS`` only. After a detected stop ``LINK_STATUS`` bit 1 reads 0 until
+the link has trained after the gearing start that follows the clock's return,
+and that start counts no loss. ``ILLEGAL_PERIODS`` counts every illegal period
+of the specification's legal-period rules that the receiver sees while trained,
+the period that declares a loss included. A ``RESET`` write acts on the bits
+set in it, and one with bits 3:0 clear has no effect. ``LINK_STATUS`` bit 1 is
+the same as ``STATUS`` bit 2.
 
 Trace
 ~~~~~

@@ -765,7 +765,9 @@ Training
    word is all ones or all zeros. It then starts its period count at three
    all-ones words followed by three all-zeros words, the frame pattern of a
    normal period.
-3. Trained. After eight legal periods in a row the link is trained.
+3. Trained. After four normal periods the link is trained. A header period
+   among them neither counts nor breaks the run, and any other period returns
+   the receiver to word alignment.
 
 With the clock running and legal periods arriving, training must end within
 10 µs.
@@ -803,7 +805,8 @@ The link is lost when
 - two records in a row fail their CRC, counting every record that the receiver
   frames, admitted or refused,
 - the forwarded clock stops for 1 µs, or
-- the host restarts the link through the ``RESET`` register.
+- the host restarts the link through the ``RESET`` register while the link
+  is up or a record is in hand.
 
 A stopped clock is detected in the core domain. A toggle bit flips every 8
 word clocks (67 ns), and only the board reset resets it.

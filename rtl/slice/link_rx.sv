@@ -2,7 +2,7 @@
 module link_rx #(
   parameter  int SETTLE_WORDS  = 8,                 // after each alignment step
   parameter  int CLEAN_WORDS   = 12,                // pure frame words before locking
-  parameter  int TRAIN_PERIODS = 4,                 // legal periods before trained
+  parameter  int TRAIN_PERIODS = 4,                 // normal periods before trained
   localparam int ENTRY_BITS    = 99,
   localparam int TIME_BITS     = 10
 ) (
