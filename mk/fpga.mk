@@ -15,7 +15,7 @@ TIMING_CLOCKS := --clock clk_link_word=120 --clock clk_core=50 --clock clk_mem=1
                  --clock usb_clk=100 --clock osc_clk=25 \
                  --io-clock link.clk_edge=240 --io-clock clk_sdram=100
 
-.PHONY: pinplan synth pnr bit pnr-full pnr-seeds pack-check pinplan-check test-check-timing lint-fpga
+.PHONY: pinplan synth pnr bit pnr-full pnr-place path-estimate pnr-seeds pack-check pinplan-check test-check-timing lint-fpga
 
 # PIN PLAN
 pinplan:
@@ -91,6 +91,25 @@ pnr-full: $(FPGA_NETLIST) fpga/pins.lpf scripts/flow/clocks.py scripts/flow/carr
 	cat $(FPGA_DIR)/timing.txt; \
 	$(PYTHON) scripts/placement_png.py $(FPGA_DIR)/routed.json $(FPGA_DIR)/placement.png; \
 	[ $$pnr_status -eq 0 ] && [ $$timing_status -eq 0 ]
+
+# PLACEMENT ALONE
+# nextpnr prints only an fmax per clock before routing, so the placed netlist is
+# loaded again to list the longest paths that its delay estimates imply.
+TRELLIS_TIMING ?= $(dir $(shell command -v ecppack))../share/trellis/database/ECP5/timing/speed_8/cells.json
+
+pnr-place: $(FPGA_NETLIST) fpga/pins.lpf scripts/flow/clocks.py scripts/flow/carry.py scripts/flow/seed
+	rm -f $(FPGA_DIR)/placed.json $(FPGA_DIR)/path_estimate.txt
+	nextpnr-ecp5 $(NEXTPNR_FLAGS) --json $(FPGA_NETLIST) --placer static --seed $(FPGA_SEED) \
+	  $(PNR_OPTIONS) --no-route --write $(FPGA_DIR)/placed.json -l $(FPGA_DIR)/place.log --quiet
+	$(PYTHON) scripts/placement_png.py $(FPGA_DIR)/placed.json $(FPGA_DIR)/placement.png
+	$(MAKE) --no-print-directory path-estimate
+
+path-estimate:
+	PATH_ESTIMATE_OUT=$(FPGA_DIR)/path_estimate.txt TRELLIS_TIMING=$(TRELLIS_TIMING) FLOW_DIR=scripts/flow \
+	  nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json $(FPGA_DIR)/placed.json --no-pack --no-place \
+	  --pre-route scripts/flow/path_estimate.py -l $(FPGA_DIR)/path_estimate.log --quiet
+	@grep -E "Max frequency" $(FPGA_DIR)/place.log
+	@sed -n '1,/^Worst paths/p' $(FPGA_DIR)/path_estimate.txt
 
 # The committed seed and three others, side by side, one nextpnr process each.
 PNR_SEEDS ?= $(FPGA_SEED) 2 3 4
