@@ -37,6 +37,7 @@ The protocol models need Debian's rumur.
 | `make model` | the Murphi hand-off models (outside CI) |
 | `make coverage`, `make fourstate`, `make netlist-smoke` | the release checks: line coverage, the four-state run (also in CI) and the smoke test on the synthesized netlist |
 | `make synth`, `make pnr-full`, `make bit` | the FPGA flow with the committed seed |
+| `make pnr-place`, `make path-estimate` | placement alone with the committed seed, and the worst paths per clock that its delay estimates imply |
 
 `build/` holds every output and is never committed.
 
@@ -49,7 +50,8 @@ rings of pipelined square roots on the memory clock (`runs/root-walker.md`),
 and the whole design packs at 84 % of the device's logic cells. It has been
 placed with the static placer and the committed seed, but neither of
 nextpnr's routers has routed that placement, and nextpnr's timing estimate
-after placement misses every fabric clock (`runs/pnr-attempts.md`).
+after placement misses every fabric clock (`runs/pnr-attempts.md`,
+`runs/placement-paths.md`).
 
 | Figure | Target | Result | Run | Commit |
 |---|---|---|---|---|
@@ -67,7 +69,7 @@ after placement misses every fabric clock (`runs/pnr-attempts.md`).
 | Hand-off protocol and built crossings | no property fails | all pass, 51 planted protocol bugs caught | `make model`, `runs/murphi.md`, `runs/murphi-crossings.md` | ebf884a |
 | Units out of context, core clock at 67 MHz, walker clock at 133 MHz | about a third above 50 and 100 MHz | every unit on every seed run; core 83.4 MHz (accumulator) and walker 161.3 MHz (scheduler) at worst | `runs/ooc-units.md` | 7b94b1a, f6f0fff |
 | Device logic cells | at most 83,640 | 70,124 (83.8 %), 56,691 flip-flops, 134 of 156 multipliers, 197 of 208 block RAMs | `make pack-check`, `runs/full-synth.md` | ebf884a |
-| Placement and routing at full size | every clock met, hold too | placed (seed 1), not routed by either router; estimate after placement: core 36.3, memory 63.9, link word 105.9, host 95.1 MHz | `runs/pnr-attempts.md` | 8dff229, 5a2e1e7 |
+| Placement and routing at full size | every clock met, hold too | placed (seed 1), not routed by either router; estimate after placement: core 29.5, memory 66.9, link word 106.3, host 86.6 MHz | `make pnr-place`, `runs/placement-paths.md`, `runs/pnr-attempts.md` | a1d8a05 (placement), 5a2e1e7 (routing) |
 | Line coverage of the RTL by the CI testbenches | 90 % | 96.4 % | `make coverage`, `runs/coverage.md` | 6798966, c3bd507, c34973c |
 
 Each run record names the commit it was made on, and says where files were
@@ -80,18 +82,23 @@ skipped.
 
 1. **Clocks missed after placement, no routed design.** The design packs
    at 84 % of the logic cells. The static placer places it with seed 1 in
-   about 17 minutes, and nextpnr's estimate after placement gives the core
-   clock 36.3 MHz against 50, the memory clock 63.9 against 100, the link word
-   clock 105.9 against 120 and the host clock 95.1 against 100
-   (`runs/pnr-attempts.md`). Neither router has routed that placement:
+   about 17 minutes, and on a1d8a05 nextpnr's estimate after placement gives
+   the core clock 29.5 MHz against 50, the memory clock 66.9 against 100, the
+   link word clock 106.3 against 120 and the host clock 86.6 against 100
+   (`runs/placement-paths.md`). The paths behind them are combinational cones
+   across the device: the beamformer's and accumulator's done events into the
+   emission controller's next state (core), each walker's ring enable formed
+   from its root FIFO's full flag (memory), the link FIFO's write side (link
+   word), and the readback FIFO's unregistered block RAM output into its own
+   pointers (host). None of them has been changed yet. Neither router has
+   routed an earlier placement of the same fill (8dff229, `runs/pnr-attempts.md`):
    router1 still had 133,752 of 326,721 arcs to route after
    4 hours 22 minutes, and router2's overused wires grew again after its fifth
    pass, so the placement is too congested. Placement only became possible
    after the gathers' capture registers lost their synchronous clears, which
    took the distinct flip-flop reset nets from 784 to 336: nextpnr puts only
    flip-flops of one reset net into a tile (in the version whose source was
-   read), and HeAP's attempt limit overflows at this size. The paths that set
-   the estimates have not been read yet.
+   read), and HeAP's attempt limit overflows at this size.
 2. **No routed figures.** Because of item 1 no clock has a routed figure for
    the whole design, no other seed has been run at full size, the clock crossings
    (those of the walkers included) have no routed bounds and hold has not
