@@ -210,11 +210,13 @@ module tb_cdc_fifo;
     else            read_reset_n  = 1'b1;
   endtask
 
+  // Flush changes at falling edges. Driven at a rising edge, it would race the
+  // FIFO's own copy of the leading clock, which is a different net.
   task automatic request_flush();
-    @(posedge leader_clk);
-    flush <= 1'b1;
-    @(posedge leader_clk);
-    flush <= 1'b0;
+    @(negedge leader_clk);
+    flush = 1'b1;
+    @(negedge leader_clk);
+    flush = 1'b0;
   endtask
 
   task automatic settle();
