@@ -460,7 +460,11 @@ the pointer loop for about six core clocks: two to three for the write pointer
 to reach the core side, one to fetch the quad, and two to three walker clocks
 for the read pointer to come back. Eight entries cover that loop, so the FIFO
 stops the walker only in clocks in which the gather takes no quad. It is the
-only buffer between the walker and the gather (see Gather and stalls).
+only buffer between the walker and the gather (see Gather and stalls). Its
+full flag, which enables every ring register, comes straight from a register,
+as in every gray-pointer FIFO of the slice. That register is loaded with the
+compare the pointers give after the edge, so the flag is the same in every
+clock as a compare of the present pointers.
 
 Transmit walker
 ~~~~~~~~~~~~~~~

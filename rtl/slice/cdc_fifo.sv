@@ -131,10 +131,14 @@ module cdc_fifo #(
     end
 
   // The port opens only when the handshake leaves LOWER.
+  logic leader_active_next;
+
+  assign leader_active_next = flush_next == RUN && !flush && !leader_pending &&
+                              (leader_active || flush_state == LOWER);
+
   always_ff @(posedge leader_clk or negedge leader_rst_n)
     if (!leader_rst_n) leader_active <= 1'b0;
-    else               leader_active <= flush_next == RUN && !flush && !leader_pending &&
-                                        (leader_active || flush_state == LOWER);
+    else               leader_active <= leader_active_next;
 
   always_ff @(posedge leader_clk or negedge leader_rst_n)
     if (!leader_rst_n)     leader_pending <= 1'b1;
@@ -169,9 +173,13 @@ module cdc_fifo #(
     if (!follower_rst_n)    pending <= 1'b1;
     else if (follower_hold) pending <= 1'b0;
 
+  logic follower_active_next;
+
+  assign follower_active_next = !pending && !request_seen;
+
   always_ff @(posedge follower_clk or negedge follower_rst_n)
     if (!follower_rst_n) follower_active <= 1'b0;
-    else                 follower_active <= !pending && !request_seen;
+    else                 follower_active <= follower_active_next;
 
   // PER-SIDE CONTROLS
   logic wr_pointer_rst_n, wr_clear;
@@ -231,12 +239,35 @@ module cdc_fifo #(
   assign write_gray_sync    = READ_LEADS ? follower_gray_sync : leader_gray_sync;
 
   // WRITE SIDE
-  logic write_take;
+  // The full flag comes from a register loaded with what the compare gives
+  // after the edge, so a writer can gate wide logic with it (a walker's ring)
+  // without the pointer compare in front, and wr_en meets only the last mux.
+  // The pointers and stages are reset only while the write port is closed,
+  // and it stays closed for at least a clock after their reset ends, so their
+  // reset values never reach the flag.
+  logic     write_room;
+  logic     write_take;
+  logic     wr_active_next;
+  logic     full_if_taken, full_if_held;
+  pointer_t read_gray_sync_next;
 
-  assign wr_full    = !wr_active ||
-                      write_gray == {~read_gray_sync[DEPTH_LOG2 -: 2],
-                                     read_gray_sync[DEPTH_LOG2-2:0]};
-  assign write_take = wr_en && !wr_full;
+  function automatic logic full_at(logic active, pointer_t write_at, pointer_t read_at);
+    return !active || write_at == {~read_at[DEPTH_LOG2 -: 2], read_at[DEPTH_LOG2-2:0]};
+  endfunction
+
+  assign write_take          = wr_en && !wr_full;
+  assign wr_active_next      = READ_LEADS ? follower_active_next : leader_active_next;
+  assign read_gray_sync_next = READ_LEADS ? (follower_hold ? '0 : leader_gray_stage[0])
+                                          : (!leader_active ? '0 : follower_gray_stage[0]);
+  assign full_if_taken       = full_at(wr_active_next, wr_clear ? '0 : to_gray(write_pointer + 1'b1),
+                                       read_gray_sync_next);
+  assign full_if_held        = full_at(wr_active_next, wr_clear ? '0 : write_gray, read_gray_sync_next);
+
+  always_ff @(posedge wr_clk or negedge wr_rst_n)
+    if (!wr_rst_n) write_room <= 1'b0;
+    else           write_room <= write_take ? !full_if_taken : !full_if_held;
+
+  assign wr_full = !write_room;
 
   always_ff @(posedge wr_clk or negedge wr_pointer_rst_n)
     if (!wr_pointer_rst_n) begin
@@ -292,5 +323,22 @@ module cdc_fifo #(
       if (fetch)                   word_valid <= 1'b1;
       else if (rd_en && !rd_empty) word_valid <= 1'b0;
     end
+
+`ifndef SYNTHESIS
+  // CHECKS
+  // The check starts once a write-side reset has ended, because two-state
+  // simulation starts every flop at random.
+  logic write_reset_seen;
+  logic write_checks_on;
+
+  initial write_reset_seen = 1'b0;
+  always @(posedge wr_clk or negedge wr_rst_n)
+    if (!wr_rst_n) write_reset_seen <= 1'b1;
+  assign write_checks_on = write_reset_seen && wr_rst_n;
+
+  always @(posedge wr_clk)
+    if (write_checks_on && wr_full != full_at(wr_active, write_gray, read_gray_sync))
+      $error("cdc_fifo: registered full flag %0b differs from the pointer compare", wr_full);
+`endif
 
 endmodule
