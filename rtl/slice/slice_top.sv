@@ -244,17 +244,21 @@ module slice_top
   );
 
   // CONTROLLER EVENTS
+  // The done events reach the controller a clock after the busy flags fall,
+  // because the busy OR spans the whole datapath and the controller's next
+  // state is deep.
   always_ff @(posedge clk_core or negedge rst_core_n)
     if (!rst_core_n) begin
       beamformer_busy_last <= 1'b0;
       push_busy_last       <= 1'b0;
+      beamformer_done      <= 1'b0;
+      push_done            <= 1'b0;
     end else begin
       beamformer_busy_last <= beamformer_busy;
       push_busy_last       <= push_busy;
+      beamformer_done      <= beamformer_busy_last && !beamformer_busy;
+      push_done            <= push_busy_last && !push_busy;
     end
-
-  assign beamformer_done = beamformer_busy_last && !beamformer_busy;
-  assign push_done       = push_busy_last && !push_busy;
 
   // The scheduler sees every sequence-start header, admitted or refused, a clock
   // after the bridge judged it, and takes the commit on the pending bit of that clock.
