@@ -59,17 +59,17 @@ after placement misses every fabric clock (`runs/pnr-attempts.md`,
 | Point-target image against double precision, down to -40 dB | 1 dB | 0.61 dB | `make model-full`, `runs/walker-exact.md` | 7b94b1a |
 | Worst emission of the committed sequence, cycle model | 13,405 clocks (2.75 px/clk) | 11,725 clocks | `make rate-full`, `runs/root-walker.md` | 6f220ca |
 | Worst emission, beamformer RTL at full size | 13,405 clocks | 12,134 clocks, full frame bit-exact | `make beamformer-full`, `runs/root-walker.md` | 6f220ca, 0b76135, f6f0fff |
-| Full-size frame through the FPGA top level | every word equal to the model | every word equal, `WORST_CYCLES` 12,137 | `make top-full`, `runs/root-walker.md` | 6f220ca, 0b76135, c3bd507 |
+| Full-size frame through the FPGA top level | every word equal to the model | every word equal, `WORST_CYCLES` 12,138 | `make top-full`, `runs/root-walker.md`, `runs/placement-paths.md` | 6f220ca, 0b76135, 8b9d1c4 |
 | RTL walkers against the model, full sweep | every root equal | 2,359,296 committed-geometry quads twice (20 % stalls, full rate), 393,216 focus-line quads at a clock ratio of 2.37, 3,072,000 random quads at 1.6, all equal | `make delay-sweep`, `runs/root-walker.md` | b87c750, 0b76135, f6f0fff |
 | Host reading full-size frames at 20 MB/s | 125 frames/s, nothing dropped | a frame every 8.0 ms, none dropped; a 20 ms stall drops 2, flagged | `make top-host-rate`, `runs/top-cases.md` | 2aef9e8 |
 | Top-level cases: domain resets, slips, clock stops, gearing starts, hand-off, waiting-header, CRC-loss, double-close and declared-loss cases; clock stops through the retraining after a loss | every case passes | 22 of 22; clock stops at 8 of 8 points | `make test-top-cases`, `make test-top-return`, `runs/top-cases.md`, `runs/clock-return.md` | ebf884a |
 | Link pair skew at the pins | records admitted for any skew below a bit | every pair within 0.72 ns of the clock: 3 of 3; skews beyond it (0.9 to 1.0 ns): 0 of 7 | `make test-top-skew`, `make test-top-skew-beyond`, `runs/link-skew.md` | c3bd507 |
 | Registers sampling an asynchronous clear of a reset they do not take | none | none of the 1,765 registers with a reset; 3 lines waived with their reasons | `make reset-check`, `runs/domain-reset-assertion.md` | ebf884a |
 | Drawn planted faults | every live fault caught by its check after the copy compiles | 4 of 4 caught, fault 3 equivalent and listed | `make test-planted` | c3bd507 |
-| Hand-off protocol and built crossings | no property fails | all pass, 51 planted protocol bugs caught | `make model`, `runs/murphi.md`, `runs/murphi-crossings.md` | ebf884a |
+| Hand-off protocol and built crossings | no property fails | all pass, 51 planted protocol bugs caught | `make model`, `runs/murphi.md`, `runs/murphi-crossings.md` | ebf884a, 8b9d1c4 |
 | Units out of context, core clock at 67 MHz, walker clock at 133 MHz | about a third above 50 and 100 MHz | every unit on every seed run; core 83.4 MHz (accumulator) and walker 161.3 MHz (scheduler) at worst | `runs/ooc-units.md` | 7b94b1a, f6f0fff |
 | Device logic cells | at most 83,640 | 70,124 (83.8 %), 56,691 flip-flops, 134 of 156 multipliers, 197 of 208 block RAMs | `make pack-check`, `runs/full-synth.md` | ebf884a |
-| Placement and routing at full size | every clock met, hold too | placed (seed 1), not routed by either router; estimate after placement: core 29.5, memory 66.9, link word 106.3, host 86.6 MHz | `make pnr-place`, `runs/placement-paths.md`, `runs/pnr-attempts.md` | a1d8a05 (placement), 5a2e1e7 (routing) |
+| Placement and routing at full size | every clock met, hold too | placed (seed 1), not routed by either router; estimate after placement: core 42.9, memory 76.5, link word 113.5, host 73.2 MHz | `make pnr-place`, `runs/placement-paths.md`, `runs/pnr-attempts.md` | 8b9d1c4 (placement), 5a2e1e7 (routing) |
 | Line coverage of the RTL by the CI testbenches | 90 % | 96.4 % | `make coverage`, `runs/coverage.md` | 6798966, c3bd507, c34973c |
 
 Each run record names the commit it was made on, and says where files were
@@ -82,15 +82,16 @@ skipped.
 
 1. **Clocks missed after placement, no routed design.** The design packs
    at 84 % of the logic cells. The static placer places it with seed 1 in
-   about 17 minutes, and on a1d8a05 nextpnr's estimate after placement gives
-   the core clock 29.5 MHz against 50, the memory clock 66.9 against 100, the
-   link word clock 106.3 against 120 and the host clock 86.6 against 100
-   (`runs/placement-paths.md`). The paths behind them are combinational cones
-   across the device: the beamformer's and accumulator's done events into the
-   emission controller's next state (core), each walker's ring enable formed
-   from its root FIFO's full flag (memory), the link FIFO's write side (link
-   word), and the readback FIFO's unregistered block RAM output into its own
-   pointers (host). None of them has been changed yet. Neither router has
+   about 17 minutes, and on 8b9d1c4 nextpnr's estimate after placement gives
+   the core clock 42.9 MHz against 50, the memory clock 76.5 against 100, the
+   link word clock 113.5 against 120 and the host clock 73.2 against 100
+   (`runs/placement-paths.md`). The cones that set them are the emission
+   controller's next state, fed by the bridge's header fields (core), walker
+   registers at the end of long nets from a walker split across the device and
+   the root FIFOs' shared joint-reset logic (memory), the receiver's own logic
+   (link word, one endpoint), and the host bridge's frame-length multiplier and
+   the readback FIFO's unregistered block RAM output (host). The host figure
+   moved between 73 and 94 MHz with placement alone. Neither router has
    routed an earlier placement of the same fill (8dff229, `runs/pnr-attempts.md`):
    router1 still had 133,752 of 326,721 arcs to route after
    4 hours 22 minutes, and router2's overused wires grew again after its fifth

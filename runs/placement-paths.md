@@ -17,9 +17,11 @@ cells (83 %), 56,691 flip-flops, 197 block RAMs and 134 multipliers.
 
 ## The estimate against nextpnr's
 
-The script's worst path per clock gives nextpnr's printed estimate to the
-tenth of a MHz on every clock, so its paths are the ones that set nextpnr's
-figures.
+On this run the script's worst path per clock gives nextpnr's printed
+estimate to the tenth of a MHz on every clock, so its paths are the ones that
+set nextpnr's figures. On the two later runs below it differs from nextpnr by
+up to 2.4 % (core 41.9 against 42.9 MHz, host 71.9 against 73.2), which was
+not traced; the cell delays are the likely place.
 
 | Clock | Target (MHz) | nextpnr after placement | Script | Endpoints over the period | Previous placement (8dff229) |
 |---|---:|---:|---:|---:|---:|
@@ -110,6 +112,56 @@ In the order of their effect on the estimates:
 
 None of these was made in this run. Routing was not attempted, because the
 placement is the same kind as before, at the same fill.
+
+## Registered full flag and done events
+
+The first two causes were then taken out. bd16dd4 loads every crossing
+FIFO's full flag from a register with the compare that the pointers give
+after the edge, so a walker's ring enable comes straight from a flip-flop, and
+8b9d1c4 registers the beamformer and push done events in front of the emission
+controller. `make test` passes on 8b9d1c4 (41 passed, the listed miss as
+before), `make top-full` matches the model in every word of the full-size frame
+with `WORST_CYCLES` 12,138 and `LAST_CYCLES` 11,982 (one clock more than
+c3bd507, from the done register), and `make model` passes with 51 planted
+bugs caught (the Murphi models describe the protocols at the ports and do not
+read the changed RTL). Both placements below ran `make pnr-place` with seed 1.
+The middle one was made on the tree of bd16dd4 and 8b9d1c4 before their
+commits, with the full flag itself as the register (set by the write reset)
+instead of its inverse; its logic is otherwise the same.
+
+| Clock | Target (MHz) | a1d8a05 | before 8b9d1c4 | 8b9d1c4 (script) | Late endpoints, a1d8a05 to 8b9d1c4 |
+|---|---:|---:|---:|---:|---:|
+| `clk_core` | 50 | 29.5 | 39.9 | 42.9 (41.9) | 645 to 271 |
+| `clk_mem` | 100 | 66.9 | 81.4 | 76.5 (76.5) | 2,973 to 463 |
+| `clk_link_word` | 120 | 106.3 | 99.3 | 113.5 (113.5) | 49 to 1 |
+| `usb_clk` | 100 | 86.6 | 94.2 | 73.2 (71.9) | 15 to 105 |
+| `osc_clk` | 25 | 115.3 | 102.8 | 100.2 (100.2) | 0 to 0 |
+
+![Placement, seed 1, 8b9d1c4](placement-8b9d1c4.png)
+
+- Core. Every late endpoint but ten is the controller's state register. The
+  worst path (23.85 ns) starts at the bridge's `header_counter`, 5.6 ns away,
+  and runs through the frame-boundary compares (two carry chains) and the
+  composed next state. In the middle run the worst core path was the AND of
+  the sixteen transmit FIFOs' ready flags in the scheduler, broadcast back to
+  every delay generator as the push (24.85 ns); here no scheduler endpoint is
+  late.
+- Memory. The late endpoints are still walker registers, now at the end of a
+  single net from the full flag's register (channel 5's walker in the middle
+  run was split across the device, 9.8 ns on one net) and the reset
+  synchronizer chains of the root FIFOs, whose joint reset LUT is shared by
+  all seventeen walkers (13.08 ns to a synchronizer's LSR).
+- Link word. One late endpoint, inside the receiver.
+- Host. The worst path is now the host bridge's frame length, `lines x depths
+  x 2`, formed by a multiplier from the status word register and placed 37
+  columns from the bridge (13.9 ns). The readback FIFO's path of the first run
+  is still over 10 ns (20 endpoints). Between the three runs the host clock
+  moved from 94 to 73 MHz with placement alone.
+
+Next, in the same order: split the controller's next state or register the
+bridge's header fields, register the scheduler's transmit-ready AND (the
+transmit FIFOs then need a second entry of slack and must accept every push),
+register the frame length in the host bridge and the readback FIFO's output.
 
 ## Not checked
 
