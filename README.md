@@ -64,11 +64,11 @@ after placement misses every fabric clock (`runs/pnr-attempts.md`,
 | Host reading full-size frames at 20 MB/s | 125 frames/s, nothing dropped | a frame every 8.0 ms, none dropped; a 20 ms stall drops 2, flagged | `make top-host-rate`, `runs/top-cases.md` | 2aef9e8 |
 | Top-level cases: domain resets, slips, clock stops, gearing starts, hand-off, waiting-header, CRC-loss, double-close and declared-loss cases; clock stops through the retraining after a loss | every case passes | 22 of 22; clock stops at 8 of 8 points | `make test-top-cases`, `make test-top-return`, `runs/top-cases.md`, `runs/clock-return.md` | ebf884a |
 | Link pair skew at the pins | records admitted for any skew below a bit | every pair within 0.72 ns of the clock: 3 of 3; skews beyond it (0.9 to 1.0 ns): 0 of 7 | `make test-top-skew`, `make test-top-skew-beyond`, `runs/link-skew.md` | c3bd507 |
-| Registers sampling an asynchronous clear of a reset they do not take | none | none of the 1,765 registers with a reset; 3 lines waived with their reasons | `make reset-check`, `runs/domain-reset-assertion.md` | ebf884a |
+| Registers sampling an asynchronous clear of a reset they do not take | none | none of the 1,750 registers with a reset; 3 lines waived with their reasons | `make reset-check`, `runs/domain-reset-assertion.md` | 8b9d1c4 |
 | Drawn planted faults | every live fault caught by its check after the copy compiles | 4 of 4 caught, fault 3 equivalent and listed | `make test-planted` | c3bd507 |
 | Hand-off protocol and built crossings | no property fails | all pass, 51 planted protocol bugs caught | `make model`, `runs/murphi.md`, `runs/murphi-crossings.md` | ebf884a, 8b9d1c4 |
 | Units out of context, core clock at 67 MHz, walker clock at 133 MHz | about a third above 50 and 100 MHz | every unit on every seed run; core 83.4 MHz (accumulator) and walker 161.3 MHz (scheduler) at worst | `runs/ooc-units.md` | 7b94b1a, f6f0fff |
-| Device logic cells | at most 83,640 | 70,124 (83.8 %), 56,691 flip-flops, 134 of 156 multipliers, 197 of 208 block RAMs | `make pack-check`, `runs/full-synth.md` | ebf884a |
+| Device logic cells | at most 83,640 | 70,357 (84.1 %), 56,589 flip-flops, 134 of 156 multipliers, 197 of 208 block RAMs | `make pack-check`, `runs/full-synth.md` | 8b9d1c4 |
 | Placement and routing at full size | every clock met, hold too | placed (seed 1), not routed by either router; estimate after placement: core 42.9, memory 76.5, link word 113.5, host 73.2 MHz | `make pnr-place`, `runs/placement-paths.md`, `runs/pnr-attempts.md` | 8b9d1c4 (placement), 5a2e1e7 (routing) |
 | Line coverage of the RTL by the CI testbenches | 90 % | 96.4 % | `make coverage`, `runs/coverage.md` | 6798966, c3bd507, c34973c |
 

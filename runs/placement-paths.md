@@ -124,7 +124,9 @@ before), `make top-full` matches the model in every word of the full-size frame
 with `WORST_CYCLES` 12,138 and `LAST_CYCLES` 11,982 (one clock more than
 c3bd507, from the done register), and `make model` passes with 51 planted
 bugs caught (the Murphi models describe the protocols at the ports and do not
-read the changed RTL). Both placements below ran `make pnr-place` with seed 1.
+read the changed RTL). Both placements below ran `make pnr-place` with seed 1. The netlist of
+8b9d1c4 packs at 70,357 logic cells (84.1 %) and 56,589 flip-flops, and
+`reset-check` passes on its 1,750 registers with a reset.
 The middle one was made on the tree of bd16dd4 and 8b9d1c4 before their
 commits, with the full flag itself as the register (set by the write reset)
 instead of its inverse; its logic is otherwise the same.
