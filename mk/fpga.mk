@@ -170,4 +170,4 @@ lint-fpga: $(FPGA_LINT_DIR)/ecp5_cells.v
 	iverilog -g2012 -o $(FPGA_LINT_DIR)/top.vvp -s $(FPGA_TOP) $< $(FPGA_LINT_FILES)
 
 CI_TESTS += pinplan-check test-check-timing lint-fpga pack-check
-FULL_TARGETS += pnr-full
+FULL_TARGETS += pnr-place pnr-full

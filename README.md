@@ -33,7 +33,7 @@ The protocol models need Debian's rumur.
 | Command | What it runs |
 |---|---|
 | `make test` | the CI tests, side by side, ending with one `N passed, N failed` line; `.ci/run` calls it |
-| `make full` | the full-size runs outside CI (model sweeps, rate, unit sweeps, out-of-context timing, full frame) |
+| `make full` | the full-size runs outside CI (model sweeps, rate, unit sweeps, out-of-context timing, full frame, placement and routing) |
 | `make model` | the Murphi hand-off models (outside CI) |
 | `make coverage`, `make fourstate`, `make netlist-smoke` | the release checks: line coverage, the four-state run (also in CI) and the smoke test on the synthesized netlist |
 | `make synth`, `make pnr-full`, `make bit` | the FPGA flow with the committed seed |
