@@ -70,7 +70,7 @@ after placement misses every fabric clock (`runs/pnr-attempts.md`,
 | Units out of context, core clock at 67 MHz, walker clock at 133 MHz | about a third above 50 and 100 MHz | every unit on every seed run; core 83.4 MHz (accumulator) and walker 161.3 MHz (scheduler) at worst | `runs/ooc-units.md` | 7b94b1a, f6f0fff |
 | Device logic cells | at most 83,640 | 70,357 (84.1 %), 56,589 flip-flops, 134 of 156 multipliers, 197 of 208 block RAMs | `make pack-check`, `runs/full-synth.md` | 8b9d1c4 |
 | Placement and routing at full size | every clock met, hold too | placed (seed 1), not routed by either router; estimate after placement: core 42.9, memory 76.5, link word 113.5, host 73.2 MHz | `make pnr-place`, `runs/placement-paths.md`, `runs/pnr-attempts.md` | 8b9d1c4 (placement), 5a2e1e7 (routing) |
-| Line coverage of the RTL by the CI testbenches | 90 % | 96.4 % | `make coverage`, `runs/coverage.md` | 6798966, c3bd507, c34973c |
+| Line coverage of the RTL by the CI testbenches | 90 % | 96.4 % | `make coverage`, `runs/coverage.md` | 6798966, c3bd507, c34973c, 53ff125 |
 
 Each run record names the commit it was made on, and says where files were
 added to it.

@@ -125,3 +125,12 @@ unit and a corrupted line fail the report passed. Wall time 8 minutes
 Total                                2825   2930   96.4%
 PASS, total 96.4% against the goal of 90%
 ```
+
+`make coverage` on 53ff125 (the registered full flag of the crossing FIFO
+and the registered done events) gives the same total, with 2,947 lines
+counted:
+
+```
+Total                                2842   2947   96.4%
+PASS, total 96.4% against the goal of 90%
+```
