@@ -251,8 +251,17 @@ module host_bridge #(
   logic [31:0]   frame_data, trace_data;
 
   assign tx_room     = tx_count != 2'd2 || tx_taken;
-  // two planes of lines x depths, from status word 3
-  assign pixel_words = 16'(status_words[3][14:9]) * 16'(status_words[3][8:0]) * 16'd2;
+
+  // Two planes of lines x depths, from status word 3. It is formed by shift and
+  // add, because a multiplier block would be placed wherever one is free, which
+  // can be across the device.
+  always_comb begin
+    pixel_words = '0;
+    for (int bit_index = 0; bit_index < 6; bit_index++)
+      if (status_words[3][9 + bit_index])
+        pixel_words = pixel_words + (16'(status_words[3][8:0]) << (bit_index + 1));
+  end
+
   assign frame_offer = frame_active && !frame_empty;
   assign frame_start = frame_word[32];
   assign frame_data  = frame_word[31:0];
