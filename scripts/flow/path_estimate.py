@@ -95,9 +95,19 @@ def clock_name(net):
     return name
 
 
-def bram_clock(cell, port):
-    side = "A" if port.endswith("A") or re.match(r"(DOA|DIA|ADA|CSA|WEA|CEA|OCEA|RSTA)", port) else "B"
-    return clock_name(port_net(cell, "CLK" + side))
+def parameter_value(text):
+    text = text.strip()
+    return int(text, 2) if len(text) > 8 and set(text) <= {"0", "1"} else int(text)
+
+
+def bram_side(port, wide):
+    # At 36 bits the block is pseudo dual port: port A writes with both data
+    # inputs, port B reads with both data outputs.
+    if wide and re.match(r"DO[AB]", port):
+        return "B"
+    if wide and re.match(r"DI[AB]", port):
+        return "A"
+    return "A" if port.endswith("A") or re.match(r"(DOA|DIA|ADA|CSA|WEA|CEA|OCEA|RSTA)", port) else "B"
 
 
 # TIMING GRAPH
@@ -169,15 +179,18 @@ for name, cell in cells.items():
                                                         params.get("REGMODE_B", "NOREG").strip())
         arcs = db_paths(key)
         setups = db_setup(key)
+        wide = parameter_value(params.get("DATA_WIDTH_A", "18")) == 36
         for out in outputs:
-            side = out[2]
-            launch[(name, out)] = (bram_clock(cell, out), arcs[("CLK" + side, out)] / 1000.0)
+            side = bram_side(out, wide)
+            arc = ("CLK" + side, out if side == out[2] else "DO" + side + out[3:])
+            launch[(name, out)] = (clock_name(port_net(cell, "CLK" + side)), arcs[arc] / 1000.0)
         for pin in inputs:
             if pin in CLOCK_PORTS:
                 continue
             setup = setups.get(pin)
             if setup is not None:
-                capture[(name, pin)] = (bram_clock(cell, pin), setup / 1000.0)
+                capture[(name, pin)] = (clock_name(port_net(cell, "CLK" + bram_side(pin, wide))),
+                                        setup / 1000.0)
     else:
         skipped[kind] += 1
 
@@ -239,14 +252,14 @@ stuck = [node for node, count in waiting.items() if count > 0]
 
 # ENDPOINTS
 results = defaultdict(list)
-crossings = defaultdict(float)
+crossings = defaultdict(lambda: (0.0, None))
 for node, (clock, setup) in capture.items():
     for launch_clock, time in arrival.get(node, {}).items():
         total = time + setup
         if launch_clock == clock:
             results[clock].append((total, node))
-        else:
-            crossings[(launch_clock, clock)] = max(crossings[(launch_clock, clock)], total)
+        elif total > crossings[(launch_clock, clock)][0]:
+            crossings[(launch_clock, clock)] = (total, node)
 
 
 def trace(node, clock):
@@ -331,8 +344,13 @@ for net_name, (delay, count, source) in sorted(per_net.items(), key=lambda item:
 
 lines.append("")
 lines.append("Worst paths between clocks (not constrained by the flow)")
-for (source, target), total in sorted(crossings.items(), key=lambda item: -item[1]):
-    lines.append(f"  {source} -> {target}: {total:.2f} ns")
+for (source, target), (total, node) in sorted(crossings.items(), key=lambda item: -item[1][0]):
+    lines.append(f"  {source} -> {target}: {total:.2f} ns to {node[0]}.{node[1]}")
+    for step, net_name, delay in trace(node, source):
+        if net_name:
+            lines.append(f"    {delay:6.2f}  net  {net_name}")
+        else:
+            lines.append(f"    {delay:6.2f}  cell {step[0]}.{step[1]} ({cells[step[0]].type} {cells[step[0]].bel})")
 
 with open(OUTPUT, "w") as handle:
     handle.write("\n".join(lines) + "\n")
