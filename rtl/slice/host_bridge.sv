@@ -236,7 +236,7 @@ module host_bridge #(
   typedef enum logic [3:0] {
     IDLE, REGISTER_HEADER, REGISTER_ADDRESS, REGISTER_DATA, FRAME_STATUS, FRAME_HEADER,
     FRAME_STATUS_OUT, FRAME_PIXELS, TRACE_HEADER, TRACE_WORDS, FILL, ABORT_HEADER,
-    LAST_WORD, REPORT
+    LAST_WORD, REPORT, FRAME_LENGTH
   } packet_state_t;
 
   packet_state_t packet_state;
@@ -252,15 +252,19 @@ module host_bridge #(
 
   assign tx_room     = tx_count != 2'd2 || tx_taken;
 
-  // Two planes of lines x depths, from status word 3. It is formed by shift and
-  // add, because a multiplier block would be placed wherever one is free, which
-  // can be across the device.
-  always_comb begin
-    pixel_words = '0;
+  // Two planes of lines x depths, from status word 3, registered. It is a
+  // balanced sum of shifted depths rather than a multiplier block, which the
+  // placer puts wherever one is free, and FRAME_LENGTH waits a clock for it.
+  logic [5:0][15:0] pixel_terms;
+
+  always_comb
     for (int bit_index = 0; bit_index < 6; bit_index++)
-      if (status_words[3][9 + bit_index])
-        pixel_words = pixel_words + (16'(status_words[3][8:0]) << (bit_index + 1));
-  end
+      pixel_terms[bit_index] = status_words[3][9 + bit_index]
+                             ? 16'(status_words[3][8:0]) << (bit_index + 1) : '0;
+
+  always_ff @(posedge clk)
+    pixel_words <= ((pixel_terms[0] + pixel_terms[1]) + (pixel_terms[2] + pixel_terms[3])) +
+                   (pixel_terms[4] + pixel_terms[5]);
 
   assign frame_offer = frame_active && !frame_empty;
   assign frame_start = frame_word[32];
@@ -367,8 +371,11 @@ module host_bridge #(
           else if (frame_read) begin
             status_words[status_index] <= frame_data;
             status_index <= status_index + 1'b1;
-            if (status_index == 2'd3) packet_state <= FRAME_HEADER;
+            if (status_index == 2'd3) packet_state <= FRAME_LENGTH;
           end
+        FRAME_LENGTH:
+          if (frame_active) packet_state <= FRAME_HEADER;
+          else              packet_state <= IDLE;
         FRAME_HEADER:
           if (!frame_active)
             packet_state <= IDLE;
