@@ -59,17 +59,17 @@ after placement misses every fabric clock (`runs/pnr-attempts.md`,
 | Point-target image against double precision, down to -40 dB | 1 dB | 0.61 dB | `make model-full`, `runs/walker-exact.md` | 7b94b1a |
 | Worst emission of the committed sequence, cycle model | 13,405 clocks (2.75 px/clk) | 11,725 clocks | `make rate-full`, `runs/root-walker.md` | 6f220ca |
 | Worst emission, beamformer RTL at full size | 13,405 clocks | 12,134 clocks, full frame bit-exact | `make beamformer-full`, `runs/root-walker.md` | 6f220ca, 0b76135, f6f0fff |
-| Full-size frame through the FPGA top level | every word equal to the model | every word equal, `WORST_CYCLES` 12,138 | `make top-full`, `runs/root-walker.md`, `runs/placement-paths.md` | 6f220ca, 0b76135, 8b9d1c4 |
+| Full-size frame through the FPGA top level | every word equal to the model | every word equal, `WORST_CYCLES` 12,138 | `make top-full`, `runs/root-walker.md`, `runs/placement-paths.md` | 6f220ca, 0b76135, ed20968 |
 | RTL walkers against the model, full sweep | every root equal | 2,359,296 committed-geometry quads twice (20 % stalls, full rate), 393,216 focus-line quads at a clock ratio of 2.37, 3,072,000 random quads at 1.6, all equal | `make delay-sweep`, `runs/root-walker.md` | b87c750, 0b76135, f6f0fff |
 | Host reading full-size frames at 20 MB/s | 125 frames/s, nothing dropped | a frame every 8.0 ms, none dropped; a 20 ms stall drops 2, flagged | `make top-host-rate`, `runs/top-cases.md` | 2aef9e8 |
 | Top-level cases: domain resets, slips, clock stops, gearing starts, hand-off, waiting-header, CRC-loss, double-close and declared-loss cases; clock stops through the retraining after a loss | every case passes | 22 of 22; clock stops at 8 of 8 points | `make test-top-cases`, `make test-top-return`, `runs/top-cases.md`, `runs/clock-return.md` | ebf884a |
 | Link pair skew at the pins | records admitted for any skew below a bit | every pair within 0.72 ns of the clock: 3 of 3; skews beyond it (0.9 to 1.0 ns): 0 of 7 | `make test-top-skew`, `make test-top-skew-beyond`, `runs/link-skew.md` | c3bd507 |
-| Registers sampling an asynchronous clear of a reset they do not take | none | none of the 1,750 registers with a reset; 3 lines waived with their reasons | `make reset-check`, `runs/domain-reset-assertion.md` | 8b9d1c4 |
+| Registers sampling an asynchronous clear of a reset they do not take | none | none of the 1,750 registers with a reset; 3 lines waived with their reasons | `make reset-check`, `runs/domain-reset-assertion.md` | ed20968 |
 | Drawn planted faults | every live fault caught by its check after the copy compiles | 4 of 4 caught, fault 3 equivalent and listed | `make test-planted` | c3bd507 |
 | Hand-off protocol and built crossings | no property fails | all pass, 51 planted protocol bugs caught | `make model`, `runs/murphi.md`, `runs/murphi-crossings.md` | ebf884a, 8b9d1c4 |
 | Units out of context, core clock at 67 MHz, walker clock at 133 MHz | about a third above 50 and 100 MHz | every unit on every seed run; core 83.4 MHz (accumulator) and walker 161.3 MHz (scheduler) at worst | `runs/ooc-units.md` | 7b94b1a, f6f0fff |
-| Device logic cells | at most 83,640 | 70,357 (84.1 %), 56,589 flip-flops, 134 of 156 multipliers, 197 of 208 block RAMs | `make pack-check`, `runs/full-synth.md` | 8b9d1c4 |
-| Placement and routing at full size | every clock met, hold too | placed (seed 1), not routed by either router; estimate after placement: core 42.9, memory 76.5, link word 113.5, host 73.2 MHz | `make pnr-place`, `runs/placement-paths.md`, `runs/pnr-attempts.md` | 8b9d1c4 (placement), 5a2e1e7 (routing) |
+| Device logic cells | at most 83,640 | 70,525 (84.3 %), 56,606 flip-flops, 133 of 156 multipliers, 197 of 208 block RAMs | `make pack-check`, `runs/placement-paths.md` | ed20968 |
+| Placement and routing at full size | every clock met, hold too | placed (seeds 1 to 3), not routed by either router; estimate after placement, worst and best seed: core 38.1 to 45.3, memory 69.3 to 74.6, link word 104.8 to 112.6, host 83.5 to 100.6 MHz | `make pnr-place`, `runs/placement-paths.md`, `runs/pnr-attempts.md` | ed20968 (placement), 5a2e1e7 (routing) |
 | Line coverage of the RTL by the CI testbenches | 90 % | 96.4 % | `make coverage`, `runs/coverage.md` | 6798966, c3bd507, c34973c, 53ff125 |
 
 Each run record names the commit it was made on, and says where files were
@@ -82,18 +82,19 @@ skipped.
 
 1. **Clocks missed after placement, no routed design.** The design packs
    at 84 % of the logic cells. The static placer places it with seed 1 in
-   about 17 minutes, and on 8b9d1c4 nextpnr's estimate after placement gives
-   the core clock 42.9 MHz against 50, the memory clock 76.5 against 100, the
-   link word clock 113.5 against 120 and the host clock 73.2 against 100
-   (`runs/placement-paths.md`). The cones that set them are the emission
-   controller's next state, fed by the bridge's header fields (core), walker
-   registers at the end of long nets from a walker split across the device and
-   the root FIFOs' shared joint-reset logic (memory), the receiver's own logic
-   (link word, one endpoint), and the host bridge's frame-length multiplier and
-   the readback FIFO's unregistered block RAM output (host). The host figure
-   moved between 73 and 94 MHz with placement alone. Neither router has
-   routed an earlier placement of the same fill (8dff229, `runs/pnr-attempts.md`):
-   router1 still had 133,752 of 326,721 arcs to route after
+   about 17 minutes. On ed20968 nextpnr's estimates after placement with seeds
+   1, 2 and 3 give the core clock 38.1, 42.8 and 45.3 MHz against 50, the
+   memory clock 74.6, 74.0 and 69.3 against 100, the link word clock 112.6,
+   112.6 and 104.8 against 120 and the host clock 93.5, 83.5 and 100.6 against
+   100 (`runs/placement-paths.md`). The cones that set them are the
+   scheduler's root FIFO read through its push to all sixteen transmit FIFOs
+   and the emission controller's next state fed by the bridge's header fields
+   (core), the walker reset, one synchronizer reaching every walker register
+   (memory), the receiver's own logic and the link reset into its hold
+   synchronizer (link word), and the frame and readback FIFOs' unregistered
+   block RAM outputs (host). Neither router has routed an earlier placement
+   of the same fill (8dff229, `runs/pnr-attempts.md`): router1 still had
+   133,752 of 326,721 arcs to route after
    4 hours 22 minutes, and router2's overused wires grew again after its fifth
    pass, so the placement is too congested. Placement only became possible
    after the gathers' capture registers lost their synchronous clears, which
@@ -101,7 +102,7 @@ skipped.
    flip-flops of one reset net into a tile (in the version whose source was
    read), and HeAP's attempt limit overflows at this size.
 2. **No routed figures.** Because of item 1 no clock has a routed figure for
-   the whole design, no other seed has been run at full size, the clock crossings
+   the whole design, no seed has been routed at full size, the clock crossings
    (those of the walkers included) have no routed bounds and hold has not
    been analysed. The units meet their clocks out of context only.
 3. **External timing rests on assumed figures.** The USB FIFO bridge and SDRAM
