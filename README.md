@@ -134,9 +134,9 @@ skipped.
    its first line-group pair before the first transmit quad, which the cycle
    model leaves out; the worst emission still meets the goal with 1,271
    clocks to spare.
-8. **CI time.** A run of `.ci/run` on a clean clone of commit a39a025 took
-   9 minutes 48 seconds (41 passed, one listed miss), most of them in
-   `pack-check` (7 minutes 6 seconds) and `test-planted` (8 minutes 26
+8. **CI time.** A run of `.ci/run` on a clean clone of commit 33e7e37 took
+   9 minutes 46 seconds (41 passed, one listed miss), most of them in
+   `pack-check` (6 minutes 50 seconds) and `test-planted` (8 minutes 22
    seconds), which run side by side.
 9. **Mixed reset styles.** The delay generators and the scheduler reset their
    datapath synchronously and the other core units asynchronously, from the
