@@ -171,7 +171,9 @@ before, at the same fill.
 `make top-full` on 8b9d1c4 matched the model in every word of the full-size
 frame, with `WORST_CYCLES` 12,138 and `LAST_CYCLES` 11,982, one clock more than
 c3bd507 from the done register, and again on ed20968 with the same figures
-(17,274 checks, no error). `make model` on 8b9d1c4 passed with 51 planted
+(17,274 checks, no error). `make top-host-rate` on ed20968, which waits a
+clock before each frame header, still delivered a frame every 8.0 ms with none
+dropped and dropped two, flagged, across its 20 ms stall. `make model` on 8b9d1c4 passed with 51 planted
 bugs caught; the Murphi models describe the protocols at the ports and do not
 read the changed RTL. The netlist of 8b9d1c4 packs at 70,357 logic cells
 (84.1 %) and 56,589 flip-flops, that of ed20968 at 70,525 (84.3 %), 56,606
