@@ -247,6 +247,7 @@ module cdc_fifo #(
   // reset values never reach the flag.
   logic     write_room;
   logic     write_take;
+  pointer_t write_gray_taken;
   logic     wr_active_next;
   logic     full_if_taken, full_if_held;
   pointer_t read_gray_sync_next;
@@ -256,11 +257,11 @@ module cdc_fifo #(
   endfunction
 
   assign write_take          = wr_en && !wr_full;
+  assign write_gray_taken    = to_gray(write_pointer + 1'b1);
   assign wr_active_next      = READ_LEADS ? follower_active_next : leader_active_next;
   assign read_gray_sync_next = READ_LEADS ? (follower_hold ? '0 : leader_gray_stage[0])
                                           : (!leader_active ? '0 : follower_gray_stage[0]);
-  assign full_if_taken       = full_at(wr_active_next, wr_clear ? '0 : to_gray(write_pointer + 1'b1),
-                                       read_gray_sync_next);
+  assign full_if_taken       = full_at(wr_active_next, wr_clear ? '0 : write_gray_taken, read_gray_sync_next);
   assign full_if_held        = full_at(wr_active_next, wr_clear ? '0 : write_gray, read_gray_sync_next);
 
   always_ff @(posedge wr_clk or negedge wr_rst_n)
@@ -278,7 +279,7 @@ module cdc_fifo #(
       write_gray    <= '0;
     end else if (write_take) begin
       write_pointer <= write_pointer + 1'b1;
-      write_gray    <= to_gray(write_pointer + 1'b1);
+      write_gray    <= write_gray_taken;
     end
 
   // STORAGE
