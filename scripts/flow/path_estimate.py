@@ -262,6 +262,10 @@ for node, (clock, setup) in capture.items():
             crossings[(launch_clock, clock)] = (total, node)
 
 
+for paths in results.values():
+    paths.sort(reverse=True)
+
+
 def trace(node, clock):
     steps = []
     while (node, clock) in previous:
@@ -270,6 +274,27 @@ def trace(node, clock):
         node = before
     steps.append((node, None, launch.get(node, (None, 0.0))[1]))
     return list(reversed(steps))
+
+
+def path_lines(node, clock):
+    out = []
+    carry_cells = 0
+    carry_delay = 0.0
+    for step, net_name, delay in trace(node, clock):
+        if step[1] in ("FCI", "FCO") and (net_name is None or delay == 0.0):
+            carry_cells += net_name is None
+            carry_delay += delay
+            continue
+        if carry_cells:
+            out.append(f"    {carry_delay:6.2f}  carry through {carry_cells} cells")
+            carry_cells = 0
+            carry_delay = 0.0
+        cell = cells[step[0]]
+        if net_name:
+            out.append(f"    {delay:6.2f}  net  {net_name} to {cell.bel}")
+        else:
+            out.append(f"    {delay:6.2f}  cell {step[0]}.{step[1]} ({cell.type} {cell.bel})")
+    return out
 
 
 # REPORT
@@ -283,7 +308,7 @@ if skipped:
 lines.append("")
 lines.append(f"{'clock':<16} {'target MHz':>10} {'worst ns':>9} {'estimate MHz':>12} {'endpoints':>9} {'over period':>11}")
 for clock in sorted(results):
-    paths = sorted(results[clock], reverse=True)
+    paths = results[clock]
     target = TARGETS.get(clock)
     over = sum(1 for total, _ in paths if target and total > 1000.0 / target)
     lines.append(f"{clock:<16} {target or 0:>10.1f} {paths[0][0]:>9.2f} {1000.0 / paths[0][0]:>12.1f} "
@@ -307,27 +332,12 @@ for clock in sorted(results):
     lines.append("")
     lines.append(f"Worst paths of {clock}")
     shown = set()
-    for total, node in sorted(results[clock], reverse=True):
+    for total, node in results[clock]:
         if node[0] in shown:
             continue
         shown.add(node[0])
         lines.append(f"  {total:.2f} ns to {node[0]}.{node[1]}")
-        carry_cells = 0
-        carry_delay = 0.0
-        for step, net_name, delay in trace(node, clock):
-            if step[1] in ("FCI", "FCO") and (net_name is None or delay == 0.0):
-                carry_cells += net_name is None
-                carry_delay += delay
-                continue
-            if carry_cells:
-                lines.append(f"    {carry_delay:6.2f}  carry through {carry_cells} cells")
-                carry_cells = 0
-                carry_delay = 0.0
-            cell = cells[step[0]]
-            if net_name:
-                lines.append(f"    {delay:6.2f}  net  {net_name} to {cell.bel}")
-            else:
-                lines.append(f"    {delay:6.2f}  cell {step[0]}.{step[1]} ({cell.type} {cell.bel})")
+        lines += path_lines(node, clock)
         if len(shown) == WORST_PATHS:
             break
 
@@ -346,11 +356,7 @@ lines.append("")
 lines.append("Worst paths between clocks (not constrained by the flow)")
 for (source, target), (total, node) in sorted(crossings.items(), key=lambda item: -item[1][0]):
     lines.append(f"  {source} -> {target}: {total:.2f} ns to {node[0]}.{node[1]}")
-    for step, net_name, delay in trace(node, source):
-        if net_name:
-            lines.append(f"    {delay:6.2f}  net  {net_name}")
-        else:
-            lines.append(f"    {delay:6.2f}  cell {step[0]}.{step[1]} ({cells[step[0]].type} {cells[step[0]].bel})")
+    lines += path_lines(node, source)
 
 with open(OUTPUT, "w") as handle:
     handle.write("\n".join(lines) + "\n")
