@@ -50,7 +50,8 @@ Target                   What it checks
 ``test-trace``           trace capture and SDRAM controller with the SDRAM
                          model, resets in mid-capture
 ``test-top``             the FPGA design at its ports: registers, records,
-                         frames, drops, commits, link restart
+                         frames, drops, commits, link restart, LED 7 dark
+                         before the first error and lit after the errors
 ``test-top-cases``       the FPGA design at its ports: each domain reset
                          alone, slips, clock stops and hand-off cases (see
                          Top-level cases)
@@ -98,7 +99,9 @@ model over the committed sequence, the delay generator sweep against the
 model, the gather over every emission, the full-length link, the beamformer
 frame of the committed sequence with clocks per emission, the full top-level
 frame, eight full-size frames to a host draining 20 MB/s with a 20 ms host
-stall (``top-host-rate``), the planted words of the top-level cases
+stall (``top-host-rate``), LED 7 lit for its 2^23 core clocks after one
+refused record and dark again (``top-error-light``, the ``error_light``
+scenario), the planted words of the top-level cases
 (``top-cases-planted``), the trace capture of the whole SDRAM, the
 out-of-context timing of the units and the Murphi models. Their figures are
 recorded in ``runs/``.
@@ -278,6 +281,10 @@ Scenario                      Cases
                               after a CRC failure. Its frame must carry the CRC and
                               link-loss flags, and the next frame, opened by a refused
                               record, no link-loss flag
+``error_light``               one refused record, the last of its frame: LED 7 dark
+                              before it and lit after it, then dark again 2^23 core
+                              clocks (167.77 ms) after it lit, to within half a clock;
+                              run by ``top-error-light`` outside CI (Full-size runs)
 ``skew_spread_N``             every pair 0.94 ns (0.45 bit) early or late at random, the
                               frame pair too, one fixed draw for each N from 1 to 5
 ``skew_one_late``             data pair 5 alone 1.0 ns late

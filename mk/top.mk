@@ -16,6 +16,7 @@ TOP_RUN        = $(1) +folder=$(2) $(TOP_SEED)$(3) +limit_us=$(4) > $(5) 2>&1; \
                  && grep -q '^top_tb PASSED' $(5)
 
 .PHONY: test-top top-full top-smoke top-planted test-top-cases top-cases-planted top-host-rate \
+        top-error-light \
         test-top-skew test-top-skew-beyond test-top-return
 
 # STIMULUS
@@ -65,6 +66,12 @@ top-full: $(TOP_DIR)/full/top_tb $(TOP_DIR)/full/script.hex
 top-host-rate: $(TOP_DIR)/full/top_tb $(TOP_DIR)/host_rate/script.hex
 	$(call TOP_RUN,$<,$(TOP_DIR)/host_rate,1,100000,$(TOP_DIR)/host_rate.log)
 	@grep -E 'frame [0-9]+,|DROPPED|WORST_CYCLES' $(TOP_DIR)/host_rate.log
+
+# LED 7 after one refused record: lit for 2^23 core clocks (168 ms), then
+# dark. The run is long, so it is outside CI.
+top-error-light: $(TOP_DIR)/full/top_tb $(TOP_DIR)/error_light/script.hex
+	$(call TOP_RUN,$<,$(TOP_DIR)/error_light,1,180000,$(TOP_DIR)/error_light.log)
+	@grep -E 'LED 7 lit' $(TOP_DIR)/error_light.log
 
 # A wrong expected word must fail the smoke run.
 top-planted: $(TOP_DIR)/obj/top_tb $(TOP_STIMULUS)
@@ -160,4 +167,4 @@ top-cases-planted: $(TOP_DIR)/obj/top_tb $(TOP_STIMULUS)
 	[ $$failed -eq 0 ]
 
 CI_TESTS += test-top test-top-cases test-top-skew test-top-skew-beyond test-top-return
-FULL_TARGETS += top-full top-host-rate top-cases-planted
+FULL_TARGETS += top-full top-host-rate top-error-light top-cases-planted

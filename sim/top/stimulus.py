@@ -62,6 +62,7 @@ OPS = {
     "gearing": 0x18,      # timeout us, 1 from now (else from the clock's return),
                           # 1 with LED 1 dark until the start's link reset is released
     "skew": 0x19,         # pair, ps late (signed): at the head of a script only
+    "error_light": 0x1A,  # ns, timeout us, tolerance ns: LED 7 goes dark, lit for that long
 }
 COMPARE_EQUAL, COMPARE_AT_MOST, COMPARE_PRINT = 0, 1, 2
 
@@ -81,6 +82,8 @@ TRACE_READ_LENGTH = 0x026
 PERIOD_NS = 50
 FIFO_HOLD_NS = 12_000             # a waiting header survives this long
 EMISSION_PERIODS = 10_000         # 500 us at 2,000 emissions per second
+CORE_NS = 20
+ERROR_LIGHT_CLOCKS = 1 << 23      # LED 7 after an error (doc/interface.rst, LED table)
 
 
 # PRESET REGISTERS
@@ -456,6 +459,7 @@ def short_scenario(args):
     s.counter = (s.counter + 1) % slice_model.COUNTER_MODULUS
     s.frame()
     s.settle(frame_us)
+    s.op("leds", 0, 0x07, 0xB7, note="pll locked, link trained, accept, no error yet")
     if args.scenario == "smoke":
         s.counters()
         return s
@@ -1489,6 +1493,26 @@ def stop_in_retraining_scenario(args):
 # skew, positive when late. Pairs 0 to 7 carry data and pair 8 the frame. The
 # skews hold from time zero, so the link trains under them.
 
+def error_light_scenario(args):
+    """One refused record, then LED 7 lit for 2^23 core clocks and dark again.
+
+    The refused record is the last of its frame, so that the frame closes
+    delivered and the refusal is the only event that lights LED 7; the
+    counters at the end show it.
+    """
+    s = case_start(args)
+    s.op("leds", 0, 0x07, 0xB7, note="pll locked, link trained, accept, no error yet")
+    s.frame(faults={int(s.active.reg["sources"]) - 1: "length"})
+    s.settle(s.frame_us)
+    s.op("leds", 0, 0x87, 0xB7, note="pll locked, link trained, accept, recent error")
+    light_ns = ERROR_LIGHT_CLOCKS * CORE_NS
+    s.op("error_light", 0, light_ns, light_ns // 1000 + 1000, CORE_NS // 2,
+         note="LED 7 dark 2^23 core clocks after it lit")
+    s.op("leds", 0, 0x07, 0xB7, note="pll locked, link trained, accept, no recent error")
+    s.counters()
+    return s
+
+
 def spread_skews(seed, size_ns):
     """Every pair size_ns early or late at random."""
     return list(size_ns * np.random.default_rng(seed).choice([-1.0, 1.0], 9))
@@ -1584,6 +1608,7 @@ SCENARIOS = {
     "double_close": double_close_scenario,
     "gearing": gearing_scenario,
     "stop_in_retraining": stop_in_retraining_scenario,
+    "error_light": error_light_scenario,
     "skew_spread_1": lambda args: skew_scenario(args, spread_skews(1, 0.94)),
     "skew_spread_2": lambda args: skew_scenario(args, spread_skews(2, 0.94)),
     "skew_spread_3": lambda args: skew_scenario(args, spread_skews(3, 0.94)),

@@ -43,6 +43,7 @@ module top_tb;
   localparam logic [7:0] OP_HOLD_BEFORE = 8'h17;
   localparam logic [7:0] OP_GEARING     = 8'h18;
   localparam logic [7:0] OP_SKEW        = 8'h19;
+  localparam logic [7:0] OP_ERROR_LIGHT = 8'h1A;
 
   // Domains of OP_RESET_WAIT and signals of OP_UNTIL
   localparam int DOMAIN_LINK = 0;
@@ -644,6 +645,12 @@ module top_tb;
   always @(posedge led[1])         link_up_rise = $realtime;
   always @(posedge dut.rst_link_n) link_release = $realtime;
 
+  // Last rise and fall of LED 7, the error light
+  realtime error_light_rise = -1.0, error_light_fall = -1.0;
+
+  always @(posedge led[7]) error_light_rise = $realtime;
+  always @(negedge led[7]) error_light_fall = $realtime;
+
   // SCRIPT
   real stall_us;
 
@@ -835,6 +842,26 @@ module top_tb;
                   $sformatf("step %0d: LED 1 lit at %0.3f us, after %0.3f us and before the link reset of the gearing start was released at %0.3f us",
                             step, link_up_rise / 1000.0, since / 1000.0, link_release / 1000.0));
           end
+        end
+
+        // LED 7 must go dark within b us of now and must then have been lit
+        // for a ns since its last rise, to within c ns.
+        OP_ERROR_LIGHT: begin
+          since = $realtime;
+          limit = since + real'(b) * 1000.0;
+          while (!(error_light_fall > since && error_light_fall > error_light_rise) &&
+                 $realtime < limit)
+            #1000.0;
+          check(error_light_rise >= 0.0 && error_light_fall > since &&
+                error_light_fall > error_light_rise &&
+                error_light_fall - error_light_rise > real'(a) - real'(c) &&
+                error_light_fall - error_light_rise < real'(a) + real'(c),
+                $sformatf("step %0d: LED 7 lit at %0.3f us, dark at %0.3f us, %0s; expected dark within %0d us and lit for %0d ns",
+                          step, error_light_rise / 1000.0, error_light_fall / 1000.0,
+                          led[7] ? "lit now" : "dark now", b, a));
+          $display("%0.3f us: LED 7 lit from %0.3f us to %0.3f us, %0.3f ns", $realtime / 1000.0,
+                   error_light_rise / 1000.0, error_light_fall / 1000.0,
+                   error_light_fall - error_light_rise);
         end
 
         OP_SKEW: give_up($sformatf("step %0d: pair skews are set at the head of the script only",
