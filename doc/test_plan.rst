@@ -79,14 +79,21 @@ Drawn faults
 appends the fault to ``tests/cases/mutations.csv``, and ``test-planted`` runs
 each live row's check on a copy of the tree that carries the fault. A row is
 caught only when its check fails after the copy has compiled, so a lint
-warning or a build error counts as a miss. The table holds five faults:
+warning or a build error counts as a miss. A fault that was found to pass
+every CI check, rather than drawn, is added by hand with the status
+``reported`` once a check catches it, and is run like a drawn one. The table
+holds six faults:
 
 - two in the link receiver and one in the packet framer, caught by
   ``test-link`` and ``test-host``,
 - one I/O standard in the pin constraints, caught by ``pinplan-check``,
 - one that widens the slice of a 33-bit word which a 32-bit assignment
   truncates again. It is equivalent, stays listed with that status and is
-  not run.
+  not run,
+- one reported: the error light's countdown in ``slice_top`` taken when the
+  count is zero instead of when it is not, which lights LED 7 from the first
+  clock after the core reset and never lets it go dark. ``test-top`` catches
+  it by the dark LED 7 it requires before the first error.
 
 The run needs at least three live faults, one of them in constraints or flow
 settings.

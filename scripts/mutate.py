@@ -85,7 +85,8 @@ def candidates(path, operators, taken):
 
 # DRAW
 # Rows are only ever appended. A row leaves the table only when its line is gone or it
-# does not build, and a fault shown equivalent stays with status 'equivalent'.
+# does not build, and a fault shown equivalent stays with status 'equivalent'. A fault
+# found outside the draw is appended by hand with status 'reported' and runs as drawn.
 
 def draw(args):
     rows = load_table(args.table)
@@ -140,7 +141,8 @@ def apply_fault(root, row):
 # a lint warning or a build error, not the changed behaviour.
 COMPILE_STOPS = re.compile(r"%Error: Exiting due to|error\(s\) during elaboration|I give up\."
                            r"|^Build failed:", re.MULTILINE)
-FIRST_FAILURE = re.compile(r"^.*(ERROR|FAIL|[Mm]ismatch).*$", re.MULTILINE)
+# make echoes its recipes, and a recipe that greps for ERROR is not a failure.
+FIRST_FAILURE = re.compile(r"^(?!.*\bgrep\b).*(ERROR|FAIL|[Mm]ismatch).*$", re.MULTILINE)
 
 
 def is_constraint(path):
