@@ -63,6 +63,7 @@ after placement misses every fabric clock (`runs/pnr-attempts.md`,
 | RTL walkers against the model, full sweep | every root equal | 2,359,296 committed-geometry quads twice (20 % stalls, full rate), 393,216 focus-line quads at a clock ratio of 2.37, 3,072,000 random quads at 1.6, all equal | `make delay-sweep`, `runs/root-walker.md` | b87c750, 0b76135, f6f0fff |
 | Host reading full-size frames at 20 MB/s | 125 frames/s, nothing dropped | a frame every 8.0 ms, none dropped; a 20 ms stall drops 2, flagged | `make top-host-rate`, `runs/top-cases.md`, `runs/placement-paths.md` | 2aef9e8, ed20968 |
 | Top-level cases: domain resets, slips, clock stops, gearing starts, hand-off, waiting-header, CRC-loss, double-close and declared-loss cases; clock stops through the retraining after a loss | every case passes | 22 of 22; clock stops at 8 of 8 points | `make test-top-cases`, `make test-top-return`, `runs/top-cases.md`, `runs/clock-return.md` | ebf884a |
+| Error light (LED 7) | lit for 2^23 core clocks (168 ms) after any refusal, CRC error, link loss or dropped frame | dark before the first error; lit 167,772,160.000 ns after one refused record (2^23 clocks exactly); the other three events not timed | `make test-top`, `make top-error-light` (55 minutes, outside CI), `runs/error-light.md` | bf50548 |
 | Link pair skew at the pins | records admitted for any skew below a bit | every pair within 0.72 ns of the clock: 3 of 3; skews beyond it (0.9 to 1.0 ns): 0 of 7 | `make test-top-skew`, `make test-top-skew-beyond`, `runs/link-skew.md` | c3bd507 |
 | Registers sampling an asynchronous clear of a reset they do not take | none | none of the 1,750 registers with a reset; 3 lines waived with their reasons | `make reset-check`, `runs/domain-reset-assertion.md` | ed20968 |
 | Drawn planted faults | every live fault caught by its check after the copy compiles | 4 of 4 caught, fault 3 equivalent and listed | `make test-planted` | c3bd507 |
