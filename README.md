@@ -195,3 +195,10 @@ skipped.
     landed record declared as flagged and relies on the bridge sending that
     loss in the next clock, which the bridge's RTL does and the hand-off
     model assumes, but the mark has no time limit.
+16. **Error light timed after a refusal only.** CI requires LED 7 dark before
+    the first error and lit after the errors of the short scenario. Its length
+    of 2^23 core clocks is measured only by `make top-error-light`, outside CI
+    because it simulates 168 ms (55 minutes), and only after one refused
+    record. No run times it after a CRC error, a link loss or a dropped frame,
+    or checks that an event while it is lit starts the count again
+    (`runs/error-light.md`).

@@ -8,9 +8,9 @@ count is zero instead of when it is not (line 693, `!=` flipped to `==`)
 lights LED 7 one clock after the core reset and never lets it go dark, and
 passed every CI check.
 
-The runs below were made on commit bf50548, whose RTL is that of f15f134,
-on this machine, side by side with each other
-and, for part of the time, with `make test`.
+The runs below were made on commit bf50548, whose RTL is that of f15f134, on
+this machine, side by side with each other and, for part of the time, with
+`make test`.
 
 ## Dark before the first error (`make test-top`, in CI)
 
