@@ -66,7 +66,7 @@ after placement misses every fabric clock (`runs/pnr-attempts.md`,
 | Error light (LED 7) | lit for 2^23 core clocks (168 ms) after any refusal, CRC error, link loss or dropped frame | dark before the first error; lit 167,772,160.000 ns after one refused record (2^23 clocks exactly); the other three events not timed | `make test-top`, `make top-error-light` (55 minutes, outside CI), `runs/error-light.md` | bf50548 |
 | Link pair skew at the pins | records admitted for any skew below a bit | every pair within 0.72 ns of the clock: 3 of 3; skews beyond it (0.9 to 1.0 ns): 0 of 7 | `make test-top-skew`, `make test-top-skew-beyond`, `runs/link-skew.md` | c3bd507 |
 | Registers sampling an asynchronous clear of a reset they do not take | none | none of the 1,750 registers with a reset; 3 lines waived with their reasons | `make reset-check`, `runs/domain-reset-assertion.md` | ed20968 |
-| Drawn planted faults | every live fault caught by its check after the copy compiles | 4 of 4 caught, fault 3 equivalent and listed | `make test-planted` | c3bd507 |
+| Drawn planted faults | every live fault caught by its check after the copy compiles | 5 of 5 caught (four drawn, one reported: the error light's countdown, caught by `test-top`), fault 3 equivalent and listed | `make test-planted`, `runs/error-light.md` | 1ca41f1 |
 | Hand-off protocol and built crossings | no property fails | all pass, 51 planted protocol bugs caught | `make model`, `runs/murphi.md`, `runs/murphi-crossings.md` | ebf884a, 8b9d1c4 |
 | Units out of context, core clock at 67 MHz, walker clock at 133 MHz | about a third above 50 and 100 MHz | every unit on every seed run; core 83.4 MHz (accumulator) and walker 161.3 MHz (scheduler) at worst | `runs/ooc-units.md` | 7b94b1a, f6f0fff |
 | Device logic cells | at most 83,640 | 70,525 (84.3 %), 56,606 flip-flops, 133 of 156 multipliers, 197 of 208 block RAMs | `make pack-check`, `runs/placement-paths.md` | ed20968 |
@@ -135,9 +135,9 @@ skipped.
    its first line-group pair before the first transmit quad, which the cycle
    model leaves out; the worst emission still meets the goal with 1,271
    clocks to spare.
-8. **CI time.** A run of `.ci/run` on a clean clone of commit 33e7e37 took
-   9 minutes 46 seconds (41 passed, one listed miss), most of them in
-   `pack-check` (6 minutes 50 seconds) and `test-planted` (8 minutes 22
+8. **CI time.** A run of `.ci/run` on a clean clone of commit 1ca41f1 took
+   10 minutes 2 seconds (41 passed, one listed miss), most of them in
+   `pack-check` (6 minutes 35 seconds) and `test-planted` (8 minutes 35
    seconds), which run side by side.
 9. **Mixed reset styles.** The delay generators and the scheduler reset their
    datapath synchronously and the other core units asynchronously, from the
