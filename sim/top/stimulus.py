@@ -1488,10 +1488,7 @@ def stop_in_retraining_scenario(args):
     return s
 
 
-# PAIR SKEW
-# Each pair's transitions move from the middle between clock edges by its own
-# skew, positive when late. Pairs 0 to 7 carry data and pair 8 the frame. The
-# skews hold from time zero, so the link trains under them.
+# ERROR LIGHT
 
 def error_light_scenario(args):
     """One refused record, then LED 7 lit for 2^23 core clocks and dark again.
@@ -1512,6 +1509,11 @@ def error_light_scenario(args):
     s.counters()
     return s
 
+
+# PAIR SKEW
+# Each pair's transitions move from the middle between clock edges by its own
+# skew, positive when late. Pairs 0 to 7 carry data and pair 8 the frame. The
+# skews hold from time zero, so the link trains under them.
 
 def spread_skews(seed, size_ns):
     """Every pair size_ns early or late at random."""
