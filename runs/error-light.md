@@ -1,12 +1,11 @@
 # Error light (LED 7)
 
 LED 7 is lit for 2^23 core clocks (168 ms) after any refusal, CRC error, link
-loss or dropped frame (`doc/interface.rst`, LED table). Before commit bf50548
-the only check of it was the end of the short scenario, which requires it lit
-after several errors. A copy of `slice_top` whose countdown runs when the
-count is zero instead of when it is not (line 693, `!=` flipped to `==`)
-lights LED 7 one clock after the core reset and never lets it go dark, and
-passed every CI check.
+loss or dropped frame (`doc/interface.rst`, LED table). The runs below check
+it at the ports on the RTL and on one planted fault: a copy of `slice_top`
+whose countdown runs when the count is zero instead of when it is not (line
+693, `!=` flipped to `==`), which lights LED 7 one clock after the core reset
+and never lets it go dark.
 
 The runs below were made on commit bf50548, whose RTL is that of f15f134, on
 this machine, side by side with each other and, for part of the time, with
