@@ -216,6 +216,10 @@ class Scenario:
     def trained(self, timeout_us=200):
         self.poll(LINK_STATUS, 0x3, 0x3, timeout_us)
 
+    def status_leds(self, error_lit, note):
+        """LEDs 0, 1 and 2 lit, 4 and 5 dark and LED 7 as given; 3 and 6 not compared."""
+        self.op("leds", 0, 0x87 if error_lit else 0x07, 0xB7, note=note)
+
     # records
     def record_samples(self, geom, index, length):
         key = (id(geom), index)
@@ -459,7 +463,7 @@ def short_scenario(args):
     s.counter = (s.counter + 1) % slice_model.COUNTER_MODULUS
     s.frame()
     s.settle(frame_us)
-    s.op("leds", 0, 0x07, 0xB7, note="pll locked, link trained, accept, no error yet")
+    s.status_leds(False, "pll locked, link trained, accept, no error yet")
     if args.scenario == "smoke":
         s.counters()
         return s
@@ -526,8 +530,8 @@ def short_scenario(args):
     s.read(STATUS, 0x0204, 0xFF0F)
 
     # A slower emission would make the next header wait past the FIFO's hold.
-    s.read(WORST_CYCLES, (args.idle * PERIOD_NS + FIFO_HOLD_NS) // 20, ALL, COMPARE_AT_MOST)
-    s.op("leds", 0, 0x87, 0xB7, note="pll locked, link trained, accept, recent error")
+    s.read(WORST_CYCLES, (args.idle * PERIOD_NS + FIFO_HOLD_NS) // CORE_NS, ALL, COMPARE_AT_MOST)
+    s.status_leds(True, "pll locked, link trained, accept, recent error")
     s.op("led_toggles", 0, s.delivered)
     return s
 
@@ -1275,7 +1279,7 @@ def back_to_back_scenario(args):
     s.op("wait", 0, 19_050)
     s.until(BEAMFORMING, 1, 0, note="record 0 beamformed for 19.05 us")
     s.until(BEAMFORMING, 0, 2, note="SRAM returned")
-    s.read(LAST_CYCLES, 20_350 // 20, ALL, COMPARE_AT_MOST)
+    s.read(LAST_CYCLES, 20_350 // CORE_NS, ALL, COMPARE_AT_MOST)
     s.settle(s.frame_us)
     s.read(LINK_LOSSES, 0)
 
@@ -1498,14 +1502,14 @@ def error_light_scenario(args):
     counters at the end show it.
     """
     s = case_start(args)
-    s.op("leds", 0, 0x07, 0xB7, note="pll locked, link trained, accept, no error yet")
+    s.status_leds(False, "pll locked, link trained, accept, no error yet")
     s.frame(faults={int(s.active.reg["sources"]) - 1: "length"})
     s.settle(s.frame_us)
-    s.op("leds", 0, 0x87, 0xB7, note="pll locked, link trained, accept, recent error")
+    s.status_leds(True, "pll locked, link trained, accept, recent error")
     light_ns = ERROR_LIGHT_CLOCKS * CORE_NS
     s.op("error_light", 0, light_ns, light_ns // 1000 + 1000, CORE_NS // 2,
          note="LED 7 dark 2^23 core clocks after it lit")
-    s.op("leds", 0, 0x07, 0xB7, note="pll locked, link trained, accept, no recent error")
+    s.status_leds(False, "pll locked, link trained, accept, no recent error")
     s.counters()
     return s
 
